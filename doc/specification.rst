@@ -29,23 +29,23 @@ Number formats
 
 All values are two's complement unless marked unsigned.
 
-============================  ==========  ==========================================
-quantity                      bits        notes
-============================  ==========  ==========================================
-chord power ``b``             32 signed   as received on ``chord_data``
-geometry ``T[c][p]``          16 unsigned
-vector words x, d, r, q       32 signed   held in the vector SRAMs
-multiplier operand ``s16(v)``  16 signed  ``v[31:16]``, that is ``floor(v / 65536)``
-weight ``w``                  16 unsigned
-projection partial            40 signed   per partition and chord
-reduced projection ``Q[c]``   42 signed   sum of four partials
-chord value ``c16[c]``        16 signed   broadcast to the partitions
-back-projection sum ``B[p]``  40 signed
-dot product partial           40 signed   per partition
-reduced dot product           42 signed
-step (alpha, beta)            24 + 8      unsigned mantissa ``M`` and signed exponent ``E``
-total radiated power          64 signed   sum of the 512 x words
-============================  ==========  ==========================================
+=============================  ===========  =================================================
+quantity                       bits         notes
+=============================  ===========  =================================================
+chord power ``b``              32 signed    as received on ``chord_data``
+geometry ``T[c][p]``           16 unsigned
+vector words x, d, r, q        32 signed    held in the vector SRAMs
+multiplier operand ``s16(v)``  16 signed    ``v[31:16]``, that is ``floor(v / 65536)``
+weight ``w``                   16 unsigned
+projection partial             40 signed    per partition and chord
+reduced projection ``Q[c]``    42 signed    sum of four partials
+chord value ``c16[c]``         16 signed    broadcast to the partitions
+back-projection sum ``B[p]``   40 signed
+dot product partial            40 signed    per partition
+reduced dot product            42 signed
+step (alpha, beta)             24 + 8       unsigned mantissa ``M`` and signed exponent ``E``
+total radiated power           64 signed    sum of the 512 x words
+=============================  ===========  =================================================
 
 Helper functions, used exactly as written:
 
@@ -114,7 +114,7 @@ Step size
 
 - If ``N = 0`` or ``D <= 0``, the step is zero (``M = 0``, ``E = 0``).
 - Otherwise ``ln = lzc42(N)``, ``ld = lzc42(D)``, ``Nn = N << ln``, ``Dn = D << ld`` (42 bits, top bit set), and ``Qt = floor(Nn * 2^25 / Dn)``, which lies in ``[2^24, 2^26)`` and takes 13 radix-4 steps.
-- ``k = Qt[25]``; ``G = k ? Qt[25:1] : Qt[24:0]`` (25 bits, the last one the guard bit); ``M = (G + 1) >> 1``.
+- ``k = Qt[25]`` and ``G = k ? Qt[25:1] : Qt[24:0]`` (25 bits, the last one the guard bit), then ``M = (G + 1) >> 1``.
 - If ``M = 2^24``, then ``M = 2^23`` and ``carry = 1``, else ``carry = 0``.
 - ``E = ld - ln + k + carry - 24``. The step is ``M * 2^E``, with ``M`` in ``[2^23, 2^24)`` and ``E`` in ``[-65, 18]``.
 
@@ -145,12 +145,12 @@ A frame starts when all of these hold: ``CTRL.ENABLE`` and ``CTRL.GEO_VALID`` ar
 #. If the cold flag is set (after ``rst_n``, after a BIST run, or by ``CTRL.COLD``), x is set to ``X_INIT`` in every pixel and the flag is cleared.
 #. For each of ``RESTARTS`` restarts:
 
-   #. weights from x into the spare weight bank, which then becomes the active bank
-   #. forward projection of x, with the stencil of x; the top broadcasts ``c16`` from ``b - Q`` and records ``Q``
+   #. weights from x into the spare weight bank, which then becomes the active bank.
+   #. forward projection of x, with the stencil of x. The top broadcasts ``c16`` from ``b - Q`` and records ``Q``.
    #. back projection giving r and d, and rr. If ``rr <= RR_THRESH`` the frame has converged.
-   #. ``ITERATIONS`` times: broadcast beta (zero in the first), forward projection of d with ``d' = r + beta d`` written back and the stencil of d'; back projection giving q and dq; broadcast ``alpha = step(rr, dq)``; update x and r giving ``rr_new``. If ``rr_new <= RR_THRESH`` the frame has converged; otherwise ``beta = step(rr_new, rr)`` and ``rr = rr_new``.
+   #. ``ITERATIONS`` times, a broadcast of beta (zero in the first), a forward projection of d with ``d' = r + beta d`` written back and the stencil of d', a back projection giving q and dq, a broadcast of ``alpha = step(rr, dq)``, and an update of x and r giving ``rr_new``. If ``rr_new <= RR_THRESH`` the frame has converged. Otherwise ``beta = step(rr_new, rr)`` and ``rr = rr_new``.
 
-#. The emissivity output starts as soon as the frame has converged or used its budget, whichever comes first. A frame that converges at its first restart still writes no x, but it still sends its whole output.
+#. The emissivity output starts as soon as the frame has converged or used its budget, whichever comes first. A frame that converges at its first restart writes no x, but it still sends its whole output.
 
 The frame ends when the last output beat (``em_last``) is accepted. The next frame cannot start before then, so a long ``em_ready`` stall delays the next frame, and two frames never mix. Completed chord frames meanwhile wait in the spare half of the chord memory, and ``chord_ready`` falls once that half holds a complete frame that has not started.
 
@@ -159,19 +159,19 @@ The frame ends when the last output beat (``em_last``) is accepted. The next fra
 Iteration budget
 ~~~~~~~~~~~~~~~~
 
-=================================================  ============  ===========
-step                                               cycles (8 lanes)
-=================================================  ==========================
-forward projection, first chord group at two cycles a pixel     1,152
-back projection, one cycle a pixel and chord group              1,024
-alpha round trip (limit 24)                                     18
-update pass, three cycles a pixel                               384
-beta round trip                                                 18
-pipeline fill and drain                                         about 100
-one iteration                                                   about 2,700
-one restart (weights, forward and back projection)              about 2,400
-full-load frame (3 restarts, 18 iterations, output)             about 56,000
-=================================================  ==========================
+===========================================================  =================
+step                                                         cycles at 8 lanes
+===========================================================  =================
+forward projection, first chord group at two cycles a pixel  1,152
+back projection, one cycle a pixel and chord group           1,024
+alpha round trip (limit 24)                                  18
+update pass, three cycles a pixel                            384
+beta round trip                                              18
+pipeline fill and drain                                      about 100
+one iteration                                                about 2,700
+one restart (weights, forward and back projection)           about 2,400
+full-load frame (3 restarts, 18 iterations, output)          about 56,000
+===========================================================  =================
 
 LANES
 ~~~~~
@@ -202,17 +202,17 @@ Partition commands
 
 ``frame_seq`` drives every partition with the same command in the same cycle, and the partitions run in lockstep.
 
-=====  ==============  ======================================================================
-code   name            action
-=====  ==============  ======================================================================
-0      ``INIT_X``      x = ``X_INIT`` in every pixel
-1      ``WEIGHTS``     w from x into the spare bank, then swap banks
-2      ``FWD_X``       forward projection of x, partials on ``red_``; hs of x into the q area
-3      ``BACK_R``      back projection; r and d written; rr partial on ``red_``
-4      ``FWD_D``       d' = r + beta d written back in the first group; forward projection of d'; hs of d' into the q area
-5      ``BACK_Q``      back projection; q written; dq partial on ``red_``
-6      ``UPDATE``      x and r updated with alpha; rr partial on ``red_``
-=====  ==============  ======================================================================
+====  ===========  =======================================================================================================
+code  name         action
+====  ===========  =======================================================================================================
+0     ``INIT_X``   x = ``X_INIT`` in every pixel
+1     ``WEIGHTS``  w from x into the spare bank, then swap banks
+2     ``FWD_X``    forward projection of x with partials on ``red_``, and hs of x into the q area
+3     ``BACK_R``   back projection, r and d written, rr partial on ``red_``
+4     ``FWD_D``    d' = r + beta d written back in the first group, forward projection of d', and hs of d' into the q area
+5     ``BACK_Q``   back projection, q written, dq partial on ``red_``
+6     ``UPDATE``   x and r updated with alpha, rr partial on ``red_``
+====  ===========  =======================================================================================================
 
 ``seq_done`` pulses once when a command has finished, after its last ``red_`` output and the row-0 stencil, which waits for the north neighbor's row 7. ``c16``, alpha and beta arrive on ``bc_`` before the command that uses them is issued.
 
@@ -232,15 +232,17 @@ In shift mode every clock comes from its own port at 40 ns.
 Resets
 ~~~~~~
 
-=================  =========  ===================================================================  ==================================
-reset              domain     what it clears                                                       minimum length
-=================  =========  ===================================================================  ==================================
-``rst_n``          clk        the whole clk domain: frame, output, registers, partitions; the       4 clk cycles and 2 acq_clk cycles
-                              FIFO's read side, and its write side through a synchronized clear
-``acq_rst_n``      acq_clk    the FIFO's write side, and its read side through a synchronized      4 acq_clk cycles and 4 clk cycles
-                              clear; ``chord_store`` then discards up to the next ``chord_last``
-``jtag_trst_n``    tck        TAP to Test-Logic-Reset; ends a BIST run                             1 tck cycle
-=================  =========  ===================================================================  ==================================
+===============  =======  ================================================================  =================================
+reset            domain   what it clears                                                    minimum length
+===============  =======  ================================================================  =================================
+``rst_n``        clk      the whole clk domain (frame, output, registers, partitions), the  4 clk cycles and 2 acq_clk cycles
+                          FIFO's read side, and its write side through a synchronized
+                          clear
+``acq_rst_n``    acq_clk  the FIFO's write side, and its read side through a synchronized   4 acq_clk cycles and 4 clk cycles
+                          clear, after which ``chord_store`` discards up to the next
+                          ``chord_last``
+``jtag_trst_n``  tck      TAP to Test-Logic-Reset, and any BIST run is ended                1 tck cycle
+===============  =======  ================================================================  =================================
 
 Each reset is asserted asynchronously and released through a ``reset_sync`` in its own domain. A reset of one domain reaches another only as a level through a ``sync_2ff``, which clears the other side's flops synchronously, so no flop of a running domain changes between its clock edges.
 
@@ -251,18 +253,18 @@ Each reset is asserted asynchronously and released through a ``reset_sync`` in i
 Modes
 ~~~~~
 
-=========  =====================================  ===================================================
-mode       set by                                 purpose
-=========  =====================================  ===================================================
-``func``   ``test_mode = 0``                      operation
-``shift``  ``test_mode = 1``, ``scan_en = 1``     scan load and unload; every clock gate open, every reset from its port
-``bist``   TAP instruction ``MBIST_RUN``          at-speed March C- on all 30 SRAMs under TAP control
-=========  =====================================  ===================================================
+=========  ==================================  ==============================================================================
+mode       set by                              purpose
+=========  ==================================  ==============================================================================
+``func``   ``test_mode = 0``                   operation
+``shift``  ``test_mode = 1``, ``scan_en = 1``  scan load and unload, with every clock gate open and every reset from its port
+``bist``   TAP instruction ``MBIST_RUN``       at-speed March C- on all 30 SRAMs under TAP control
+=========  ==================================  ==============================================================================
 
 BIST
 ~~~~
 
-``MBIST_RUN`` loaded into the instruction register requests a run. ``mbist_ctrl`` starts it only when ``frame_seq`` is idle, the emissivity output has finished and no host access is in flight; a frame that is waiting to start then waits for BIST. On entry the partially stored or waiting chord frame is discarded, and chords accepted during and after BIST are discarded up to the next ``chord_last``. Every macro's enables are held low for one cycle before and after its ``A_BIST_EN`` changes. Host accesses to any memory window during BIST get an ERROR response.
+``MBIST_RUN`` loaded into the instruction register requests a run. ``mbist_ctrl`` starts it only when ``frame_seq`` is idle, the emissivity output has finished and no host access is in flight. A frame that is waiting to start then waits for BIST. On entry the partially stored or waiting chord frame is discarded, and chords accepted during and after BIST are discarded up to the next ``chord_last``. Every macro's enables are held low for one cycle before and after its ``A_BIST_EN`` changes. Host accesses to any memory window during BIST get an ERROR response.
 
 Each engine (one per partition, one for the two top macros) runs March C- on all its macros in parallel::
 
