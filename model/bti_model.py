@@ -7,7 +7,6 @@ PIXELS = ROWS * COLUMNS
 CHORDS = 64
 PARTITIONS = 4
 PIXELS_PER_PARTITION = PIXELS // PARTITIONS
-BEATS = PIXELS // 2 + 1
 
 
 # NUMBER FORMATS
@@ -321,8 +320,9 @@ def run_frame(geometry, b, x, config):
     return Frame(x, iter_count, rr, False, projection, trace)
 
 
-def run_frames(geometry, chord_frames, config):
-    x = [config.x_init_value] * PIXELS
+def run_frames(geometry, chord_frames, config, x=None):
+    if x is None:
+        x = [config.x_init_value] * PIXELS
     frames = []
     for b in chord_frames:
         frame = run_frame(geometry, b, x, config)
