@@ -1,0 +1,91 @@
+// Gradient weight from the solution through a pipelined radix-4 restoring divider.
+module recip_unit (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        in_valid,
+    input  logic [15:0] x_high,            // s16(x)
+    input  logic [14:0] x_min,
+    input  logic [31:0] w_num,
+    output logic        out_valid,
+    output logic [15:0] weight
+);
+
+    localparam int STAGES = 8;
+
+    // DIVISOR AND RANGE
+    logic signed [15:0] x_signed;
+    logic signed [15:0] x_min_signed;
+    logic [14:0]        divisor_next;
+    logic               saturate_next;
+
+    assign x_signed = x_high;
+    assign x_min_signed = {1'b0, x_min};
+    assign divisor_next = (x_signed < x_min_signed) ? x_min : x_high[14:0];
+
+    // The quotient reaches 65536 exactly when the upper half of W_NUM is at least the divisor.
+    assign saturate_next = w_num[31:16] >= {1'b0, divisor_next};
+
+    logic        valid     [STAGES+1];
+    logic        saturate  [STAGES+1];
+    logic [14:0] divisor   [STAGES+1];
+    logic [14:0] remainder [STAGES+1];
+    logic [15:0] quotient  [STAGES+1];   // dividend bits shift out as quotient bits shift in
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid[0] <= 1'b0;
+        end else begin
+            valid[0] <= in_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (in_valid) begin
+            saturate[0] <= saturate_next;
+            divisor[0] <= divisor_next;
+            remainder[0] <= w_num[30:16];
+            quotient[0] <= w_num[15:0];
+        end
+    end
+
+    // TWO QUOTIENT BITS A STAGE
+    for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
+        logic [15:0] trial_a;
+        logic [14:0] remainder_a;
+        logic        bit_a;
+        logic [15:0] trial_b;
+        logic [14:0] remainder_b;
+        logic        bit_b;
+
+        always_comb begin
+            trial_a = {remainder[stage-1], quotient[stage-1][15]};
+            bit_a = trial_a >= {1'b0, divisor[stage-1]};
+            remainder_a = bit_a ? 15'(trial_a - {1'b0, divisor[stage-1]}) : trial_a[14:0];
+
+            trial_b = {remainder_a, quotient[stage-1][14]};
+            bit_b = trial_b >= {1'b0, divisor[stage-1]};
+            remainder_b = bit_b ? 15'(trial_b - {1'b0, divisor[stage-1]}) : trial_b[14:0];
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                valid[stage] <= 1'b0;
+            end else begin
+                valid[stage] <= valid[stage-1];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (valid[stage-1]) begin
+                saturate[stage] <= saturate[stage-1];
+                divisor[stage] <= divisor[stage-1];
+                remainder[stage] <= remainder_b;
+                quotient[stage] <= {quotient[stage-1][13:0], bit_a, bit_b};
+            end
+        end
+    end
+
+    assign out_valid = valid[STAGES];
+    assign weight = saturate[STAGES] ? 16'hffff : quotient[STAGES];
+
+endmodule

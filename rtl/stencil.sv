@@ -1,0 +1,379 @@
+// Weighted-gradient stencil over the partition's eight rows, with the edge-row exchange.
+module stencil (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        start,
+    input  logic        has_north,
+    input  logic        has_south,
+    input  logic [5:0]  shift,
+
+    // pixels in raster order
+    input  logic        feed_valid,
+    input  logic [15:0] feed_value,
+    input  logic [15:0] feed_weight,
+
+    // neighbours
+    input  logic        edge_n_in_valid,
+    input  logic [31:0] edge_n_in_data,
+    input  logic        edge_s_in_valid,
+    input  logic [15:0] edge_s_in_data,
+    output logic        edge_n_out_valid,
+    output logic [31:0] edge_n_out_data,
+    output logic        edge_s_out_valid,
+    output logic [31:0] edge_s_out_data,
+
+    // hs toward the q area
+    output logic        hs_valid,
+    output logic [6:0]  hs_pixel,
+    output logic [31:0] hs_value,
+    output logic        busy
+);
+
+    localparam logic [1:0] IDLE  = 2'd0;
+    localparam logic [1:0] MAIN  = 2'd1;
+    localparam logic [1:0] SOUTH = 2'd2;
+    localparam logic [1:0] NORTH = 2'd3;
+
+    // EDGE INPUTS
+    logic        north_in_valid;
+    logic [31:0] north_in_data;
+    logic        south_in_valid;
+    logic [15:0] south_in_data;
+    logic [4:0]  north_count;
+    logic [4:0]  south_count;
+    logic [31:0] north_row [16];        // neighbour's row 7, weight in 31:16
+    logic [15:0] south_row [16];        // neighbour's row 0
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            north_in_valid <= 1'b0;
+            south_in_valid <= 1'b0;
+        end else begin
+            north_in_valid <= edge_n_in_valid;
+            south_in_valid <= edge_s_in_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (edge_n_in_valid) begin
+            north_in_data <= edge_n_in_data;
+        end
+        if (edge_s_in_valid) begin
+            south_in_data <= edge_s_in_data;
+        end
+    end
+
+    // Values are counted as they come, because the neighbours' latency through the top is not fixed here.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            north_count <= 5'd0;
+            south_count <= 5'd0;
+        end else if (start) begin
+            north_count <= 5'd0;
+            south_count <= 5'd0;
+        end else begin
+            if (north_in_valid && !north_count[4]) begin
+                north_count <= north_count + 5'd1;
+            end
+            if (south_in_valid && !south_count[4]) begin
+                south_count <= south_count + 5'd1;
+            end
+        end
+    end
+
+    for (genvar column = 0; column < 16; column++) begin : g_edge_row
+        always_ff @(posedge clk) begin
+            if (north_in_valid && north_count == 5'(column)) begin
+                north_row[column] <= north_in_data;
+            end
+            if (south_in_valid && south_count == 5'(column)) begin
+                south_row[column] <= south_in_data;
+            end
+        end
+    end
+
+    // SEQUENCE
+    logic [1:0] state;
+    logic [6:0] pixel;
+    logic [3:0] tail_column;
+    logic       main_arrive;
+    logic       south_arrive;
+    logic       north_arrive;
+    logic       arrive;
+
+    assign main_arrive = state == MAIN && feed_valid;
+    assign south_arrive = state == SOUTH && (south_count[4] || !has_south);
+    assign north_arrive = state == NORTH && (north_count[4] || !has_north);
+    assign arrive = main_arrive || south_arrive || north_arrive;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            pixel <= 7'd0;
+            tail_column <= 4'd0;
+        end else if (start) begin
+            state <= MAIN;
+            pixel <= 7'd0;
+            tail_column <= 4'd0;
+        end else begin
+            if (main_arrive) begin
+                pixel <= pixel + 7'd1;
+                if (pixel == 7'd127) begin
+                    state <= SOUTH;
+                end
+            end
+            if (south_arrive || north_arrive) begin
+                tail_column <= tail_column + 4'd1;
+                if (tail_column == 4'd15) begin
+                    state <= south_arrive ? NORTH : IDLE;
+                end
+            end
+        end
+    end
+
+    // NEIGHBOURHOOD
+    logic [3:0]  column;
+    logic [2:0]  row;
+    logic [15:0] value_prev;
+    logic [15:0] weight_prev;
+    logic [31:0] line [16];             // row above, weight in 31:16, oldest first
+    logic [15:0] own_row0 [16];
+
+    assign column = pixel[3:0];
+    assign row = pixel[6:4];
+
+    always_ff @(posedge clk) begin
+        if (main_arrive) begin
+            value_prev <= feed_value;
+            weight_prev <= feed_weight;
+        end
+        if (main_arrive || south_arrive) begin
+            for (int entry = 0; entry < 15; entry++) begin
+                line[entry] <= line[entry+1];
+            end
+            line[15] <= {feed_weight, feed_value};
+        end
+    end
+
+    for (genvar entry = 0; entry < 16; entry++) begin : g_own_row0
+        always_ff @(posedge clk) begin
+            if (main_arrive && row == 3'd0 && column == 4'(entry)) begin
+                own_row0[entry] <= feed_value;
+            end
+        end
+    end
+
+    // EDGE OUTPUTS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_n_out_valid <= 1'b0;
+            edge_n_out_data <= 32'd0;
+            edge_s_out_valid <= 1'b0;
+            edge_s_out_data <= 32'd0;
+        end else begin
+            edge_n_out_valid <= main_arrive && row == 3'd0;
+            edge_s_out_valid <= main_arrive && row == 3'd7;
+            if (main_arrive && row == 3'd0) begin
+                edge_n_out_data <= {16'd0, feed_value};
+            end
+            if (main_arrive && row == 3'd7) begin
+                edge_s_out_data <= {feed_weight, feed_value};
+            end
+        end
+    end
+
+    // DIFFERENCES
+    // An east term w[p-1] (s[p-1] - s[p]) and a north term w[p-16] (s[p-16] - s[p]) are formed per arrival.
+    // South arrivals finish row 7 against the south neighbour, north arrivals add row 0's north term.
+    logic               east_enable;
+    logic               north_enable;
+    logic [15:0]        north_near;
+    logic [15:0]        north_far;
+    logic [15:0]        north_weight;
+    logic signed [16:0] east_diff_next;
+    logic signed [16:0] north_diff_next;
+
+    always_comb begin
+        east_enable = main_arrive && column != 4'd0;
+        north_enable = 1'b0;
+        north_near = line[0][15:0];
+        north_far = feed_value;
+        north_weight = line[0][31:16];
+        if (main_arrive) begin
+            north_enable = row != 3'd0;
+        end else if (south_arrive) begin
+            north_enable = has_south;
+            north_far = south_row[tail_column];
+        end else if (north_arrive) begin
+            north_enable = has_north;
+            north_near = own_row0[tail_column];
+            north_far = north_row[tail_column][15:0];
+            north_weight = north_row[tail_column][31:16];
+        end
+        east_diff_next = east_enable ? 17'(signed'(value_prev)) - 17'(signed'(feed_value)) : 17'sd0;
+        north_diff_next = north_enable ? 17'(signed'(north_near)) - 17'(signed'(north_far)) : 17'sd0;
+    end
+
+    logic               diff_valid;
+    logic               diff_fifo;
+    logic               diff_store;
+    logic               diff_write;
+    logic               diff_north;
+    logic [3:0]         diff_column;
+    logic signed [16:0] east_diff;
+    logic signed [16:0] north_diff;
+    logic [15:0]        east_weight;
+    logic [15:0]        north_weight_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            diff_valid <= 1'b0;
+        end else begin
+            diff_valid <= arrive;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (arrive) begin
+            diff_fifo <= main_arrive || south_arrive;
+            diff_store <= main_arrive && row == 3'd1;
+            diff_write <= (main_arrive && row[2:1] != 2'd0) || south_arrive || north_arrive;
+            diff_north <= north_arrive;
+            diff_column <= main_arrive ? column : tail_column;
+            east_diff <= east_diff_next;
+            north_diff <= north_diff_next;
+            east_weight <= east_enable ? weight_prev : 16'd0;
+            north_weight_q <= north_enable ? north_weight : 16'd0;
+        end
+    end
+
+    // PRODUCTS
+    logic signed [16:0] east_weight_signed;
+    logic signed [16:0] north_weight_signed;
+    logic signed [32:0] east_term_next;
+    logic signed [32:0] north_term_next;
+
+    assign east_weight_signed = {1'b0, east_weight};
+    assign north_weight_signed = {1'b0, north_weight_q};
+    assign east_term_next = east_weight_signed * east_diff;
+    assign north_term_next = north_weight_signed * north_diff;
+
+    logic               term_valid;
+    logic               term_fifo;
+    logic               term_store;
+    logic               term_write;
+    logic               term_north;
+    logic [3:0]         term_column;
+    logic signed [32:0] east_term;
+    logic signed [32:0] north_term;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_valid <= 1'b0;
+        end else begin
+            term_valid <= diff_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (diff_valid) begin
+            term_fifo <= diff_fifo;
+            term_store <= diff_store;
+            term_write <= diff_write;
+            term_north <= diff_north;
+            term_column <= diff_column;
+            east_term <= east_term_next;
+            north_term <= north_term_next;
+        end
+    end
+
+    // PARTIAL SUMS
+    // The FIFO holds the partial H of the last 16 pixels, newest last.
+    // Each arrival adds the east term to the newest entry and the south term to the oldest, which is then complete.
+    logic signed [34:0] fifo [16];
+    logic signed [34:0] row0_partial [16];
+    logic signed [34:0] east_wide;
+    logic signed [34:0] north_wide;
+    logic signed [34:0] base;
+    logic signed [34:0] sum_next;
+
+    assign east_wide = {{2{east_term[32]}}, east_term};
+    assign north_wide = {{2{north_term[32]}}, north_term};
+    assign base = term_north ? row0_partial[term_column] : fifo[0];
+    assign sum_next = base + north_wide;
+
+    always_ff @(posedge clk) begin
+        if (term_valid && term_fifo) begin
+            for (int entry = 0; entry < 14; entry++) begin
+                fifo[entry] <= fifo[entry+1];
+            end
+            fifo[14] <= fifo[15] + east_wide;
+            fifo[15] <= -east_wide - north_wide;
+        end
+    end
+
+    for (genvar entry = 0; entry < 16; entry++) begin : g_row0_partial
+        always_ff @(posedge clk) begin
+            if (term_valid && term_store && term_column == 4'(entry)) begin
+                row0_partial[entry] <= sum_next;
+            end
+        end
+    end
+
+    logic               sum_valid;
+    logic signed [34:0] sum;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= term_valid && term_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (term_valid && term_write) begin
+            sum <= sum_next;
+        end
+    end
+
+    // SHIFT AND SATURATE
+    logic signed [34:0] sum_shifted;
+    logic [31:0]        hs_next;
+    logic [6:0]         next_pixel;
+
+    assign sum_shifted = sum >>> shift;
+
+    always_comb begin
+        if ((&sum_shifted[34:31]) || !(|sum_shifted[34:31])) begin
+            hs_next = sum_shifted[31:0];
+        end else begin
+            hs_next = sum_shifted[34] ? 32'h8000_0000 : 32'h7fff_ffff;
+        end
+    end
+
+    // Results leave for pixels 16 to 127 and then 0 to 15, so one wrapping counter gives the address.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hs_valid <= 1'b0;
+            next_pixel <= 7'd16;
+        end else begin
+            hs_valid <= sum_valid;
+            if (start) begin
+                next_pixel <= 7'd16;
+            end else if (sum_valid) begin
+                next_pixel <= next_pixel + 7'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (sum_valid) begin
+            hs_value <= hs_next;
+            hs_pixel <= next_pixel;
+        end
+    end
+
+    assign busy = state != IDLE || diff_valid || term_valid || sum_valid || hs_valid;
+
+endmodule
