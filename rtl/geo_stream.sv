@@ -1,0 +1,186 @@
+// Geometry SRAM requests, pair select toward the lanes and host geometry access.
+module geo_stream #(
+    parameter int LANES = 8
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 bist_en,
+
+    // requests from part_ctrl
+    input  logic [3:0]           req_men,
+    input  logic                 req_write,
+    input  logic [8:0]           req_addr,
+    input  logic                 req_half,
+    input  logic [31:0]          req_wdata,
+    input  logic                 req_host,
+    input  logic                 req_lane,
+    input  logic                 req_first,
+    input  logic                 req_last,
+    input  logic [2:0]           req_group,
+    input  logic [2:0]           req_base,
+
+    // macro ports, shared by the four macros except the enables
+    output logic [3:0]           sram_men,
+    output logic                 sram_wen,
+    output logic                 sram_ren,
+    output logic [8:0]           sram_addr,
+    output logic [63:0]          sram_din,
+    output logic [63:0]          sram_bm,
+    input  logic [63:0]          geo0_rdata,
+    input  logic [63:0]          geo1_rdata,
+    input  logic [63:0]          geo2_rdata,
+    input  logic [63:0]          geo3_rdata,
+
+    // toward the lanes
+    output logic                 pre_valid,
+    output logic [2:0]           pre_group,
+    output logic [2:0]           pre_base,
+    output logic                 coef_valid,
+    output logic                 coef_first,
+    output logic                 coef_last,
+    output logic [2:0]           coef_group,
+    output logic [2:0]           coef_base,
+    output logic [LANES*16-1:0]  coef,
+
+    // host read data, valid two cycles after the request reaches the macros
+    output logic [31:0]          host_rdata,
+    output logic                 busy
+);
+
+    // MACRO INPUT REGISTERS
+    logic [31:0] wdata_q;
+    logic        half_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sram_men <= 4'b0;
+            sram_wen <= 1'b0;
+            sram_ren <= 1'b0;
+        end else begin
+            sram_men <= bist_en ? 4'b0 : req_men;
+            sram_wen <= req_write;
+            sram_ren <= !req_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (|req_men) begin
+            sram_addr <= req_addr;
+        end
+        if (req_write) begin
+            wdata_q <= req_wdata;
+            half_q <= req_half;
+        end
+    end
+
+    // Host writes carry one 32-bit half, and the bit mask keeps the other.
+    assign sram_din = {wdata_q, wdata_q};
+    assign sram_bm = {{32{half_q}}, {32{!half_q}}};
+
+    // TAGS TO THE READ DATA
+    logic [1:0] lane_valid;
+    logic [1:0] lane_first;
+    logic [1:0] lane_last;
+    logic [2:0] lane_group [2];
+    logic [2:0] lane_base  [2];
+    logic [2:0] host_valid;
+    logic [1:0] host_macro [3];
+    logic [2:0] host_half;
+    logic [1:0] host_macro_next;
+
+    assign host_macro_next = req_men[3] ? 2'd3 : req_men[2] ? 2'd2 : req_men[1] ? 2'd1 : 2'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_valid <= 2'b0;
+            host_valid <= 3'b0;
+            pre_valid <= 1'b0;
+        end else begin
+            lane_valid <= {lane_valid[0], req_lane};
+            host_valid <= {host_valid[1:0], req_host};
+            pre_valid <= lane_valid[1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (req_lane) begin
+            lane_first[0] <= req_first;
+            lane_last[0] <= req_last;
+            lane_group[0] <= req_group;
+            lane_base[0] <= req_base;
+        end
+        if (lane_valid[0]) begin
+            lane_first[1] <= lane_first[0];
+            lane_last[1] <= lane_last[0];
+            lane_group[1] <= lane_group[0];
+            lane_base[1] <= lane_base[0];
+        end
+        if (req_host) begin
+            host_macro[0] <= host_macro_next;
+            host_half[0] <= req_half;
+        end
+        for (int stage = 1; stage < 3; stage++) begin
+            if (host_valid[stage-1]) begin
+                host_macro[stage] <= host_macro[stage-1];
+                host_half[stage] <= host_half[stage-1];
+            end
+        end
+    end
+
+    // PAIR SELECT
+    logic         pre_first;
+    logic         pre_last;
+    logic         read_b;
+    logic [127:0] pair_word;
+    logic [2:0]   select_base;
+
+    always_ff @(posedge clk) begin
+        if (lane_valid[1]) begin
+            pre_first <= lane_first[1];
+            pre_last <= lane_last[1];
+            pre_group <= lane_group[1];
+            pre_base <= lane_base[1];
+        end
+    end
+
+    assign read_b = pre_group[2];
+    assign pair_word = read_b ? {geo3_rdata, geo2_rdata} : {geo1_rdata, geo0_rdata};
+    assign select_base = (LANES == 8) ? 3'd0 : pre_base;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_valid <= 1'b0;
+        end else begin
+            coef_valid <= pre_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pre_valid) begin
+            coef_first <= pre_first;
+            coef_last <= pre_last;
+            coef_group <= pre_group;
+            coef_base <= pre_base;
+            for (int lane = 0; lane < LANES; lane++) begin
+                coef[lane*16 +: 16] <= pair_word[(32'(select_base) + lane)*16 +: 16];
+            end
+        end
+    end
+
+    // HOST READ SELECT
+    logic [63:0] host_word;
+
+    always_comb begin
+        case (host_macro[2])
+            2'd0:    host_word = geo0_rdata;
+            2'd1:    host_word = geo1_rdata;
+            2'd2:    host_word = geo2_rdata;
+            default: host_word = geo3_rdata;
+        endcase
+    end
+
+    assign host_rdata = host_half[2] ? host_word[63:32] : host_word[31:0];
+
+    assign busy = |lane_valid || pre_valid || coef_valid || |host_valid;
+
+endmodule
