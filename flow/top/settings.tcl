@@ -1,0 +1,103 @@
+set design titanite_bti
+set sdc_file constraints/titanite_bti.sdc
+set build $::env(FLOW_BUILD)
+set threads $::env(FLOW_THREADS)
+
+# PARTITION ABSTRACT
+# LEF and one Liberty view a corner, written by the partition flow
+set part_views build/bti_partition/views
+if {[info exists ::env(TOP_PART_VIEWS)]} {
+    set part_views $::env(TOP_PART_VIEWS)
+}
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_lefs [list \
+    $sram_kit/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+    $part_views/bti_partition.lef]
+foreach {corner cells sram} {
+    slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+    fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+} {
+    set libs($corner) [list \
+        $platform/lib/$cells.lib \
+        $sram_kit/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram.lib \
+        $part_views/bti_partition_$corner.lib]
+}
+set rc_script $platform/setRC.tcl
+set site CoreSite
+
+# CELLS
+# The kit bars its plain clock gate, the hold cell and the strong reset flop. Scan flops come in
+# only by the scan swap, delay cells only by hold repair after the clock tree.
+set dont_use {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_sdf* sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+}
+# The top's units keep their borders in synthesis, so that paths and registers read by unit
+set synth_keep_modules {ahb_slave chord_fifo chord_store reduce4 step_div frame_seq em_out jtag_tap mbist_ctrl}
+set scan_flops {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# FLOORPLAN
+# The die is two partition widths and their channel across, at 1.3:1. The keep-out square for the
+# chip's monitor takes the north-east corner. The two spine memories lie along the sides of the
+# spine's west half, clear of the partitions' pins.
+set die_aspect 1.3
+set die_margin 20.0
+set channel_limit 30.0
+set keepout_size 160.0
+set memory_pattern RM_IHPSG13_1P_64x64*
+set memory_margin 10.0
+set memory_clearance 50.0
+set row_halo 10.0
+set row_min_width 20.0
+
+# PINS
+# West edge, from north to south at the spine's west end; south edge in the channel between
+# u_part1 and u_part2.
+set west_pin_groups {
+    {ahb_*}
+    {clk rst_n}
+    {em_*}
+    {acq_clk acq_rst_n}
+    {chord_*}
+}
+set south_pin_ports {jtag_* scan_* test_mode}
+set pin_clearance 10.0
+set channel_pin_clearance 1.0
+set pin_layers_across {Metal3 Metal5}
+set pin_layers_up {Metal2 Metal4}
+
+# POWER GRID
+set rail_width 0.44
+set spine_strap_width 2.0
+set spine_strap_rows 8
+set margin_strap_width 6.0
+set tap_length 200.0
+set tap_gap 10.0
+set tap_height 10.0
+set memory_strap_width 4.0
+set memory_strap_pitch 16.0
+
+# SCAN
+# The top's own chains, each on the registers of one clock. A chain never ends on the first
+# stage of a synchronizer.
+set scan_chains {
+    16 clk
+    17 clk
+    18 acq_clk
+    19 tck
+}
+set scan_column_width 20.0
+set synchronizer_first_stage {*.stage1}
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers Metal2-TopMetal1
