@@ -12,7 +12,7 @@ module stencil (
     input  logic [15:0] feed_value,
     input  logic [15:0] feed_weight,
 
-    // neighbours
+    // neighbors
     input  logic        edge_n_in_valid,
     input  logic [31:0] edge_n_in_data,
     input  logic        edge_s_in_valid,
@@ -41,8 +41,8 @@ module stencil (
     logic [15:0] south_in_data;
     logic [4:0]  north_count;
     logic [4:0]  south_count;
-    logic [31:0] north_row [16];        // neighbour's row 7, weight in 31:16
-    logic [15:0] south_row [16];        // neighbour's row 0
+    logic [31:0] north_row [16];        // neighbor's row 7, weight in 31:16, first in entry 0
+    logic [15:0] south_row [16];        // neighbor's row 0
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -63,7 +63,7 @@ module stencil (
         end
     end
 
-    // Values are counted as they come, because the neighbours' latency through the top is not fixed here.
+    // Values are counted as they come, because the neighbors' latency through the top is not fixed here.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             north_count <= 5'd0;
@@ -81,17 +81,6 @@ module stencil (
         end
     end
 
-    for (genvar column = 0; column < 16; column++) begin : g_edge_row
-        always_ff @(posedge clk) begin
-            if (north_in_valid && north_count == 5'(column)) begin
-                north_row[column] <= north_in_data;
-            end
-            if (south_in_valid && south_count == 5'(column)) begin
-                south_row[column] <= south_in_data;
-            end
-        end
-    end
-
     // SEQUENCE
     logic [1:0] state;
     logic [6:0] pixel;
@@ -105,6 +94,22 @@ module stencil (
     assign south_arrive = state == SOUTH && (south_count[4] || !has_south);
     assign north_arrive = state == NORTH && (north_count[4] || !has_north);
     assign arrive = main_arrive || south_arrive || north_arrive;
+
+    // Edge rows fill and drain as shift registers, since a tail only starts once all 16 are in.
+    always_ff @(posedge clk) begin
+        if ((north_in_valid && !north_count[4]) || north_arrive) begin
+            for (int entry = 0; entry < 15; entry++) begin
+                north_row[entry] <= north_row[entry+1];
+            end
+            north_row[15] <= north_in_data;
+        end
+        if ((south_in_valid && !south_count[4]) || south_arrive) begin
+            for (int entry = 0; entry < 15; entry++) begin
+                south_row[entry] <= south_row[entry+1];
+            end
+            south_row[15] <= south_in_data;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -155,11 +160,12 @@ module stencil (
         end
     end
 
-    for (genvar entry = 0; entry < 16; entry++) begin : g_own_row0
-        always_ff @(posedge clk) begin
-            if (main_arrive && row == 3'd0 && column == 4'(entry)) begin
-                own_row0[entry] <= feed_value;
+    always_ff @(posedge clk) begin
+        if ((main_arrive && row == 3'd0) || north_arrive) begin
+            for (int entry = 0; entry < 15; entry++) begin
+                own_row0[entry] <= own_row0[entry+1];
             end
+            own_row0[15] <= feed_value;
         end
     end
 
@@ -184,7 +190,7 @@ module stencil (
 
     // DIFFERENCES
     // An east term w[p-1] (s[p-1] - s[p]) and a north term w[p-16] (s[p-16] - s[p]) are formed per arrival.
-    // South arrivals finish row 7 against the south neighbour, north arrivals add row 0's north term.
+    // South arrivals finish row 7 against the south neighbor, north arrivals add row 0's north term.
     logic               east_enable;
     logic               north_enable;
     logic [15:0]        north_near;
@@ -203,12 +209,12 @@ module stencil (
             north_enable = row != 3'd0;
         end else if (south_arrive) begin
             north_enable = has_south;
-            north_far = south_row[tail_column];
+            north_far = south_row[0];
         end else if (north_arrive) begin
             north_enable = has_north;
-            north_near = own_row0[tail_column];
-            north_far = north_row[tail_column][15:0];
-            north_weight = north_row[tail_column][31:16];
+            north_near = own_row0[0];
+            north_far = north_row[0][15:0];
+            north_weight = north_row[0][31:16];
         end
         east_diff_next = east_enable ? 17'(signed'(value_prev)) - 17'(signed'(feed_value)) : 17'sd0;
         north_diff_next = north_enable ? 17'(signed'(north_near)) - 17'(signed'(north_far)) : 17'sd0;
@@ -219,7 +225,6 @@ module stencil (
     logic               diff_store;
     logic               diff_write;
     logic               diff_north;
-    logic [3:0]         diff_column;
     logic signed [16:0] east_diff;
     logic signed [16:0] north_diff;
     logic [15:0]        east_weight;
@@ -239,7 +244,6 @@ module stencil (
             diff_store <= main_arrive && row == 3'd1;
             diff_write <= (main_arrive && row[2:1] != 2'd0) || south_arrive || north_arrive;
             diff_north <= north_arrive;
-            diff_column <= main_arrive ? column : tail_column;
             east_diff <= east_diff_next;
             north_diff <= north_diff_next;
             east_weight <= east_enable ? weight_prev : 16'd0;
@@ -263,7 +267,6 @@ module stencil (
     logic               term_store;
     logic               term_write;
     logic               term_north;
-    logic [3:0]         term_column;
     logic signed [32:0] east_term;
     logic signed [32:0] north_term;
 
@@ -281,7 +284,6 @@ module stencil (
             term_store <= diff_store;
             term_write <= diff_write;
             term_north <= diff_north;
-            term_column <= diff_column;
             east_term <= east_term_next;
             north_term <= north_term_next;
         end
@@ -299,7 +301,7 @@ module stencil (
 
     assign east_wide = {{2{east_term[32]}}, east_term};
     assign north_wide = {{2{north_term[32]}}, north_term};
-    assign base = term_north ? row0_partial[term_column] : fifo[0];
+    assign base = term_north ? row0_partial[0] : fifo[0];
     assign sum_next = base + north_wide;
 
     always_ff @(posedge clk) begin
@@ -312,11 +314,12 @@ module stencil (
         end
     end
 
-    for (genvar entry = 0; entry < 16; entry++) begin : g_row0_partial
-        always_ff @(posedge clk) begin
-            if (term_valid && term_store && term_column == 4'(entry)) begin
-                row0_partial[entry] <= sum_next;
+    always_ff @(posedge clk) begin
+        if (term_valid && (term_store || term_north)) begin
+            for (int entry = 0; entry < 15; entry++) begin
+                row0_partial[entry] <= row0_partial[entry+1];
             end
+            row0_partial[15] <= sum_next;
         end
     end
 

@@ -49,7 +49,7 @@ module vector_unit (
     input  logic        weight_valid,
     input  logic [15:0] weight_value,
 
-    // neighbours
+    // neighbors
     input  logic        edge_n_in_valid,
     input  logic [31:0] edge_n_in_data,
     input  logic        edge_s_in_valid,
@@ -148,12 +148,24 @@ module vector_unit (
     logic signed [31:0] scaled_a;
     logic               scaled_b_valid;
     logic signed [31:0] scaled_b;
-    logic               beta_step;
 
     assign scale_a_valid = pipe_valid[2] && (mode_fwd || mode_update);
-    assign beta_step = mode_fwd_d && pipe_stencil[2];
-    assign scale_a_mantissa = mode_update ? alpha_mantissa : beta_step ? beta_mantissa : UNITY_MANTISSA;
-    assign scale_a_shift = mode_update ? alpha_shift : beta_step ? beta_shift : UNITY_SHIFT;
+
+    // The step is chosen a cycle ahead, so the multipliers start from flops.
+    always_ff @(posedge clk) begin
+        if (pipe_valid[1]) begin
+            if (mode_update) begin
+                scale_a_mantissa <= alpha_mantissa;
+                scale_a_shift <= alpha_shift;
+            end else if (mode_fwd_d && pipe_stencil[1]) begin
+                scale_a_mantissa <= beta_mantissa;
+                scale_a_shift <= beta_shift;
+            end else begin
+                scale_a_mantissa <= UNITY_MANTISSA;
+                scale_a_shift <= UNITY_SHIFT;
+            end
+        end
+    end
 
     step_scale u_scale_a (
         .clk       (clk),
