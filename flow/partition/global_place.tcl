@@ -1,0 +1,173 @@
+source flow/partition/settings.tcl
+source flow/partition/libraries.tcl
+read_db $build/6_scan.odb
+read_sdc $sdc_file
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_masters [dict values $scan_flops]
+
+# CLOCK ROOT
+# The root clock gate sits at the clk pin, so that the whole tree hangs below it.
+set clock_pin [$block findBTerm clk]
+lassign [$clock_pin getFirstPinLocation] found x y
+foreach iterm [[$clock_pin getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] in $clock_gate_cells} {
+        $gate setLocation $x [[$block getCoreArea] yMin]
+        puts "root clock gate [$gate getName] at the clk pin"
+    }
+}
+
+# READ CAPTURE
+# The macros give read data late in the cycle, so each bit's capture flop, and the few gates
+# of the wrapper's read enable before it, go right outside the halo at the pin; the legalizer then packs
+# them along the pin edge.
+proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1} {
+        return [[lindex $loads 0] getInst]
+    }
+    return ""
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MX"} {
+        set y [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    } else {
+        set y [expr {[$box yMin] - round(($macro_halo + $row_height) * $dbu)}]
+    }
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set cells {}
+        set net [$iterm getNet]
+        while {[llength $cells] < 4 && $net ne ""} {
+            set cell [single_load $net]
+            if {$cell eq ""} {
+                break
+            }
+            lappend cells $cell
+            set net [expr {[[$cell getMaster] getName] in $scan_masters ? "" : [output_of $cell]}]
+        }
+        if {![llength $cells] || [[[lindex $cells end] getMaster] getName] ni $scan_masters} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x
+        foreach cell $cells {
+            $cell setLocation $x $y
+        }
+        incr moved
+    }
+}
+puts "capture flops moved to their pins: $moved"
+
+# SCAN CHAINS
+set column [expr {round($scan_column_width * $dbu)}]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters} {
+        lassign [$inst getLocation] x y
+        set index [expr {$x / $column}]
+        set key [expr {$index % 2 ? -$y : $y}]
+        lappend flops [list $index $key [$inst getName] $inst]
+    }
+}
+set flops [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]] {lindex $flop 3}]
+
+# Each chain's net at a port, made where the RTL leaves the port open.
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName].scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Removes a net that drives nothing, with its driver, back through buffers to the tie cell.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            lappend drivers [$iterm getInst]
+        }
+        set next "NULL"
+        foreach driver $drivers {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set next [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+set count [llength $flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $count / $scan_chains}]
+    set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+    set members [lrange $flops $first $last]
+    if {[string match $synchronizer_first_stage [[lindex $members end] getName]]} {
+        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach inst $members {
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $block $inst]
+    }
+
+    # The RTL ties scan_out low; that tie, and any buffer behind it, go with their nets.
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $previous
+    remove_unloaded $tied
+    puts [format "chain %d: %d flops, %s to %s" $chain [llength $members] \
+        [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+
+write_db $build/7_global_place.odb

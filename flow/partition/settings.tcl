@@ -1,0 +1,116 @@
+set design bti_partition
+set sdc_file constraints/bti_partition.sdc
+set build $::env(FLOW_BUILD)
+set threads $::env(FLOW_THREADS)
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+# The SRAM views come from the kit's own folder, whose Liberty gives A_DOUT a load limit of 64 fF
+# where the flow platform's copy of the 512x64 view says 6.4e-14 pF.
+set macro_lefs [list \
+    $sram_kit/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $sram_kit/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+foreach {corner cells sram} {
+    slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+    typ  sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C
+    fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+} {
+    set libs($corner) [list \
+        $platform/lib/$cells.lib \
+        $sram_kit/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib \
+        $sram_kit/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib]
+}
+set rc_script $platform/setRC.tcl
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# SYNTHESIS
+# The units stay apart, so that every cell carries its unit's name into the layout.
+set synth_keep_modules {part_ctrl part_mbist geo_stream lane_array vector_unit recip_unit}
+
+# CELLS
+# The kit bars its plain clock gate, the hold cell and the strong reset flop. Scan flops come in
+# only by the scan swap, delay cells only by hold repair after the clock tree.
+set dont_use {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_sdf* sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+}
+set scan_flops {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set clock_gate_cells {sg13g2_slgcp_1}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# FLOORPLAN
+# Sizes in um. The width holds two geometry macros and their crossing channel. The height holds
+# the three macro rows and the two bands of logic between them, each band sized from its units'
+# cell area at the target utilization of the standard cells over the core less macros and halos.
+set utilization_target 63.0
+set die_width 1660.32
+set core_margin_x 10.56
+set core_margin_y 11.34
+set lane_band_height 396.0
+set vector_band_height 623.0
+
+# MACROS
+# Each row lists its macros from west to east by instance name, with the orientation that turns
+# their pin edge (south in R0) to the logic they feed: the geometry pairs face the lane band
+# between them, and the vector row faces the vector logic above it.
+set macro_rows {
+    upper  {{u_geo0 u_geo1} R0}
+    lower  {{u_geo2 u_geo3} MX}
+    vector {{u_wgt u_vec1 u_vec0} MX}
+}
+set macro_halo 5.0
+
+# PINS
+# Every port lies on the port edge (south in R0) at its inner (east) end, beside the vector row,
+# one pin every two tracks on the two upright layers. The groups run from the inner end outward
+# in the order of their partners along the spine.
+set pin_layers {Metal2 Metal4}
+set pin_order {
+    {clk rst_n seq_clk_en} seq_* bc_* red_* edge_* host_* bist_* {test_mode scan_*}
+}
+
+# POWER GRID
+# TopMetal1 straps are the partition's supply pins and feed the cell rails by via stacks. Over
+# each SRAM, Metal5 straps cross its upright Metal4 supply pins and join the TopMetal1 straps.
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 50.4
+set macro_strap_layer Metal5
+set macro_strap_width 2.2
+set macro_strap_pitch 10.0
+
+# SCAN
+# Chains are stitched along upright columns of this width, west to east, and cut into equal
+# parts. A chain never ends on the first stage of a synchronizer.
+set scan_chains 4
+set scan_column_width 20.0
+set synchronizer_first_stage {*.stage1*}
+
+# PLACEMENT
+set place_density 0.70
+set setup_margin 0.0
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too. Hold into the SRAMs needs a margin at the slow
+# corner, where their inputs ask for up to 1.05 ns.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_size 8
+set cts_max_skew 0.10
+set hold_margin 0.10
+
+# ROUTING
+# Metal2 is kept lighter for pin access, as it is where the cells' pins are reached.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
