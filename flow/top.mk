@@ -53,7 +53,7 @@ titanite_bti-check: $(TOP_BUILD)/7_place.def
 
 runs/titanite_bti_place.png: $(TOP_BUILD)/7_place.def $(TOP_FLOW)/picture.tcl
 	mkdir -p $(TOP_BUILD)/logs
-	PICTURE_DEF=$(TOP_BUILD)/7_place.def PICTURE_PNG=$@ \
+	FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(THREADS) PICTURE_DEF=$(TOP_BUILD)/7_place.def PICTURE_PNG=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl \
 	    > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/picture.log; exit 1; }
 

@@ -52,6 +52,12 @@ set channel [expr {$east_x - $core_x0 - $part_width}]
 set core_x1 [expr {$east_x + [snap_up $part_width $site_width]}]
 set die_width [expr {$core_x1 + $margin_x}]
 set core_height [snap_down [expr {$die_width / $die_aspect - 2 * $margin_y}] $row_height]
+set least_height [snap_up [expr {2 * $part_height + $spine_least}] $row_height]
+if {$core_height < $least_height} {
+    puts [format "partitions of %.2f um leave no %.0f um spine at %.2f:1, so the die is %.2f:1" \
+        $part_height $spine_least $die_aspect [expr {$die_width / ($least_height + 2 * $margin_y)}]]
+    set core_height $least_height
+}
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_height [expr {$core_y1 + $margin_y}]
 initialize_floorplan -site $site \

@@ -8,7 +8,7 @@ foreach lef $macro_lefs {
 read_def $::env(PICTURE_DEF)
 
 # The supply nets are left out, so that the cells in the spine show
-save_image -width 1400 \
+save_image -width 900 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)

@@ -20,6 +20,12 @@ report_worst_slack -max -digits 3 > $reports/7_place_wns.txt
 report_tns -max -digits 3 >> $reports/7_place_wns.txt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
     > $reports/7_place_setup.txt
+# Paths out of and into the partitions, the reduction among them
+set partitions [get_cells -filter "ref_name == bti_partition"]
+report_checks -path_delay max -from $partitions -group_path_count 10 -sort_by_slack -digits 3 \
+    > $reports/7_place_from_partitions.txt
+report_checks -path_delay max -to $partitions -group_path_count 10 -sort_by_slack -digits 3 \
+    > $reports/7_place_to_partitions.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_place_electrical.txt
 report_design_area > $reports/7_place_area.txt
 

@@ -46,10 +46,12 @@ set scan_flops {
 }
 
 # FLOORPLAN
-# The die is two partition widths and their channel across, at 1.3:1. The keep-out square for the
-# chip's monitor takes the north-east corner. The two spine memories lie along the sides of the
-# spine's west half, clear of the partitions' pins.
+# The die is two partition widths and their channel across, at 1.3:1, unless two partition heights
+# leave the spine less than its least height, which then sets the die height. The keep-out square
+# for the chip's monitor takes the north-east corner. The two spine memories lie along the sides
+# of the spine's west half, clear of the partitions' pins.
 set die_aspect 1.3
+set spine_least 370.0
 set die_margin 20.0
 set channel_limit 30.0
 set keepout_size 160.0
