@@ -29,7 +29,8 @@ set_design_rules -same_polarity
 # there. The RTL gates its register banks through clock_gate, whose te pin is scan_en.
 set_clock_gating -off
 
-# CONSTRAINTS
+# LINK
+link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
