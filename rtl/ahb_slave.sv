@@ -312,7 +312,7 @@ module ahb_slave (
         proj_rd_addr   <= phase_word[6:1];
 
         if (phase_window == WIN_GEOMETRY) begin
-            // word 32 p + c/2: partition p / 128, macro {g / 4, c / 4 mod 2}, word 128 (g mod 4) + p mod 128
+            // Word 32 p + c/2 goes to partition p / 128, macro {g / 4, c / 4 mod 2} and word 128 (g mod 4) + p mod 128
             part_req_part <= geometry_word[13:12];
             part_req_addr <= {1'b0, geometry_word[4], geometry_word[1], geometry_word[3:2],
                               geometry_word[11:5], geometry_word[0]};
@@ -475,7 +475,7 @@ module ahb_slave (
     end
 
     // STATUS, GEO_VALID AND COLD
-    // An event in the same cycle as a host write wins: a W1C write does not hide a new event, and
+    // An event wins over a host write in the same cycle. A W1C write does not hide a new event, and
     // a BIST run that ends as GEO_VALID is written still clears it.
     logic status_write;
     logic ctrl_write;

@@ -463,7 +463,7 @@ module frame_seq (
     end
 
     // COLD FLAG
-    // Set from reset; a request that arrives as a frame takes the flag still counts for the next
+    // Set by reset. A request in the cycle that a frame takes the flag still counts for the next frame.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cold_pending <= 1'b1;

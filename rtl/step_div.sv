@@ -6,7 +6,6 @@ module step_div (
     input  logic               start,
     input  logic signed [41:0] numerator,
     input  logic signed [41:0] denominator,
-    output logic               busy,
     output logic               done,         // one cycle, 15 cycles after start
     output logic [23:0]        mantissa,
     output logic signed [7:0]  exponent
@@ -109,6 +108,7 @@ module step_div (
     logic [43:0] divisor3;
     logic [41:0] remainder;
     logic [25:0] quotient;
+    logic        busy;
 
     clock_gate u_cg_load (
         .clk  (clk),
@@ -132,7 +132,7 @@ module step_div (
     end
 
     // RADIX-4 STEP
-    // The first step divides 2 Nn, so its digit is 1 to 3; later steps shift the remainder by two.
+    // The first step divides 2 Nn and gives a digit of 1 to 3. Later steps shift the remainder by two.
     logic [43:0] dividend;
     logic [44:0] less_one;
     logic [44:0] less_two;
@@ -171,6 +171,8 @@ module step_div (
         end
     end
 
+    assign busy = running | finished;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running    <= 1'b0;
@@ -182,8 +184,8 @@ module step_div (
 
             assert (!(start && busy)) else $error("step_div: start while a division is running");
 
-            // a remainder is always below the divisor, so it fits in 42 bits
-            if (running) begin
+            // a remainder is always below a normalized divisor, so it fits in 42 bits
+            if (running && !zero_held) begin
                 assert ((digit == 2'd0)
                         || ((digit == 2'd1) && (less_one[43:42] == 2'b00))
                         || ((digit == 2'd2) && (less_two[43:42] == 2'b00))
@@ -245,8 +247,6 @@ module step_div (
             done <= finished;
         end
     end
-
-    assign busy = running | finished;
 
 
 endmodule

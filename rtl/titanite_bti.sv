@@ -604,7 +604,6 @@ module titanite_bti (
     logic        step_start;
     logic [41:0] step_numerator;
     logic [41:0] step_denominator;
-    logic        step_busy;
     logic        step_done;
     logic [23:0] step_mantissa;
     logic [7:0]  step_exponent;
@@ -616,7 +615,6 @@ module titanite_bti (
         .start       (step_start),
         .numerator   (step_numerator),
         .denominator (step_denominator),
-        .busy        (step_busy),
         .done        (step_done),
         .mantissa    (step_mantissa),
         .exponent    (step_exponent)
@@ -799,7 +797,7 @@ module titanite_bti (
     // outer partitions have no neighbor on one side
     logic unused_inputs;
 
-    assign unused_inputs = &{1'b0, ahb_hburst, ahb_hprot, scan_in[19:16], step_busy,
+    assign unused_inputs = &{1'b0, ahb_hburst, ahb_hprot, scan_in[19:16],
                              edge_n_out_valid[0], edge_n_out_data[0],
                              edge_s_out_valid[3], edge_s_out_data[3]};
 
