@@ -5,12 +5,95 @@ read_sdc $sdc_file
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_masters [dict values $scan_flops]
+
+# BANDS
+# The geometry rows bound the bands: the lane band lies between them, the vector band below the
+# lower one. Global placement keeps each band's cells inside it, so that only the wires the
+# units need pass the lower row's channel. Cells of no listed unit follow the band that most of
+# their neighbours are in, and ports count for the vector band. Regions close their rows to every
+# other cell, so all cells are given a band, and the regions go once the cells are placed.
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend rows [[$inst getBBox] yMin] [$inst getBBox]
+    }
+}
+set lower [lindex [dict get $rows [lindex [lsort -integer [dict keys $rows]] 1]] 0]
+set upper [lindex [dict get $rows [lindex [lsort -integer [dict keys $rows]] end]] 0]
+
+set band {}
+set free {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach {side units} [list lane $lane_band_units vector $vector_band_units] {
+        foreach unit $units {
+            if {[string match "$unit.*" $name]} {
+                dict set band $inst $side
+                break
+            }
+        }
+    }
+    if {![dict exists $band $inst] && ![[$inst getMaster] isBlock]} {
+        lappend free $inst
+    }
+}
+# A free cell takes the band of most of its neighbours; nets of more than 64 pins run everywhere
+# anyway and do not count.
+foreach inst $free {
+    set votes [dict create lane 0 vector 0]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+            continue
+        }
+        dict incr votes vector [llength [$net getBTerms]]
+        foreach pin [$net getITerms] {
+            set other [$pin getInst]
+            if {$other ne $inst && [dict exists $band $other]} {
+                dict incr votes [dict get $band $other]
+            }
+        }
+    }
+    dict set band $inst [expr {[dict get $votes lane] > [dict get $votes vector] ? "lane" : "vector"}]
+}
+
+set boxes [list \
+    lane [list [$core xMin] [expr {[$lower yMax] + $halo}] [$core xMax] [expr {[$upper yMin] - $halo}]] \
+    vector [list [$core xMin] [$core yMin] [$core xMax] [expr {[$lower yMin] - $halo}]]]
+set regions {}
+set band_regions {}
+foreach {side box} $boxes {
+    set region [odb::dbRegion_create $block ${side}_band]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    dict set regions $side [odb::dbGroup_create $region ${side}_band]
+    lappend band_regions $region
+}
+dict for {inst side} $band {
+    if {![[$inst getMaster] isBlock]} {
+        [dict get $regions $side] addInst $inst
+    }
+}
+dict for {side group} $regions {
+    puts "$side band: [llength [$group getInsts]] cells"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+dict for {side group} $regions {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region $band_regions {
+    odb::dbRegion_destroy $region
+}
 
 # CLOCK ROOT
 # The root clock gate sits at the clk pin, so that the whole tree hangs below it.
@@ -88,14 +171,18 @@ foreach macro [$block getInsts] {
 puts "capture flops moved to their pins: $moved"
 
 # SCAN CHAINS
+# Flops are taken band by band from the port edge up, each band in upright columns that turn at
+# its edges.
 set column [expr {round($scan_column_width * $dbu)}]
+set edges [list [expr {[$lower yMin] - $halo}] [expr {[$upper yMin] - $halo}]]
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters} {
         lassign [$inst getLocation] x y
+        set band [llength [lmap edge $edges {expr {$y > $edge ? 1 : [continue]}}]]
         set index [expr {$x / $column}]
         set key [expr {$index % 2 ? -$y : $y}]
-        lappend flops [list $index $key [$inst getName] $inst]
+        lappend flops [list [expr {$band * 100000 + $index}] $key [$inst getName] $inst]
     }
 }
 set flops [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]] {lindex $flop 3}]

@@ -70,6 +70,12 @@ set macro_rows {
 }
 set macro_halo 5.0
 
+# BANDS
+# Units that global placement keeps in the lane band between the geometry rows, and in the
+# vector band below them; the lower geometry row's channel is the only way between the two.
+set lane_band_units {u_lanes u_geo_stream u_mbist.u_geo_march u_geo0 u_geo1 u_geo2 u_geo3}
+set vector_band_units {u_vector u_recip u_ctrl u_mbist.u_vec_march u_vec0 u_vec1 u_wgt}
+
 # PINS
 # Every port lies on the port edge (south in R0) at its inner (east) end, beside the vector row,
 # one pin every two tracks on the two upright layers. The groups run from the inner end outward
@@ -91,8 +97,9 @@ set macro_strap_width 2.2
 set macro_strap_pitch 10.0
 
 # SCAN
-# Chains are stitched along upright columns of this width, west to east, and cut into equal
-# parts. A chain never ends on the first stage of a synchronizer.
+# Chains are stitched band by band, from the port edge up, along upright columns of this width,
+# and cut into equal parts, so that few links cross a geometry row. A chain never ends on the
+# first stage of a synchronizer.
 set scan_chains 4
 set scan_column_width 20.0
 set synchronizer_first_stage {*.stage1*}
