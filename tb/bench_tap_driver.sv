@@ -80,6 +80,14 @@ module bench_tap_driver (
         trst_n = 1'b1;
     endtask
 
+    task automatic power_up_trst();
+        trst_n = 1'b0;
+        #(period_ns);
+        @(negedge tck);
+        #(drive_ns);
+        trst_n = 1'b1;
+    endtask
+
     // Test-Logic-Reset through TMS, then Run-Test/Idle
     task automatic reset_by_tms();
         bit unused;

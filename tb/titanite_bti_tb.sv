@@ -820,57 +820,40 @@ module titanite_bti_tb;
     endtask
 
     // POWER-UP
+    // The resets are asserted before the first clock edge, so a random start state never
+    // runs. They are asserted a second time because a zero start gives the reset
+    // synchronizers no falling edge in two-state simulation. With start=core, rst_n acts
+    // alone and the chord side is cleared only through its synchronized clear.
     task automatic power_up();
+        bit with_acq;
         u_ahb.set_period(clk_period_ns);
         u_monitor.set_period(clk_period_ns);
         u_sink.set_period(clk_period_ns);
         u_source.set_period(acq_period_ns);
+        with_acq = start_mode != "core";
 
-        // random start state, then reset
-        wait_clk(3);
-        checking = 1'b1;
+        #(1.0);
+        checking           = 1'b1;
         u_monitor.checking = 1'b1;
         u_sink.checking    = 1'b1;
-        u_source.checking  = start_mode != "acq";
-        u_tap.pulse_trst();
+        u_source.checking  = 1'b1;
+        for (int pass = 0; pass < 2; pass++) begin
+            if (pass == 1) begin
+                wait_clk(4);
+                #(1.5);
+            end
+            assert_core_reset();
+            if (with_acq) begin
+                assert_acq_reset();
+            end
+            fork
+                release_core_reset();
+                if (with_acq) release_acq_reset();
+                if (pass == 0) u_tap.power_up_trst();
+            join
+        end
         u_tap.checking = 1'b1;
         u_tap.reset_by_tms();
-
-        case (start_mode)
-            "core": begin
-                @(posedge clk);
-                #(1.5);
-                assert_core_reset();
-                release_core_reset();
-            end
-            "acq": begin
-                u_monitor.checking = 1'b0;
-                u_sink.checking    = 1'b0;
-                checking           = 1'b0;
-                u_source.checking  = 1'b1;
-                frame_blocked      = 1'b1;
-                acq_reset();
-                wait_clk(40);
-                u_monitor.checking = 1'b1;
-                u_sink.checking    = 1'b1;
-                checking           = 1'b1;
-                @(posedge clk);
-                #(1.5);
-                assert_core_reset();
-                release_core_reset();
-                frame_blocked = 1'b0;
-            end
-            default: begin
-                @(posedge clk);
-                #(1.5);
-                assert_core_reset();
-                assert_acq_reset();
-                fork
-                    release_core_reset();
-                    release_acq_reset();
-                join
-            end
-        endcase
         wait_clk(8);
     endtask
 
@@ -1555,7 +1538,8 @@ module titanite_bti_tb;
         send_frame(0, 1'b1);
         u_source.wait_empty();
         wait_clk(3000);
-        reg_expect(STATUS_ADDR, 32'h1 << BUSY_BIT, 32'h0, "STATUS.BUSY with GEO_VALID clear");
+        reg_expect(STATUS_ADDR, (32'h1 << BUSY_BIT) | (32'h1 << CHORD_PENDING_BIT), 32'h1 << CHORD_PENDING_BIT,
+                   "STATUS.BUSY and CHORD_PENDING with a frame waiting for the geometry");
         if (u_sink.frames_started != 1) begin
             fail("a frame ran without geometry");
         end
