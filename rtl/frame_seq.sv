@@ -24,6 +24,7 @@ module frame_seq (
     input  logic               host_busy,
     input  logic               bist_active,
     input  logic               bist_finished,
+    input  logic               wake_request,      // a BIST signature selection
     output logic               frame_take,
     output logic               frame_busy,        // from the start decision to the last beat
 
@@ -479,12 +480,14 @@ module frame_seq (
     logic       wake;
     logic [3:0] tail;
 
-    assign wake = frame_busy || host_busy || bist_active;
+    assign wake = frame_busy || host_busy || bist_active || wake_request;
 
+    // The partition clocks run in reset, so that every gated flop sees its reset with a running
+    // clock even when the reset was already low at power-up
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tail       <= '0;
-            seq_clk_en <= '0;
+            tail       <= CLOCK_TAIL;
+            seq_clk_en <= '1;
         end else begin
             if (wake) begin
                 tail <= CLOCK_TAIL;

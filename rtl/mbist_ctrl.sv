@@ -13,6 +13,7 @@ module mbist_ctrl (
     input  logic [3:0]  part_bist_done,
     input  logic [3:0]  part_bist_fail,
     output logic [2:0]  part_bist_sig_sel,
+    output logic        select_wake,      // partition clocks must run to load a new selection
     input  logic [63:0] part0_bist_sig,
     input  logic [63:0] part1_bist_sig,
     input  logic [63:0] part2_bist_sig,
@@ -75,8 +76,10 @@ module mbist_ctrl (
             toggle_seen       <= 1'b0;
             select            <= '0;
             part_bist_sig_sel <= '0;
+            select_wake       <= 1'b0;
         end else begin
             toggle_seen <= toggle;
+            select_wake <= (toggle != toggle_seen);
 
             if (toggle != toggle_seen) begin
                 select            <= status_select_tck;

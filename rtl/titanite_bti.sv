@@ -407,6 +407,7 @@ module titanite_bti (
     logic        select_toggle;
     logic        core_idle;
     logic        bist_active;
+    logic        select_wake;
     logic        bist_finished;
     logic        top_bist_en;
     logic        top_bist_men;
@@ -449,6 +450,7 @@ module titanite_bti (
         .part_bist_done    (part_bist_done),
         .part_bist_fail    (part_bist_fail),
         .part_bist_sig_sel (part_bist_sig_sel),
+        .select_wake       (select_wake),
         .part0_bist_sig    (part_bist_sig[0]),
         .part1_bist_sig    (part_bist_sig[1]),
         .part2_bist_sig    (part_bist_sig[2]),
@@ -727,6 +729,7 @@ module titanite_bti (
         .host_busy         (host_busy),
         .bist_active       (bist_active),
         .bist_finished     (bist_finished),
+        .wake_request      (select_wake),
         .frame_take        (frame_take),
         .frame_busy        (frame_busy),
         .seq_clk_en        (seq_clk_en),
