@@ -114,7 +114,9 @@ host access to a memory window, and a frame                    ERROR from frame 
                                                                never starts while a host access to a partition memory is in
                                                                flight
 register write, and a frame                                    accepted, with the configuration applied from the next frame
-MBIST_RUN, and a frame, an unfinished output or a host access  BIST waits until all have finished
+MBIST_RUN, and a frame, an unfinished output or a host access  BIST waits until all have finished, with ``STATUS.BIST_ACTIVE``
+                                                               set from the request, so no new frame starts and memory windows
+                                                               answer ERROR meanwhile
 ``em_ready`` stall, and the next frame                         the next frame waits
 chords, and a frame                                            chords stored in the spare half
 chords, and a reset                                            chords not accepted (``chord_ready`` low)

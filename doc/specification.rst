@@ -264,7 +264,7 @@ mode       set by                              purpose
 BIST
 ~~~~
 
-``MBIST_RUN`` loaded into the instruction register requests a run. ``mbist_ctrl`` starts it only when ``frame_seq`` is idle, the emissivity output has finished and no host access is in flight. A frame that is waiting to start then waits for BIST. On entry the partially stored or waiting chord frame is discarded, and chords accepted during and after BIST are discarded up to the next ``chord_last``. Every macro's enables are held low for one cycle before and after its ``A_BIST_EN`` changes. Host accesses to any memory window during BIST get an ERROR response.
+``MBIST_RUN`` loaded into the instruction register requests a run. ``mbist_ctrl`` starts it only when ``frame_seq`` is idle, the emissivity output has finished and no host access is in flight. A frame that is waiting to start then waits for BIST. On entry the partially stored or waiting chord frame is discarded, and chords accepted during and after BIST are discarded up to the next ``chord_last``. Every macro's enables are held low for one cycle before and after its ``A_BIST_EN`` changes. A run counts as active (``STATUS.BIST_ACTIVE``) from the request to its end, so while it waits for the frame no new frame starts and host accesses to any memory window get an ERROR response, as they do during the March.
 
 Each engine (one per partition, one for the two top macros) runs March C- on all its macros in parallel::
 
