@@ -84,7 +84,9 @@ dict for {side group} $regions {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer's own buffering stays off: its new buffers would belong to no band, and the bands'
+# regions leave them no rows. Repair after placement buffers instead.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 dict for {side group} $regions {
     foreach inst [$group getInsts] {
         $group removeInst $inst
