@@ -59,10 +59,10 @@ module sram_64x64 (
         read_pending <= (men & ren) | (bist_men & bist_ren);
     end
 
+    // No logic in front of the capture flop: A_DOUT holds the last read word between reads, and
+    // the gated clock only runs around accesses, so an unconditional capture keeps that word.
     always_ff @(posedge gclk) begin
-        if (read_pending) begin
-            rdata <= dout;
-        end
+        rdata <= dout;
     end
 
 endmodule
