@@ -1,0 +1,48 @@
+# Continuous integration: what every landing must pass. `make -f ci.mk ci` from a clean checkout.
+include Makefile
+-include tools/equiv.mk
+-include checks.mk
+
+CI_OUT := build/signoff
+CI_JOBS ?= 8
+
+# The last flow stage that each level reaches today; CI runs the flow that far.
+CI_PART_STAGE ?= place
+CI_TOP_STAGE ?= place
+CI_PART_DEF ?= $(PART_BUILD)/8_place.def
+CI_TOP_DEF ?= $(TOP_BUILD)/7_place.def
+
+ci: ci-model ci-function ci-flow ci-early ci-equiv ci-check
+	@echo "CI: every step passed"
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-equiv ci-check
+
+# REFERENCE MODEL
+ci-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# RTL, TESTBENCH AND MUTANTS
+ci-function:
+	signoff run signoff/bti_partition.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/ci-bti_partition-function
+	signoff run signoff/titanite_bti.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/ci-titanite_bti-function
+
+# FLOW AT FULL SIZE
+ci-flow:
+	$(MAKE) bti_partition-$(CI_PART_STAGE) bti_partition-views
+	$(MAKE) titanite_bti-$(CI_TOP_STAGE)
+
+# CONSTRAINTS ON THE PLACED LEVELS
+ci-early: ci-flow
+	signoff run signoff/bti_partition.toml --early $(CI_PART_DEF) -j $(CI_JOBS) --out $(CI_OUT)/ci-bti_partition-early
+	signoff run signoff/titanite_bti.toml --early $(CI_TOP_DEF) -j $(CI_JOBS) --out $(CI_OUT)/ci-titanite_bti-early
+
+# EQUIVALENCE OF THE LAST NETLISTS
+ci-equiv: ci-flow
+	$(MAKE) -f ci.mk bti_partition-equiv titanite_bti-equiv
+
+# FLOORPLAN, SCAN AND STAGE RESULTS
+ci-check: ci-flow
+	$(PYTHON) scripts/check_floorplan.py --def $(CI_PART_DEF) --settings $(PART_SETTINGS) --pending signoff/pending
+	$(PYTHON) scripts/check_top_floorplan.py --def $(CI_TOP_DEF) --pending signoff/pending
+	$(PYTHON) scripts/check_stage.py --pending signoff/pending bti_partition $(PART_BUILD)/reports titanite_bti $(TOP_BUILD)/reports

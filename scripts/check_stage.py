@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Fail on negative slack, overflow or router violations at the last stage a level reached."""
+import argparse
+import pathlib
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = set()
+    if path and pathlib.Path(path).exists():
+        for line in pathlib.Path(path).read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def listed(keys, level, check):
+    return any(k in keys for k in (f"{level}:{check}", f"{level}:*", f"{level}:{check}:*"))
+
+
+def last_stage(reports, suffix):
+    best = None
+    for path in reports.glob(f"*_{suffix}.txt"):
+        match = re.match(r"(\d+)_", path.name)
+        if match and (best is None or int(match.group(1)) > best[0]):
+            best = (int(match.group(1)), path)
+    return best[1] if best else None
+
+
+def worst_slack(path):
+    slacks = [float(m.group(1)) for m in re.finditer(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", path.read_text(), re.M)]
+    if not slacks:
+        raise ValueError(f"{path}: no slack line")
+    return min(slacks)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pending")
+    parser.add_argument("pairs", nargs="+", help="LEVEL REPORT_FOLDER ...")
+    args = parser.parse_args()
+    keys = pending_keys(args.pending)
+    failures = 0
+    for level, folder in zip(args.pairs[0::2], args.pairs[1::2]):
+        reports = pathlib.Path(folder)
+        for suffix, check in (("setup", "slack"), ("hold", "slack")):
+            path = last_stage(reports, suffix)
+            if path is None:
+                if suffix == "setup":
+                    print(f"FAIL {level}: no setup report in {reports}")
+                    failures += 1
+                continue
+            slack = worst_slack(path)
+            state = "ok" if slack >= 0 else ("listed" if listed(keys, level, check) else "FAIL")
+            print(f"{state:6} {level} {path.name}: worst {suffix} slack {slack:+.3f} ns")
+            failures += state == "FAIL"
+        for path in sorted(reports.glob("*_route_summary.txt")):
+            text = path.read_text()
+            for name, check in (("overflow", "routing"), ("violations", "routing")):
+                match = re.search(rf"^{name}\s+(\d+)", text, re.M)
+                if match is None:
+                    print(f"FAIL {level} {path.name}: no '{name}' line")
+                    failures += 1
+                    continue
+                count = int(match.group(1))
+                state = "ok" if count == 0 else ("listed" if listed(keys, level, check) else "FAIL")
+                print(f"{state:6} {level} {path.name}: {name} {count}")
+                failures += state == "FAIL"
+    print(f"{failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
