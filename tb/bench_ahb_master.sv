@@ -45,13 +45,13 @@ module bench_ahb_master (
     request_t   pending [$];
     request_t   address_item;
     request_t   data_item;
-    bit         address_busy;
-    bit         data_busy;
-    int         data_waits;
-    int         other_countdown;
+    bit         address_busy = 0;
+    bit         data_busy = 0;
+    int         data_waits = 0;
+    int         other_countdown = 0;
     bit         other_ready = 1'b1;
-    bit         scramble_unused;
-    int         next_tag;
+    bit         scramble_unused = 0;
+    int         next_tag = 0;
     result_t    results [int];
     event       completed;
 

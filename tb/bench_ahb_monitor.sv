@@ -15,15 +15,15 @@ module bench_ahb_monitor (
     real period_ns = 8.0;
     real sample_ns = 0.7;
 
-    bit  checking;
-    int  errors;
-    int  cycles_checked;
-    int  transfers_seen;
-    int  error_responses;
-    bit  active;            // a NONSEQ or SEQ transfer of this slave is in its data phase
-    bit  reading;
-    bit  error_started;
-    int  waits;
+    bit  checking = 0;
+    int  errors = 0;
+    int  cycles_checked = 0;
+    int  transfers_seen = 0;
+    int  error_responses = 0;
+    bit  active = 0;            // a NONSEQ or SEQ transfer of this slave is in its data phase
+    bit  reading = 0;
+    bit  error_started = 0;
+    int  waits = 0;
 
     task automatic set_period(input real period);
         period_ns = period;

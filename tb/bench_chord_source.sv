@@ -25,25 +25,25 @@ module bench_chord_source (
     real drive_ns  = 5.0;
     real sample_ns = 1.0;
 
-    bit     checking;
-    int     errors;
-    int     gap_percent;
+    bit     checking = 0;
+    int     errors = 0;
+    int     gap_percent = 0;
     chord_t queue [$];
     chord_t item;
-    bit     offering;
+    bit     offering = 0;
 
     // STATISTICS
-    int     accepted;
-    int     used_frames;           // used frames whose last chord was accepted
-    int     last_used_edge;        // clk_edges at the last chord of the latest used frame
-    int     accepted_while_full;
-    int     most_while_full;
-    int     ready_low_while_full;  // acq_clk cycles of chord_ready low while the spare half was full
-    int     ready_checks;
-    int     settle_count;
-    int     drain_count;
-    int     clear_countdown;
-    bit     clear_seen;
+    int     accepted = 0;
+    int     used_frames = 0;           // used frames whose last chord was accepted
+    int     last_used_edge = 0;        // clk_edges at the last chord of the latest used frame
+    int     accepted_while_full = 0;
+    int     most_while_full = 0;
+    int     ready_low_while_full = 0;  // acq_clk cycles of chord_ready low while the spare half was full
+    int     ready_checks = 0;
+    int     settle_count = 0;
+    int     drain_count = 0;
+    int     clear_countdown = 0;
+    bit     clear_seen = 0;
 
     task automatic set_period(input real period);
         period_ns = period;

@@ -19,34 +19,34 @@ module bench_em_sink (
     real drive_ns  = 2.0;
     real sample_ns = 0.5;
 
-    bit          checking;
-    int          errors;
+    bit          checking = 0;
+    int          errors = 0;
     logic [63:0] expected [BEATS * SLOTS];
     int          owed [$];          // slots of the frames whose output is due, in order
     int          slot = -1;         // slot of the frame on the stream
-    int          beat;
-    int          frame_errors;
+    int          beat = 0;
+    int          frame_errors = 0;
 
     // em_ready
     int          ready_mode = READY_ALWAYS;
     int          ready_percent = 100;
     int          stall_after_frame = -1;   // stall after the first beat of this frame number
-    int          stall_length;
-    int          stall_left;
+    int          stall_length = 0;
+    int          stall_left = 0;
 
     // handshake state
-    bit          holding;
-    logic [63:0] held_data;
-    logic        held_last;
+    bit          holding = 0;
+    logic [63:0] held_data = '0;
+    logic        held_last = 1'b0;
     int          quiet_cycles = QUIET_GAP;
 
     // STATISTICS
-    int          edges;
-    int          frames_started;
-    int          frames_done;
-    int          beats_checked;
-    int          last_done_edge;
-    int          cycles_low_checked;
+    int          edges = 0;
+    int          frames_started = 0;
+    int          frames_done = 0;
+    int          beats_checked = 0;
+    int          last_done_edge = 0;
+    int          cycles_low_checked = 0;
     event        frame_done;
 
     task automatic set_period(input real period);

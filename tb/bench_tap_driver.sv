@@ -10,10 +10,10 @@ module bench_tap_driver (
     real drive_ns  = 5.0;    // after the falling edge
     real sample_ns = 1.0;    // before the rising edge
 
-    bit  checking;
-    int  errors;
-    int  bits_sampled;
-    int  edge_checks;
+    bit  checking = 0;
+    int  errors = 0;
+    int  bits_sampled = 0;
+    int  edge_checks = 0;
     real last_fall_ns = -1.0;
     real last_trst_ns = -1.0;
 

@@ -69,14 +69,14 @@ module titanite_bti_tb;
     real tck_period_ns = 50.0;
     real acq_phase_ns  = 3.7139;
     real tck_phase_ns  = 11.2718;
-    real core_reset_ns;
-    real acq_reset_ns;
+    real core_reset_ns = 0.0;
+    real acq_reset_ns = 0.0;
 
     logic clk      = 1'b0;
     logic acq_clk  = 1'b0;
     logic jtag_tck = 1'b0;
 
-    bit clocks_ready;
+    bit clocks_ready = 0;
 
     initial begin
         wait (clocks_ready);
@@ -105,7 +105,7 @@ module titanite_bti_tb;
         end
     end
 
-    int clk_edges;
+    int clk_edges = 0;
     always @(posedge clk) begin
         clk_edges++;
     end
@@ -181,9 +181,9 @@ module titanite_bti_tb;
     );
 
     // BENCH COMPONENTS
-    bit checking;
-    int lost_frames;      // used frames that a reset killed
-    bit frame_blocked;    // the bench holds complete frames off (no geometry, BIST)
+    bit checking = 0;
+    int lost_frames = 0;      // used frames that a reset killed
+    bit frame_blocked = 0;    // the bench holds complete frames off (no geometry, BIST)
     int unfinished_frames;
     logic spare_full;
     logic drain_expected;
@@ -255,8 +255,8 @@ module titanite_bti_tb;
     string test_name;
     string cases_dir;
     string start_mode;
-    int    errors;
-    int    watchdog_us;
+    int    errors = 0;
+    int    watchdog_us = 0;
 
     task automatic fail(input string text);
         errors++;
@@ -308,8 +308,8 @@ module titanite_bti_tb;
 
     // IRQ CHECK
     int       irq_expect = IRQ_ANY;
-    int       irq_cycles_checked;
-    logic [2:0] irq_mask;
+    int       irq_cycles_checked = 0;
+    logic [2:0] irq_mask = '0;
 
     always begin
         @(posedge clk);
@@ -344,12 +344,12 @@ module titanite_bti_tb;
     logic [31:0] case_status  [3 * SLOTS];
     logic [63:0] signatures   [3];
     string       case_name;
-    int          case_frames;
-    bit          geometry_ones;   // the partitions hold the all-ones geometry
+    int          case_frames = 0;
+    bit          geometry_ones = 0;   // the partitions hold the all-ones geometry
 
     function automatic int count_lines(input string path);
         int    fd;
-        int    count;
+        int    count = 0;
         string line;
         fd = $fopen(path, "r");
         if (fd == 0) begin
@@ -408,9 +408,9 @@ module titanite_bti_tb;
 
     // AHB ACCESSES
     int   memory_latency [4] = '{-1, -1, -1, -1};   // geometry, solution, projection, chords
-    int   register_accesses;
-    int   memory_reads;
-    int   error_cases;
+    int   register_accesses = 0;
+    int   memory_reads = 0;
+    int   error_cases = 0;
 
     task automatic access(input bit selected, input logic [1:0] trans, input logic [19:0] addr, input bit write,
                           input logic [2:0] size, input logic [31:0] wdata, output bit lost, output bit error,
@@ -606,7 +606,7 @@ module titanite_bti_tb;
         bit          error;
         logic [31:0] rdata;
         int          waits;
-        int          bad;
+        int          bad = 0;
         done = 0;
         for (int i = 0; i < GEO_WORDS; i++) begin
             u_ahb.take(first_tag + i, lost, error, rdata, waits);
@@ -685,8 +685,8 @@ module titanite_bti_tb;
     endtask
 
     // FRAME RESULTS
-    int frames_at_reset;
-    int status_checks;
+    int frames_at_reset = 0;
+    int status_checks = 0;
 
     // bench_cycles is the bench's count from the last chord to em_last, or -1 where the frame had to wait
     task automatic check_frame_registers(input int frame, input int bench_cycles);
@@ -739,7 +739,7 @@ module titanite_bti_tb;
     endtask
 
     // RESETS
-    real reset_start_ns;
+    real reset_start_ns = 0.0;
 
     task automatic assert_core_reset();
         reset_start_ns = $realtime;
@@ -766,7 +766,7 @@ module titanite_bti_tb;
         release_core_reset();
     endtask
 
-    real acq_reset_start_ns;
+    real acq_reset_start_ns = 0.0;
 
     task automatic assert_acq_reset();
         acq_reset_start_ns = $realtime;
@@ -789,8 +789,8 @@ module titanite_bti_tb;
     endtask
 
     // An address phase in the first clk cycle after release, queued while rst_n is low
-    int first_write_tag;
-    int first_read_tag;
+    int first_write_tag = 0;
+    int first_read_tag = 0;
 
     task automatic queue_first_access();
         // after the fabric's own reset has flushed the bus
@@ -859,7 +859,7 @@ module titanite_bti_tb;
 
     // PROJECTION OF A FLAT x
     function automatic logic [63:0] flat_projection(input int chord, input logic [31:0] x_word);
-        longint total;
+        longint total = 0;
         longint operand;
         longint coefficient;
         operand = longint'($signed(x_word[31:16]));
@@ -906,7 +906,7 @@ module titanite_bti_tb;
     task automatic test_idle();
         logic [122:0] snapshot;
         logic [122:0] now;
-        int           moved;
+        int           moved = 0;
         start_case("idle", 3'b001);
         for (int f = 0; f < case_frames; f++) begin
             run_frame(f, 1'b0, "idle");
@@ -1110,11 +1110,11 @@ module titanite_bti_tb;
         settle_chords();
         run_frame(0, 1'b1, "reset_acq after a reset in mid-frame");
 
-        // with the chord stream idle
+        // with the chord stream idle, then one chord with chord_last and a frame straight behind it
         acq_reset();
-        send_tail();
-        settle_chords();
+        u_source.send($urandom, 1'b1, 1'b0);
         run_frame(0, 1'b1, "reset_acq after a reset between frames");
+        clear_status(32'h1 << CHORD_ERROR_BIT);
 
         // after the first chord of a frame
         accepted_at = u_source.accepted;
@@ -1370,6 +1370,19 @@ module titanite_bti_tb;
         reg_expect(STATUS_ADDR, (32'h1 << BUSY_BIT) | (32'h1 << EM_ACTIVE_BIT), 32'h0, "STATUS after the frame");
         reg_expect(W_NUM_ADDR, '1, 32'h0BAD_0BAD, "W_NUM written during the frame");
         reg_write(W_NUM_ADDR, case_config[4]);
+
+        // FRAME_DONE reaches ahb_irq only through its mask bit
+        set_irq_mask(3'b000);
+        wait_clk(10);
+        set_irq_mask(3'b110);
+        wait_clk(10);
+        if (irq_expect != IRQ_LOW) begin
+            fail("ahb_irq expected high with FRAME_DONE masked off");
+        end
+        set_irq_mask(3'b001);
+        if (irq_expect != IRQ_HIGH) begin
+            fail("ahb_irq expected low with FRAME_DONE set and enabled");
+        end
         clear_status(32'h1 << FRAME_DONE_BIT);
         reg_expect(STATUS_ADDR, 32'h1 << FRAME_DONE_BIT, 32'h0, "FRAME_DONE after writing 1");
 
