@@ -61,7 +61,7 @@ module titanite_bti_tb;
 
     // A frame starts within this many clk cycles of its last chord when nothing holds it
     localparam int START_SLACK   = 100;
-    localparam int FRAME_TIMEOUT = 250000;
+    localparam int FRAME_TIMEOUT = 120000;
 
     // CLOCKS
     real clk_period_ns = 8.0;
@@ -273,8 +273,19 @@ module titanite_bti_tb;
         return errors + u_monitor.errors + u_source.errors + u_sink.errors + u_tap.errors;
     endfunction
 
+    bit finished = 0;
+
     task automatic finish_run();
         int total;
+        if (finished) begin
+            return;
+        end
+        finished           = 1'b1;
+        checking           = 1'b0;
+        u_monitor.checking = 1'b0;
+        u_sink.checking    = 1'b0;
+        u_source.checking  = 1'b0;
+        u_tap.checking     = 1'b0;
         $display("CHECKED %0d output beats in %0d frames, %0d clk cycles of em_valid low",
                  u_sink.beats_checked, u_sink.frames_done, u_sink.cycles_low_checked);
         $display("CHECKED %0d chords accepted, chord_ready in %0d acq_clk cycles, at most %0d accepted with the spare half full",
@@ -291,6 +302,8 @@ module titanite_bti_tb;
             $display("BENCH FAIL");
         end
         $finish;
+        // nothing may print after the verdict
+        wait (0);
     endtask
 
     task automatic abort_run(input string text);
