@@ -98,10 +98,13 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 # second pass joins the Metal5 and TopMetal2 shapes drawn below.
 pdngen -dont_add_pins
 
-# Over the partitions, where the grid leaves them out, the same straps are drawn on the pins
+# Over the partitions, where the grid leaves them out, the same straps are drawn on the pins.
+# Those under the keep-out stop one spacing short of it, since metal that touches its obstruction
+# counts as a short.
+set keepout_spacing [[$tech findLayer TopMetal1] getSpacing]
 foreach strap $straps {
     lassign $strap net x0 x1
-    set y1 [expr {$x1 > $keepout_x ? $keepout_y : $die_height}]
+    set y1 [expr {$x1 > $keepout_x ? $keepout_y - [um $keepout_spacing] : $die_height}]
     add_box $net TopMetal1 $x0 0.0 $x1 $y1
 }
 
