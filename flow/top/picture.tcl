@@ -1,4 +1,4 @@
-# Run by openroad, which reads the DEF of the placed top.
+# Run by openroad, which reads the DEF of the placed or routed top.
 source flow/top/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -7,8 +7,14 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply nets are left out, so that the cells in the spine show
-save_image -width 900 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(PICTURE_PNG)
+# The supply nets are left out, so that the cells and wires in the spine show. The renderer skips
+# cells under a pixel, so the picture is drawn large and scaled down afterwards.
+set hidden {Nets/Power Nets/Ground}
+if {$::env(PICTURE_WIRES) eq "0"} {
+    lappend hidden Nets/Signal Nets/Clock
+}
+set options {}
+foreach name $hidden {
+    lappend options -display_option [list $name false]
+}
+save_image -width 2400 {*}$options $::env(PICTURE_PNG)

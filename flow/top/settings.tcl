@@ -28,6 +28,7 @@ foreach {corner cells sram} {
         $part_views/bti_partition_$corner.lib]
 }
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite
 
 # CELLS
@@ -103,3 +104,36 @@ set synchronizer_first_stage {*.stage1}
 # PLACEMENT
 set place_density 0.60
 set signal_layers Metal2-TopMetal1
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too. The clock enters at the west end and runs about
+# 1.7 mm along the spine to the partitions' pins at its centre, so the trunk is buffered every
+# 200 um. Hold into the SRAMs needs a margin at the slow corner.
+set clock_layers Metal3-TopMetal1
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_size 8
+set cts_buffer_distance 200.0
+set cts_max_skew 0.15
+set hold_margin 0.10
+
+# ROUTING
+# Metal2 is kept lighter for pin access. The router's result follows its thread count, so the
+# count is fixed here and not taken from the session.
+set routing_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The top keeps off the partitions' own layers, and reaches their pins over a strip along the port
+# edge as deep as the pins and this spacing.
+set partition_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1}
+set partition_pin_layers {Metal2 Metal4}
+set partition_pin_spacing 0.5
+set route_threads 8
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# ECO
+# A round of repair on the extracted layout runs only where slack falls below these
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
+
+# FINISH
+# Fill cells only, since the kit's decap cells break Metal1 spacing against the wires
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,45 @@
+source flow/top/settings.tcl
+source flow/top/libraries.tcl
+source flow/top/antennas.tcl
+read_db $build/9_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_dont_use sg13g2_dlygate*
+
+set block [ord::get_db_block]
+set reports $build/reports
+
+# EXTRACTION
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_worst_slack -max -digits 3 > $reports/10_eco_before.txt
+report_worst_slack -min -digits 3 >> $reports/10_eco_before.txt
+report_tns -max -digits 3 >> $reports/10_eco_before.txt
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "extracted: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+
+# ECO ROUND
+# Repair on the extracted wires, then route what changed
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
+    global_route -start_incremental
+    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+    puts "partition antenna diodes: [protect_partition_nets]"
+    detailed_placement
+    global_route -end_incremental
+    set_thread_count $route_threads
+    detailed_route -output_drc $reports/10_eco_drc.rpt
+    set_thread_count $threads
+    check_antennas -report_file $reports/10_eco_antennas.txt
+    extract_parasitics -ext_model_file $rcx_rules -for_timing
+} else {
+    puts "no ECO round: the extracted layout meets both margins"
+}
+
+# REPORTS
+report_worst_slack -max -digits 3 > $reports/10_eco_wns.txt
+report_worst_slack -min -digits 3 >> $reports/10_eco_wns.txt
+report_tns -max -digits 3 >> $reports/10_eco_wns.txt
+
+write_db $build/10_eco.odb
