@@ -28,7 +28,11 @@ TOP_STAGES := \
     4_grid:grid:3_pins.odb \
     5_scan:scan:4_grid.odb \
     6_global_place:global_place:5_scan.odb \
-    7_place:place:6_global_place.odb
+    7_place:place:6_global_place.odb \
+    8_cts:cts:7_place.odb \
+    9_route:route:8_cts.odb \
+    10_eco:eco:9_route.odb \
+    11_finish:finish:10_eco.odb
 
 define top_stage
 $(TOP_BUILD)/stamps/$(1).sha: $(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(TOP_BUILD)/$(3) FORCE
@@ -46,17 +50,68 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(word 1,$(subst :, ,$(sta
 $(TOP_BUILD)/7_place.def: $(TOP_BUILD)/7_place.odb
 	@test -f $@
 
+# FINAL VIEWS
+# Sign-off reads the synthesized netlist under the design's own name
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/11_finish.odb
+	@test -f $@
+
+# The partition's layout is merged where it exists; without it the GDS is not written
+TOP_KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TOP_GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(TOP_KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(TOP_PART_VIEWS)/bti_partition.lef
+TOP_GDS_CELLS := $(TOP_KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(TOP_KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+TOP_PART_GDS ?= build/bti_partition/final/bti_partition.gds
+
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/merge_gds.py $(TOP_PART_GDS)
+	$(PYTHON) $(TOP_FLOW)/merge_gds.py --def $< --lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --cells ,$(TOP_GDS_CELLS)) \
+	    --block bti_partition=$(TOP_PART_GDS) --top $(TOP) --out $@ > $(TOP_BUILD)/logs/12_gds.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/12_gds.log; exit 1; }
+
+titanite_bti-final: $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/final/$(TOP).def
+titanite_bti-gds: $(TOP_BUILD)/final/$(TOP).gds
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, the partition's on each of its four instances. The
+# flows write one nominal SPEF a level; sign-off's parasitics/CORNER.spef can be given instead.
+TOP_PART_FINAL ?= build/bti_partition/final
+FLAT_PART_NETLIST ?= $(TOP_PART_FINAL)/bti_partition.v
+FLAT_PART_SPEF_SLOW ?= $(TOP_PART_FINAL)/bti_partition.spef
+FLAT_PART_SPEF_FAST ?= $(FLAT_PART_SPEF_SLOW)
+FLAT_TOP_SPEF_SLOW ?= $(TOP_BUILD)/final/$(TOP).spef
+FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_SPEF_SLOW)
+
+titanite_bti-flat: $(TOP_BUILD)/final/$(TOP).def
+	$(call layout,scripts/flat_timing.tcl,$(TOP_BUILD),flat_timing,FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+	    FLAT_PART_SPEF_SLOW=$(FLAT_PART_SPEF_SLOW) FLAT_PART_SPEF_FAST=$(FLAT_PART_SPEF_FAST) \
+	    FLAT_TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) FLAT_TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST))
+	cat $(TOP_BUILD)/reports/flat_timing.txt
+
 # CHECKS AND PICTURES
 titanite_bti-check: $(TOP_BUILD)/7_place.def
 	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/7_place.def --settings $(TOP_SETTINGS) \
 	    --lef $(TOP_PART_VIEWS)/bti_partition.lef
 
+# The router draws no picture, so OpenROAD renders the DEF, which is then scaled down and its
+# colours cut to keep the committed file small.
+define top_picture
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(THREADS) PICTURE_DEF=$(1) PICTURE_PNG=$(TOP_BUILD)/reports/$(2).png \
+	    PICTURE_WIRES=$(3) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	    > $(TOP_BUILD)/logs/picture_$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/picture_$(2).log; exit 1; }
+	convert $(TOP_BUILD)/reports/$(2).png -resize 1000x -colors 64 $@
+endef
+
 runs/titanite_bti_place.png: $(TOP_BUILD)/7_place.def $(TOP_FLOW)/picture.tcl
-	mkdir -p $(TOP_BUILD)/logs
-	FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(THREADS) PICTURE_DEF=$(TOP_BUILD)/7_place.def PICTURE_PNG=$@ \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl \
-	    > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	$(call top_picture,$<,place,0)
 
-titanite_bti-picture: runs/titanite_bti_place.png
+runs/titanite_bti_route.png: $(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/picture.tcl
+	$(call top_picture,$<,route,1)
 
-.PHONY: titanite_bti-synth titanite_bti-check titanite_bti-picture
+titanite_bti-picture: runs/titanite_bti_place.png runs/titanite_bti_route.png
+
+.PHONY: titanite_bti-synth titanite_bti-check titanite_bti-picture titanite_bti-final titanite_bti-gds titanite_bti-flat
