@@ -37,6 +37,40 @@ sdc = ["constraints/titanite_bti.sdc"]
 name = "shift"
 sdc = ["constraints/titanite_bti.sdc"]
 
+# BIST runs the functional interfaces at their functional budgets.
+[[timing.port]]
+name = "ahb_*"
+modes = ["bist"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "em_*"
+modes = ["bist"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "chord_*"
+modes = ["bist"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+# Clocks, resets, scan ports, and every port in shift mode: the fabric's buffer and load, and at
+# least a quarter of the 8 ns period outside.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
