@@ -128,6 +128,9 @@ set partition_pin_spacing 0.5
 set route_threads 8
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+# A partition pin or a gate that it drives counts as protected by a diode on its net this close,
+# since legalizing moves the diodes at the partitions' edges up to about 45 um
+set antenna_reach 50.0
 
 # ECO
 # A round of repair on the extracted layout runs only where slack falls below these
