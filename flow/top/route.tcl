@@ -61,12 +61,13 @@ report_worst_slack -min -digits 3 >> $reports/9_groute_wns.txt
 report_tns -max -digits 3 >> $reports/9_groute_wns.txt
 
 # REPAIR
-global_route -start_incremental
+# The repaired design is routed globally again in whole, since an incremental route left
+# overflow at the spine's centre, where the partitions' pins meet.
 repair_timing -setup -hold -hold_margin $hold_margin
 puts "partition antenna diodes: [protect_partition_nets]"
 detailed_placement
-global_route -end_incremental
 check_placement
+global_route -congestion_report_file $reports/9_congestion_repaired.rpt
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
