@@ -114,4 +114,8 @@ runs/titanite_bti_route.png: $(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/picture.t
 
 titanite_bti-picture: runs/titanite_bti_place.png runs/titanite_bti_route.png
 
-.PHONY: titanite_bti-synth titanite_bti-check titanite_bti-picture titanite_bti-final titanite_bti-gds titanite_bti-flat
+titanite_bti-early: $(TOP_BUILD)/7_place.def
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/7_place.def
+
+.PHONY: titanite_bti-synth titanite_bti-check titanite_bti-picture titanite_bti-early titanite_bti-final \
+    titanite_bti-gds titanite_bti-flat
