@@ -75,6 +75,7 @@ module scan_shift_tb;
         int seed;
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("test_mode=%b", test_mode));
         void'($urandom(seed));
         for (int c = 0; c < CHAINS; c++) begin
             for (int i = 0; i < PATTERN; i++) begin

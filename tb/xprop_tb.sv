@@ -33,10 +33,11 @@ module xprop_tb;
     end
 
     // DESIGN
-    // Every input is defined from time 0 and the resets are asserted before the first edge.
-    logic        rst_n       = 1'b0;
-    logic        acq_rst_n   = 1'b0;
-    logic        jtag_trst_n = 1'b0;
+    // Every input is defined from time 0. The resets fall before the first clock edge, so that
+    // their asynchronous clear runs before any flop is clocked.
+    logic        rst_n       = 1'b1;
+    logic        acq_rst_n   = 1'b1;
+    logic        jtag_trst_n = 1'b1;
     logic        ahb_hsel    = 1'b0;
     logic [19:0] ahb_haddr   = '0;
     logic [1:0]  ahb_htrans  = '0;
@@ -77,12 +78,14 @@ module xprop_tb;
     int  unknown_samples;
     int  samples;
     bit  checking;
+    bit  reported [string];
 
     task automatic unknown(input string name, input logic value);
         samples++;
         if ($isunknown(value)) begin
             unknown_samples++;
-            if (unknown_samples <= 20) begin
+            if (unknown_samples <= 20 || !reported.exists(name)) begin
+                reported[name] = 1;
                 $display("%0.1f ns: %s is %b", $realtime, name, value);
             end
         end
@@ -234,6 +237,10 @@ module xprop_tb;
         int           cycles;
 
         // resets held past every minimum length, each released in its own domain
+        #(1.0);
+        rst_n       = 1'b0;
+        acq_rst_n   = 1'b0;
+        jtag_trst_n = 1'b0;
         @(posedge clk);
         checking = 1'b1;
         #(200.0);
@@ -271,13 +278,20 @@ module xprop_tb;
 
         // one frame of chords, held in the spare half because frames are not enabled
         for (int c = 0; c < 64; c++) begin
+            int waits;
             @(negedge acq_clk);
             chord_valid = 1'b1;
             chord_data  = 32'(c * 1000);
             chord_last  = c == 63;
+            waits = 0;
             do begin
                 @(posedge acq_clk);
-            end while (chord_ready !== 1'b1);
+                waits++;
+            end while (chord_ready !== 1'b1 && waits < 200);
+            if (waits >= 200) begin
+                fail($sformatf("chord %0d not taken in 200 acq_clk cycles", c));
+                break;
+            end
         end
         @(negedge acq_clk);
         chord_valid = 1'b0;

@@ -1,0 +1,36 @@
+# LIBRARIES
+# Power is read at the typical corner, with the SRAMs' own Liberty tables.
+foreach lib $::env(POWER_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(POWER_DB)
+read_sdc $::env(POWER_SDC)
+
+# PARASITICS
+# The placed database has no routes, so wires are estimated from placement.
+source $::env(POWER_RC)
+estimate_parasitics -placement
+
+# ACTIVITY
+# Pins the activity file leaves out would otherwise take a default toggle rate.
+set_power_activity -input -activity 0.0
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
+report_activity_annotation
+
+# REPORT
+report_power
+report_power -digits 4 -format json > $::env(POWER_REPORT)
+
+# MACROS
+set blocks {}
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend blocks [$inst getName]
+        lappend masters "\"[$inst getName]\": \"[[$inst getMaster] getName]\""
+    }
+}
+report_power -instances [get_cells $blocks] -digits 4 -format json > $::env(POWER_REPORT).macros
+set out [open $::env(POWER_REPORT).masters w]
+puts $out "\{[join $masters ", "]\}"
+close $out
