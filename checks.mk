@@ -3,7 +3,7 @@
 # in its own folder, so that a flow running at the same time cannot change what it reads.
 include tools/sim.mk
 
-DFT := build/dft
+DFT ?= build/dft
 DFT_THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow

@@ -20,7 +20,8 @@ def level_counts(graph):
     return flops, gated
 
 
-# Every load reached from the clock port through buffers must be a gate's clock pin.
+# Every load reached from the clock port through buffers must be a gate's clock pin; cells with
+# no output (antenna diodes) load the net but pass nothing on.
 def root_gate_problems(graph, port):
     problems = []
     gates = 0
@@ -36,6 +37,8 @@ def root_gate_problems(graph, port):
                 problems.append("%s reaches output port %s ungated" % (port, pin))
                 continue
             cell = graph.cell(load)
+            if not cell.outputs():
+                continue
             if cell.clock_gate and pin == "CLK":
                 gates += 1
             elif cell.is_buffer() or cell.is_inverter():
