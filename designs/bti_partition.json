@@ -67,6 +67,7 @@
       "+test=reset_core",
       "+test=reset_acq",
       "+test=reset_all",
+      "+test=reset_all +start=core",
       "+test=ahb",
       "+test=bist",
       "+test=zero"

@@ -63,6 +63,9 @@ module titanite_bti_tb;
     localparam int START_SLACK   = 100;
     localparam int FRAME_TIMEOUT = 120000;
 
+    // March C- takes ten operations a word of the deepest macro
+    localparam int MARCH_CYCLES = 10 * 512;
+
     // CLOCKS
     real clk_period_ns = 8.0;
     real acq_period_ns = 25.0;
@@ -1466,7 +1469,7 @@ module titanite_bti_tb;
         logic [71:0] status;
         logic [31:0] data;
         logic [63:0] want;
-        int          start;
+        int          output_end;
         string       path;
 
         path = {cases_dir, "/mbist_signatures.hex"};
@@ -1505,29 +1508,65 @@ module titanite_bti_tb;
         wait_status_bit(BUSY_BIT, 1'b1, 20000, "bist frame start");
         irq_expect = IRQ_ANY;
         u_tap.shift_ir(IR_MBIST_RUN, captured);
+        wait_status_bit(BIST_ACTIVE_BIT, 1'b1, 40, "STATUS.BIST_ACTIVE after the MBIST_RUN request");
+        if (u_sink.frames_done != 0) begin
+            fail("the frame ahead of BIST ended before the request was seen, so the wait is untested");
+        end
+
+        // while the request waits: memory windows refused, and a complete chord frame offered
+        expect_error(GEOMETRY_BASE + 20'h40, 1'b0, WORD, "geometry read while BIST waits");
+        expect_error(GEOMETRY_BASE + 20'h40, 1'b1, WORD, "geometry write while BIST waits");
+        expect_error(SOLUTION_BASE, 1'b0, WORD, "SOLUTION read while BIST waits");
+        expect_error(PROJECTION_BASE, 1'b0, WORD, "PROJECTION read while BIST waits");
+        expect_error(CHORDS_BASE, 1'b0, WORD, "CHORDS read while BIST waits");
+        send_frame(1, 1'b0);
         while (u_sink.frames_done == 0) begin
             reg_read(STATUS_ADDR, data);
-            if (data[BIST_ACTIVE_BIT]) begin
-                fail("STATUS.BIST_ACTIVE set before the frame's output finished");
+            if (u_sink.frames_done != 0) begin
                 break;
             end
-            wait_clk(100);
+            if (data[BIST_ACTIVE_BIT] !== 1'b1 || data[BIST_DONE_BIT] !== 1'b0 || data[BUSY_BIT] !== 1'b1) begin
+                fail($sformatf("STATUS %08h while BIST waits for the frame, expected BIST_ACTIVE and BUSY", data));
+                break;
+            end
+            wait_clk(20);
         end
         wait_frames(1, "frame ahead of BIST");
-        wait_status_bit(BIST_ACTIVE_BIT, 1'b1, 2000, "BIST start after the frame");
+        output_end = u_sink.last_done_edge;
         frame_blocked = 1'b1;
 
-        // during BIST: memory windows refused, chords discarded
-        expect_error(GEOMETRY_BASE + 20'h40, 1'b0, WORD, "geometry read during BIST");
-        expect_error(GEOMETRY_BASE + 20'h40, 1'b1, WORD, "geometry write during BIST");
-        expect_error(SOLUTION_BASE, 1'b0, WORD, "SOLUTION read during BIST");
-        expect_error(PROJECTION_BASE, 1'b0, WORD, "PROJECTION read during BIST");
-        expect_error(CHORDS_BASE, 1'b0, WORD, "CHORDS read during BIST");
+        // during the March: memory windows refused, chords discarded
+        expect_error(GEOMETRY_BASE + 20'h80, 1'b0, WORD, "geometry read during BIST");
+        expect_error(GEOMETRY_BASE + 20'h80, 1'b1, WORD, "geometry write during BIST");
+        expect_error(SOLUTION_BASE + 20'h7FC, 1'b0, WORD, "SOLUTION read during BIST");
+        expect_error(PROJECTION_BASE + 20'h1FC, 1'b0, WORD, "PROJECTION read during BIST");
+        expect_error(CHORDS_BASE + 20'hFC, 1'b0, WORD, "CHORDS read during BIST");
         reg_expect(ID_ADDR, '1, ID_VALUE, "ID during BIST");
         send_decoy(1'b1);
-        start = clk_edges;
-        wait_status_bit(BIST_ACTIVE_BIT, 1'b0, 200000, "BIST run");
-        $display("bist: March C- ran for about %0d clk cycles after the bench saw it start", clk_edges - start);
+
+        // The March starts only after em_last, so BIST ends no sooner than the longest March after it
+        forever begin
+            reg_read(STATUS_ADDR, data);
+            if (!data[BIST_ACTIVE_BIT]) begin
+                break;
+            end
+            if (data[BUSY_BIT] || data[BIST_DONE_BIT]) begin
+                fail($sformatf("STATUS %08h during BIST, expected neither BUSY nor BIST_DONE", data));
+                break;
+            end
+            if (clk_edges - output_end > MARCH_CYCLES + 2000) begin
+                abort_run("BIST did not end after the frame's output");
+            end
+            wait_clk(20);
+        end
+        $display("bist: BIST_ACTIVE fell %0d clk cycles after em_last", clk_edges - output_end);
+        if (clk_edges - output_end < MARCH_CYCLES) begin
+            fail($sformatf("BIST ended %0d cycles after em_last, sooner than a March C- of the 512x64 (%0d)",
+                           clk_edges - output_end, MARCH_CYCLES));
+        end
+        if (u_sink.frames_started != 1) begin
+            fail("a frame started while BIST waited or ran");
+        end
         reg_read(STATUS_ADDR, data);
         if (!data[BIST_DONE_BIT]) begin
             fail("STATUS.BIST_DONE clear after the run");
@@ -1558,6 +1597,8 @@ module titanite_bti_tb;
 
         // no frame until the geometry is reloaded
         reg_expect(CTRL_ADDR, CTRL_GEO_VALID, 32'h0, "CTRL.GEO_VALID after BIST");
+        reg_expect(STATUS_ADDR, (32'h1 << BUSY_BIT) | (32'h1 << CHORD_PENDING_BIT), 32'h0,
+                   "STATUS.CHORD_PENDING after BIST, with the frame offered while it waited discarded");
         reg_write(CTRL_ADDR, CTRL_ENABLE);
         send_tail();
         settle_chords();
