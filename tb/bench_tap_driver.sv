@@ -126,4 +126,37 @@ module bench_tap_driver (
         tick(1'b0, 1'b0, out, 1'b0);
     endtask
 
+    // A shift that stops in Pause-IR or Pause-DR after first_bits bits, then resumes through
+    // Exit2, or goes from Exit2 straight to Update when every bit is already in
+    task automatic shift_paused(input bit ir, input int length, input logic [71:0] data_in, input int first_bits,
+                                input int pause_cycles, output logic [71:0] data_out);
+        bit out;
+        data_out = '0;
+        tick(1'b1, 1'b0, out, 1'b0);
+        if (ir) begin
+            tick(1'b1, 1'b0, out, 1'b0);
+        end
+        tick(1'b0, 1'b0, out, 1'b0);
+        tick(1'b0, 1'b0, out, 1'b0);
+        for (int i = 0; i < first_bits; i++) begin
+            tick(i == first_bits - 1, data_in[i], out, 1'b1);
+            data_out[i] = out;
+        end
+
+        repeat (pause_cycles) begin
+            tick(1'b0, 1'b0, out, 1'b0);
+        end
+        tick(1'b1, 1'b0, out, 1'b0);
+
+        if (first_bits < length) begin
+            tick(1'b0, 1'b0, out, 1'b0);
+            for (int i = first_bits; i < length; i++) begin
+                tick(i == length - 1, data_in[i], out, 1'b1);
+                data_out[i] = out;
+            end
+        end
+        tick(1'b1, 1'b0, out, 1'b0);
+        tick(1'b0, 1'b0, out, 1'b0);
+    endtask
+
 endmodule

@@ -877,15 +877,9 @@ module titanite_bti_tb;
     function automatic logic [63:0] flat_projection(input int chord, input logic [31:0] x_word);
         longint total = 0;
         longint operand;
-        longint coefficient;
         operand = longint'($signed(x_word[31:16]));
         for (int p = 0; p < PIXELS; p++) begin
-            if (geometry_ones) begin
-                coefficient = 65535;
-            end else begin
-                coefficient = longint'(chord % 2 == 1 ? geometry[32 * p + chord / 2][31:16] : geometry[32 * p + chord / 2][15:0]);
-            end
-            total += coefficient * operand;
+            total += coefficient(chord, p) * operand;
         end
         return 64'(total);
     endfunction
@@ -898,6 +892,309 @@ module titanite_bti_tb;
         end
         total = longint'($signed(x_word)) * PIXELS;
         u_sink.set_beat(BENCH_SLOT, PIXELS / 2, 64'(total));
+    endtask
+
+    // BENCH MODEL
+    // A frame from any checked x, by the specification's arithmetic, for settings that no case uses
+    localparam int COLUMNS = 16;
+    localparam int ROWS    = 32;
+
+    typedef struct {
+        longint mantissa;
+        longint exponent;
+    } step_t;
+
+    longint model_x    [PIXELS];
+    longint model_r    [PIXELS];
+    longint model_d    [PIXELS];
+    longint model_q    [PIXELS];
+    longint model_w    [PIXELS];
+    longint model_hs   [PIXELS];
+    longint model_sums [PIXELS];   // B
+    longint model_b    [CHORDS];
+    longint model_proj [CHORDS];   // T v of the last forward projection
+    longint model_c16  [CHORDS];
+    longint model_restart_proj [CHORDS];
+
+    function automatic longint coefficient(input int chord, input int pixel);
+        logic [31:0] word;
+        if (geometry_ones) begin
+            return 65535;
+        end
+        word = geometry[32 * pixel + chord / 2];
+        return longint'(chord % 2 == 1 ? word[31:16] : word[15:0]);
+    endfunction
+
+    function automatic longint high_half(input longint word);
+        logic [31:0] low_word;
+        low_word = 32'(word);
+        return longint'($signed(low_word[31:16]));
+    endfunction
+
+    function automatic longint saturate(input longint value, input int bits);
+        longint high;
+        high = (longint'(1) <<< (bits - 1)) - 1;
+        if (value > high) begin
+            return high;
+        end
+        if (value < -high - 1) begin
+            return -high - 1;
+        end
+        return value;
+    endfunction
+
+    function automatic int shift_field(input logic [5:0] field);
+        return field > 6'd42 ? 42 : int'(field);
+    endfunction
+
+    function automatic int lzc42(input longint value);
+        for (int i = 41; i >= 0; i--) begin
+            if (value[i]) begin
+                return 41 - i;
+            end
+        end
+        return 42;
+    endfunction
+
+    function automatic step_t model_step(input longint numerator, input longint denominator);
+        step_t        result;
+        int           ln;
+        int           ld;
+        int           k;
+        int           carry;
+        logic [127:0] scaled;
+        logic [127:0] divisor;
+        logic [127:0] quotient;
+        logic [24:0]  guarded;
+        longint       mantissa;
+        result.mantissa = 0;
+        result.exponent = 0;
+        if (numerator == 0 || denominator <= 0) begin
+            return result;
+        end
+        ln       = lzc42(numerator);
+        ld       = lzc42(denominator);
+        scaled   = 128'(numerator) << (ln + 25);
+        divisor  = 128'(denominator) << ld;
+        quotient = scaled / divisor;
+        k        = int'(quotient[25]);
+        guarded  = k != 0 ? quotient[25:1] : quotient[24:0];
+        mantissa = (longint'(guarded) + 1) >> 1;
+        carry    = 0;
+        if (mantissa == (longint'(1) << 24)) begin
+            mantissa = longint'(1) << 23;
+            carry    = 1;
+        end
+        result.mantissa = mantissa;
+        result.exponent = ld - ln + k + carry - 24;
+        return result;
+    endfunction
+
+    function automatic longint model_scale(input step_t step, input longint word);
+        logic signed [127:0] product;
+        logic signed [127:0] operand;
+        operand = word;
+        product = operand * step.mantissa;
+        if (step.exponent >= 0) begin
+            product = product <<< step.exponent;
+        end else begin
+            product = product >>> (-step.exponent);
+        end
+        if (product > 128'sd2147483647) begin
+            return 64'sd2147483647;
+        end
+        if (product < -128'sd2147483648) begin
+            return -64'sd2147483648;
+        end
+        return longint'(product);
+    endfunction
+
+    function automatic longint model_dot(input bit second_is_q, input bit first_is_r);
+        longint total = 0;
+        for (int p = 0; p < PIXELS; p++) begin
+            if (first_is_r) begin
+                total += high_half(model_r[p]) * high_half(model_r[p]);
+            end else begin
+                total += high_half(model_d[p]) * high_half(second_is_q ? model_q[p] : model_d[p]);
+            end
+        end
+        return total;
+    endfunction
+
+    // Forward projection, stencil and back projection of x (restart) or d (iteration)
+    task automatic model_project(input bit restart, input int proj_shift, input int back_shift,
+                                 input int stencil_shift);
+        longint value [PIXELS];
+        longint s [PIXELS];
+        longint total;
+        longint h;
+        for (int p = 0; p < PIXELS; p++) begin
+            value[p] = restart ? model_x[p] : model_d[p];
+            s[p]     = high_half(value[p]);
+        end
+
+        for (int c = 0; c < CHORDS; c++) begin
+            total = 0;
+            for (int p = 0; p < PIXELS; p++) begin
+                total += coefficient(c, p) * s[p];
+            end
+            model_proj[c] = total;
+            model_c16[c]  = saturate((restart ? model_b[c] - total : total) >>> proj_shift, 16);
+        end
+
+        for (int p = 0; p < PIXELS; p++) begin
+            int row;
+            int col;
+            row = p / COLUMNS;
+            col = p % COLUMNS;
+            h   = 0;
+            if (col < COLUMNS - 1) h += model_w[p] * (s[p] - s[p + 1]);
+            if (col > 0) h += model_w[p - 1] * (s[p] - s[p - 1]);
+            if (row < ROWS - 1) h += model_w[p] * (s[p] - s[p + COLUMNS]);
+            if (row > 0) h += model_w[p - COLUMNS] * (s[p] - s[p - COLUMNS]);
+            model_hs[p] = saturate(h >>> stencil_shift, 32);
+        end
+
+        for (int p = 0; p < PIXELS; p++) begin
+            total = 0;
+            for (int c = 0; c < CHORDS; c++) begin
+                total += coefficient(c, p) * model_c16[c];
+            end
+            model_sums[p] = total;
+        end
+    endtask
+
+    task automatic model_frame(input logic [31:0] iter_cfg, input logic [31:0] rr_thresh, input logic [31:0] shifts,
+                               input logic [31:0] x_min_word, input logic [31:0] w_num, output int updates,
+                               output longint rr, output bit converged);
+        int     restarts;
+        int     iterations;
+        int     proj_shift;
+        int     back_shift;
+        int     stencil_shift;
+        longint x_min;
+        longint threshold;
+        longint rr_new;
+        longint divisor;
+        step_t  alpha;
+        step_t  beta;
+
+        restarts      = iter_cfg[7:4] == 4'd0 ? 1 : int'(iter_cfg[7:4]);
+        iterations    = int'(iter_cfg[3:0]);
+        proj_shift    = shift_field(shifts[5:0]);
+        back_shift    = shift_field(shifts[13:8]);
+        stencil_shift = shift_field(shifts[21:16]);
+        x_min         = x_min_word[14:0] == 15'd0 ? 1 : longint'(x_min_word[14:0]);
+        threshold     = longint'({32'd0, rr_thresh});
+        updates       = 0;
+        converged     = 1'b0;
+        rr            = 0;
+
+        for (int restart = 0; restart < restarts; restart++) begin
+            for (int p = 0; p < PIXELS; p++) begin
+                divisor    = high_half(model_x[p]) < x_min ? x_min : high_half(model_x[p]);
+                model_w[p] = longint'({32'd0, w_num}) / divisor;
+                if (model_w[p] > 65535) begin
+                    model_w[p] = 65535;
+                end
+            end
+            model_project(1'b1, proj_shift, back_shift, stencil_shift);
+            model_restart_proj = model_proj;
+            for (int p = 0; p < PIXELS; p++) begin
+                model_r[p] = saturate((model_sums[p] >>> back_shift) - model_hs[p], 32);
+                model_d[p] = model_r[p];
+            end
+            rr = model_dot(1'b0, 1'b1);
+            if (rr <= threshold) begin
+                converged = 1'b1;
+                return;
+            end
+
+            beta = '{0, 0};
+            for (int iteration = 0; iteration < iterations; iteration++) begin
+                for (int p = 0; p < PIXELS; p++) begin
+                    model_d[p] = saturate(model_r[p] + model_scale(beta, model_d[p]), 32);
+                end
+                model_project(1'b0, proj_shift, back_shift, stencil_shift);
+                for (int p = 0; p < PIXELS; p++) begin
+                    model_q[p] = saturate((model_sums[p] >>> back_shift) + model_hs[p], 32);
+                end
+                alpha = model_step(rr, model_dot(1'b1, 1'b0));
+                for (int p = 0; p < PIXELS; p++) begin
+                    model_x[p] = saturate(model_x[p] + model_scale(alpha, model_d[p]), 32);
+                    model_r[p] = saturate(model_r[p] - model_scale(alpha, model_q[p]), 32);
+                end
+                updates++;
+                rr_new = model_dot(1'b0, 1'b1);
+                if (rr_new <= threshold) begin
+                    rr        = rr_new;
+                    converged = 1'b1;
+                    return;
+                end
+                beta = model_step(rr_new, rr);
+                rr   = rr_new;
+            end
+        end
+    endtask
+
+    // The next frame starts warm from the output of the frame in slot, with other settings
+    task automatic check_warm_frame(input int slot, input logic [31:0] iter_cfg, input logic [31:0] shifts,
+                                    input logic [31:0] x_min_word, input logic [31:0] w_num, input string what);
+        logic [63:0] beat;
+        longint      total = 0;
+        longint      rr;
+        int          updates;
+        bit          converged;
+        int          target;
+        logic [31:0] status;
+        logic [31:0] low;
+        logic [31:0] high;
+
+        for (int i = 0; i < PIXELS / 2; i++) begin
+            beat               = u_sink.get_beat(slot, i);
+            model_x[2 * i]     = longint'($signed(beat[31:0]));
+            model_x[2 * i + 1] = longint'($signed(beat[63:32]));
+        end
+        for (int c = 0; c < CHORDS; c++) begin
+            model_b[c] = longint'($signed(case_chords[c]));
+        end
+        model_frame(iter_cfg, 32'h0, shifts, x_min_word, w_num, updates, rr, converged);
+        for (int i = 0; i < PIXELS / 2; i++) begin
+            u_sink.set_beat(BENCH_SLOT, i, {32'(model_x[2 * i + 1]), 32'(model_x[2 * i])});
+        end
+        foreach (model_x[p]) begin
+            total += model_x[p];
+        end
+        u_sink.set_beat(BENCH_SLOT, PIXELS / 2, 64'(total));
+        $display("%s: ITER_CFG %08h SHIFTS %08h X_MIN %08h W_NUM %08h give %0d update passes and rr %0d",
+                 what, iter_cfg, shifts, x_min_word, w_num, updates, rr);
+
+        write_and_check(ITER_CFG_ADDR, iter_cfg);
+        write_and_check(RR_THRESH_ADDR, 32'h0);
+        write_and_check(SHIFTS_ADDR, shifts);
+        write_and_check(X_MIN_ADDR, x_min_word);
+        write_and_check(W_NUM_ADDR, w_num);
+        target = u_sink.frames_done + 1;
+        u_sink.expect_frame(BENCH_SLOT);
+        send_frame(0, 1'b1);
+        wait_frames(target, what);
+
+        wait_clk(6);
+        reg_expect(ITER_COUNT_ADDR, '1, 32'(updates), {"ITER_COUNT of ", what});
+        reg_expect(RR_LAST_ADDR, '1, rr > longint'(32'hFFFF_FFFF) ? 32'hFFFF_FFFF : 32'(rr), {"RR_LAST of ", what});
+        reg_read(STATUS_ADDR, status);
+        if (status[CONVERGED_BIT] !== converged) begin
+            fail($sformatf("STATUS.CONVERGED of %s is %b, expected %b", what, status[CONVERGED_BIT], converged));
+        end
+        irq_expect = |(status[2:0] & irq_mask) ? IRQ_HIGH : IRQ_LOW;
+        for (int c = 0; c < CHORDS; c++) begin
+            mem_read(PROJECTION_BASE + 20'(8 * c), low);
+            mem_read(PROJECTION_BASE + 20'(8 * c + 4), high);
+            if ({high, low} !== 64'(model_restart_proj[c])) begin
+                fail($sformatf("PROJECTION of chord %0d after %s: %016h, expected %016h", c, what, {high, low},
+                               64'(model_restart_proj[c])));
+            end
+        end
     endtask
 
     // =====================================================================
@@ -965,6 +1262,9 @@ module titanite_bti_tb;
                    32'h1 | (32'h1 << BUSY_BIT) | (32'h1 << BIST_ACTIVE_BIT) | (32'h1 << CHORD_PENDING_BIT) |
                    (32'h1 << EM_ACTIVE_BIT),
                    32'h1, "STATUS after idle");
+
+        // a warm frame in settings that no case uses, with weights floored at X_MIN for half the pixels
+        check_warm_frame(0, 32'h0000_0012, 32'h0002_0510, 32'd129, 32'h0013_B114, "idle warm frame");
     endtask
 
     // PARTIAL LOAD
@@ -1498,6 +1798,25 @@ module titanite_bti_tb;
         u_tap.shift_dr(32, '0, out);
         if (out[31:0] !== IDCODE_VALUE) begin
             fail($sformatf("IDCODE instruction: %08h", out[31:0]));
+        end
+
+        // shifts that stop in Pause-IR and Pause-DR
+        u_tap.shift_paused(1'b1, 4, {68'd0, IR_BYPASS}, 2, 3, out);
+        if (out[3:0] !== 4'b0001) begin
+            fail($sformatf("instruction capture %b through Pause-IR, expected 0001", out[3:0]));
+        end
+        u_tap.shift_dr(8, 72'h96, out);
+        if (out[7:0] !== 8'h2C) begin
+            fail($sformatf("BYPASS after an instruction shifted through Pause-IR gave %02h for 96 in", out[7:0]));
+        end
+        u_tap.shift_paused(1'b1, 4, {68'd0, IR_IDCODE}, 4, 2, out);
+        u_tap.shift_paused(1'b0, 32, 72'h0, 13, 4, out);
+        if (out[31:0] !== IDCODE_VALUE) begin
+            fail($sformatf("IDCODE through Pause-DR: %08h", out[31:0]));
+        end
+        u_tap.shift_paused(1'b0, 32, 72'h0, 32, 1, out);
+        if (out[31:0] !== IDCODE_VALUE) begin
+            fail($sformatf("IDCODE with Exit2-DR to Update-DR: %08h", out[31:0]));
         end
 
         // MBIST_RUN while a frame runs, with its output held up
