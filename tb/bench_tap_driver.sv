@@ -126,6 +126,19 @@ module bench_tap_driver (
         tick(1'b0, 1'b0, out, 1'b0);
     endtask
 
+    // Capture, then Exit1 and Update with no shift
+    task automatic capture_only(input bit ir);
+        bit out;
+        tick(1'b1, 1'b0, out, 1'b0);
+        if (ir) begin
+            tick(1'b1, 1'b0, out, 1'b0);
+        end
+        tick(1'b0, 1'b0, out, 1'b0);
+        tick(1'b1, 1'b0, out, 1'b0);
+        tick(1'b1, 1'b0, out, 1'b0);
+        tick(1'b0, 1'b0, out, 1'b0);
+    endtask
+
     // A shift that stops in Pause-IR or Pause-DR after first_bits bits, then resumes through
     // Exit2, or goes from Exit2 straight to Update when every bit is already in
     task automatic shift_paused(input bit ir, input int length, input logic [71:0] data_in, input int first_bits,

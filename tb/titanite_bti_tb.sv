@@ -1263,8 +1263,12 @@ module titanite_bti_tb;
                    (32'h1 << EM_ACTIVE_BIT),
                    32'h1, "STATUS after idle");
 
-        // a warm frame in settings that no case uses, with weights floored at X_MIN for half the pixels
+        // warm frames in settings that no case uses: weights floored at X_MIN for half the pixels, then
+        // saturation of every stage but the weights, RESTARTS 0, and every shift over 42
         check_warm_frame(0, 32'h0000_0012, 32'h0002_0510, 32'd129, 32'h0013_B114, "idle warm frame");
+        check_warm_frame(BENCH_SLOT, 32'h0000_0001, 32'h0000_0000, 32'd1, 32'hFFFF_FFFF, "saturating frame");
+        check_warm_frame(BENCH_SLOT, 32'h0000_0002, 32'h000A_0000, 32'd1, 32'hFFFF_FFFF, "saturating step frame");
+        check_warm_frame(BENCH_SLOT, 32'h0000_0012, 32'h003F_2B3F, 32'd129, 32'h0013_B114, "frame with clamped shifts");
     endtask
 
     // PARTIAL LOAD
@@ -1770,6 +1774,7 @@ module titanite_bti_tb;
         logic [31:0] data;
         logic [63:0] want;
         int          output_end;
+        int          target;
         string       path;
 
         path = {cases_dir, "/mbist_signatures.hex"};
@@ -1799,6 +1804,15 @@ module titanite_bti_tb;
         if (out[31:0] !== IDCODE_VALUE) begin
             fail($sformatf("IDCODE instruction: %08h", out[31:0]));
         end
+
+        // Capture straight to Exit1, so the capture value 0001 becomes the instruction
+        u_tap.capture_only(1'b1);
+        u_tap.shift_dr(8, 72'h5B, out);
+        if (out[7:0] !== 8'hB6) begin
+            fail($sformatf("instruction 0001 from a capture without shift gave %02h for 5B in, expected BYPASS", out[7:0]));
+        end
+        u_tap.shift_ir(IR_IDCODE, captured);
+        u_tap.capture_only(1'b0);
 
         // shifts that stop in Pause-IR and Pause-DR
         u_tap.shift_paused(1'b1, 4, {68'd0, IR_BYPASS}, 2, 3, out);
@@ -1941,6 +1955,32 @@ module titanite_bti_tb;
                 fail($sformatf("CHORDS word %0d after BIST reads %08h, sent %08h", c, data, case_chords[c]));
             end
         end
+
+        // MBIST_RUN withdrawn while it waits for a frame
+        target = u_sink.frames_done + 1;
+        u_sink.stall_after_first_beat(u_sink.frames_started, 3000);
+        u_sink.expect_frame(1);
+        send_frame(1, 1'b1);
+        wait_status_bit(BUSY_BIT, 1'b1, 20000, "frame start ahead of a withdrawn BIST request");
+        irq_expect = IRQ_ANY;
+        u_tap.shift_ir(IR_MBIST_RUN, captured);
+        wait_status_bit(BIST_ACTIVE_BIT, 1'b1, 40, "STATUS.BIST_ACTIVE after the second request");
+        u_tap.shift_ir(IR_BYPASS, captured);
+        wait_status_bit(BIST_ACTIVE_BIT, 1'b0, 40, "STATUS.BIST_ACTIVE after MBIST_RUN was withdrawn");
+        if (u_sink.frames_done >= target) begin
+            fail("the frame ended before MBIST_RUN was withdrawn, so the withdrawal is untested");
+        end
+        wait_frames(target, "frame past a withdrawn BIST request");
+        check_frame_registers(1, -1);
+        u_tap.shift_ir(IR_MBIST_STATUS, captured);
+        u_tap.shift_dr(72, 72'd0, status);
+        if (status[0] || !status[7]) begin
+            fail($sformatf("MBIST_STATUS %02h after MBIST_RUN was withdrawn, expected ABORTED and not DONE",
+                           status[7:0]));
+        end
+        u_tap.shift_ir(IR_BYPASS, captured);
+        reg_expect(CTRL_ADDR, CTRL_GEO_VALID, 32'h0, "CTRL.GEO_VALID after a withdrawn BIST request");
+        clear_status(32'h7);
 
         // a run cut by jtag_trst_n
         irq_expect = IRQ_ANY;
