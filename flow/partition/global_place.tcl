@@ -42,15 +42,22 @@ foreach inst [$block getInsts] {
         lappend free $inst
     }
 }
-# A free cell takes the band of most of its neighbours; nets of more than 64 pins run everywhere
-# anyway and do not count.
-foreach inst $free {
-    set votes [dict create lane 0 vector 0]
+# A free cell first takes the band of most of its neighbours. Nets of more than 64 pins run
+# everywhere anyway and do not count, and ports count for the vector band.
+proc band_nets {inst} {
+    set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
-            continue
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 64} {
+            dict incr nets $net
         }
+    }
+    return $nets
+}
+
+foreach inst $free {
+    set votes [dict create lane 0 vector 0]
+    foreach net [dict keys [band_nets $inst]] {
         dict incr votes vector [llength [$net getBTerms]]
         foreach pin [$net getITerms] {
             set other [$pin getInst]
@@ -61,6 +68,140 @@ foreach inst $free {
     }
     dict set band $inst [expr {[dict get $votes lane] > [dict get $votes vector] ? "lane" : "vector"}]
 }
+
+# A majority leaves groups of glue split across the row, such as the geometry march's compare
+# and signature logic, which synthesis names after the BIST unit alone. The free cells therefore
+# go to the bands by a minimum cut of the nets between the two bands' own units: each net is a
+# node pair joined by one unit of capacity, and the lane side of the cut is what the source still
+# reaches once the flow is at its maximum.
+set infinite 1000000
+set to {}
+set capacity {}
+proc add_edge {from target amount} {
+    upvar to to capacity capacity adjacent adjacent
+    lappend adjacent($from) [llength $to]
+    lappend to $target
+    lappend capacity $amount
+    lappend adjacent($target) [llength $to]
+    lappend to $from
+    lappend capacity 0
+}
+set node 2
+foreach inst $free {
+    set cell_node($inst) $node
+    incr node
+}
+set cut_nets 0
+foreach inst $free {
+    foreach net [dict keys [band_nets $inst]] {
+        if {[info exists net_node($net)]} {
+            continue
+        }
+        set net_node($net) $node
+        add_edge $node [expr {$node + 1}] 1
+        if {[llength [$net getBTerms]]} {
+            add_edge [expr {$node + 1}] 1 $infinite
+        }
+        foreach pin [$net getITerms] {
+            set other [$pin getInst]
+            if {[info exists cell_node($other)]} {
+                add_edge $cell_node($other) $node $infinite
+                add_edge [expr {$node + 1}] $cell_node($other) $infinite
+            } elseif {[dict exists $band $other]} {
+                if {[dict get $band $other] eq "lane"} {
+                    add_edge 0 $node $infinite
+                } else {
+                    add_edge [expr {$node + 1}] 1 $infinite
+                }
+            }
+        }
+        incr node 2
+        incr cut_nets
+    }
+}
+
+# Every augmenting path passes a net of capacity one, so each adds one to the flow.
+proc reach_from_source {} {
+    upvar to to capacity capacity adjacent adjacent parent parent
+    array unset parent
+    set parent(0) -1
+    set queue {0}
+    while {[llength $queue]} {
+        set next {}
+        foreach here $queue {
+            foreach edge $adjacent($here) {
+                set there [lindex $to $edge]
+                if {[lindex $capacity $edge] > 0 && ![info exists parent($there)]} {
+                    set parent($there) $edge
+                    if {$there == 1} {
+                        return 1
+                    }
+                    lappend next $there
+                }
+            }
+        }
+        set queue $next
+    }
+    return 0
+}
+set flow 0
+while {[reach_from_source]} {
+    set here 1
+    while {$here != 0} {
+        set edge $parent($here)
+        lset capacity $edge [expr {[lindex $capacity $edge] - 1}]
+        set back [expr {$edge ^ 1}]
+        lset capacity $back [expr {[lindex $capacity $back] + 1}]
+        set here [lindex $to $back]
+    }
+    incr flow
+}
+foreach inst $free {
+    if {[info exists adjacent($cell_node($inst))]} {
+        dict set band $inst [expr {[info exists parent($cell_node($inst))] ? "lane" : "vector"}]
+    }
+}
+puts "band cut: $flow of $cut_nets nets at free cells cross the lower row"
+
+# A free register whose input and output nets would cross the row equally goes with the logic in
+# front of it, so that the wire through the channel starts at a flop. Left behind, a port's path
+# went through the channel and back within one cycle.
+proc crossings {inst side} {
+    upvar band band
+    set count 0
+    foreach net [dict keys [band_nets $inst]] {
+        set sides [expr {[llength [$net getBTerms]] ? {vector} : {}}]
+        foreach pin [$net getITerms] {
+            set other [$pin getInst]
+            if {$other ne $inst && [dict exists $band $other]} {
+                lappend sides [dict get $band $other]
+            }
+        }
+        incr count [expr {[lsearch -exact $sides [expr {$side eq "lane" ? "vector" : "lane"}]] >= 0}]
+    }
+    return $count
+}
+set turned 0
+foreach inst $free {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    set data [[$inst findITerm D] getNet]
+    set driver ""
+    if {$data ne "NULL"} {
+        foreach pin [$data getITerms] {
+            if {[$pin isOutputSignal] && [dict exists $band [$pin getInst]]} {
+                set driver [dict get $band [$pin getInst]]
+            }
+        }
+    }
+    set side [dict get $band $inst]
+    if {$driver ne "" && $driver ne $side && [crossings $inst $driver] <= [crossings $inst $side]} {
+        dict set band $inst $driver
+        incr turned
+    }
+}
+puts "registers moved to the band of their input logic: $turned"
 
 set boxes [list \
     lane [list [$core xMin] [expr {[$lower yMax] + $halo}] [$core xMax] [expr {[$upper yMin] - $halo}]] \
