@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-all: bti_partition-views
+all: bti_partition-gds bti_partition-views
 
 .PHONY: all FORCE
 FORCE:
@@ -37,9 +37,10 @@ PART_STAGES := \
     7_global_place:global_place:6_scan.odb \
     8_place:place:7_global_place.odb \
     9_cts:cts:8_place.odb \
-    10_route:route:9_cts.odb \
-    11_eco:eco:10_route.odb \
-    12_finish:finish:11_eco.odb
+    10_global_route:global_route:9_cts.odb \
+    11_route:detail_route:10_global_route.odb \
+    12_eco:eco:11_route.odb \
+    13_finish:finish:12_eco.odb
 
 $(PART_BUILD)/stamps/1_synth.sha: tools/synth.tcl $(PART_COMMON) $(PART_RTL) FORCE
 	$(content_stamp)
@@ -54,8 +55,12 @@ $(PART_BUILD)/synth/$(PART).v: $(PART_BUILD)/1_synth.v
 
 bti_partition-synth: $(PART_BUILD)/1_synth.v $(PART_BUILD)/synth/$(PART).v
 
+# Scripts that a stage sources beside its own.
+PART_SOURCED_global_route := $(PART_FLOW)/adjustments.tcl
+PART_SOURCED_eco := $(PART_FLOW)/adjustments.tcl
+
 define part_stage
-$(PART_BUILD)/stamps/$(1).sha: $(PART_FLOW)/$(2).tcl $(PART_COMMON) $(PART_BUILD)/$(3) FORCE
+$(PART_BUILD)/stamps/$(1).sha: $(PART_FLOW)/$(2).tcl $(PART_SOURCED_$(2)) $(PART_COMMON) $(PART_BUILD)/$(3) FORCE
 	$$(content_stamp)
 
 $(PART_BUILD)/$(1).odb: $(PART_BUILD)/stamps/$(1).sha
@@ -66,26 +71,65 @@ bti_partition-$(2): $(PART_BUILD)/$(1).odb
 endef
 $(foreach stage,$(PART_STAGES),$(eval $(call part_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
-# The placed partition's DEF, for checks, pictures and early sign-off.
+# The placed and routed partition's DEFs, for checks, pictures and early sign-off.
 $(PART_BUILD)/8_place.def: $(PART_BUILD)/8_place.odb
 	@test -f $@
 
+$(PART_BUILD)/10_global_route.def: $(PART_BUILD)/10_global_route.odb
+	@test -f $@
+
+$(PART_BUILD)/final/$(PART).def: $(PART_BUILD)/13_finish.odb
+	@test -f $@
+
+bti_partition-final: $(PART_BUILD)/final/$(PART).def
+
+# GDS
+# KLayout merges the layouts of the kit's cells and macros into the final DEF. Its technology
+# file is the platform's, with our LEFs named relative to the DEF's folder, from where it reads
+# them. The SRAM layouts hold empty cells of their own, which may stay empty.
+part_query = $(shell printf 'source $(PART_SETTINGS)\nputs [concat $(1)]\n' | FLOW_BUILD=$(PART_BUILD) FLOW_THREADS=1 tclsh)
+PART_PLATFORM = $(call part_query,$$platform)
+PART_LEFS = $(call part_query,$$tech_lef $$cell_lef $$macro_lefs)
+PART_GDS = $(call part_query,$$cell_gds $$macro_gds)
+PART_FINAL := $(PART_BUILD)/final
+
+$(PART_FINAL)/$(PART).lyt: $(PART_SETTINGS)
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PART_PLATFORM)/sg13g2.lyt \
+	    --output $@ --reference-dir $(PART_FINAL) --lef-files $(PART_LEFS) \
+	    --map-files $(PART_PLATFORM)/sg13g2.map
+
+$(PART_FINAL)/$(PART).gds: $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(PART) \
+	    -rd in_def=$(PART_FINAL)/$(PART).def -rd in_files="$(PART_GDS)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(PART_FINAL)/$(PART).lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(PART_BUILD)/logs/13_gds.log 2>&1 \
+	    || { tail -30 $(PART_BUILD)/logs/13_gds.log; rm -f $@; exit 1; }
+
+bti_partition-gds: $(PART_FINAL)/$(PART).gds $(PART_BUILD)/synth/$(PART).v
+
 # VIEWS
-# The top starts from the placed partition. Each Liberty view is written in a session with only
-# its own corner loaded, from the constraints without their driving cells.
+# The top reads the routed partition's abstract and timing views. Each Liberty view is written
+# in a session with only its own corner loaded, from the constraints without their driving
+# cells. The set is written aside and only then takes the place of the last one, so that the top
+# never reads half of it.
 PART_VIEWS := $(PART_BUILD)/views
-PART_VIEW_SOURCE ?= 8_place
+PART_VIEW_SOURCE ?= 13_finish
 
 $(PART_BUILD)/stamps/views.sha: $(PART_FLOW)/views.tcl $(PART_COMMON) $(PART_BUILD)/$(PART_VIEW_SOURCE).odb FORCE
 	$(content_stamp)
 
-define part_view
-$(PART_VIEWS)/$(PART)_$(1).lib: $(PART_BUILD)/stamps/views.sha
-	$$(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD),views_$(1),VIEW_SOURCE=$(PART_VIEW_SOURCE) VIEW_CORNER=$(1))
-endef
-$(foreach corner,slow typ fast,$(eval $(call part_view,$(corner))))
+$(PART_VIEWS)/$(PART).lef: $(PART_BUILD)/stamps/views.sha
+	rm -rf $(PART_VIEWS).new
+	$(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD),views_slow,VIEW_SOURCE=$(PART_VIEW_SOURCE) VIEW_CORNER=slow VIEW_DIR=$(PART_VIEWS).new)
+	$(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD),views_typ,VIEW_SOURCE=$(PART_VIEW_SOURCE) VIEW_CORNER=typ VIEW_DIR=$(PART_VIEWS).new)
+	$(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD),views_fast,VIEW_SOURCE=$(PART_VIEW_SOURCE) VIEW_CORNER=fast VIEW_DIR=$(PART_VIEWS).new)
+	rm -rf $(PART_VIEWS).old
+	if [ -d $(PART_VIEWS) ]; then mv $(PART_VIEWS) $(PART_VIEWS).old; fi
+	mv $(PART_VIEWS).new $(PART_VIEWS)
+	rm -rf $(PART_VIEWS).old
 
-$(PART_VIEWS)/$(PART).lef: $(PART_VIEWS)/$(PART)_slow.lib
+$(foreach corner,slow typ fast,$(PART_VIEWS)/$(PART)_$(corner).lib): $(PART_VIEWS)/$(PART).lef
 	@test -f $@
 
 bti_partition-views: $(foreach corner,slow typ fast,$(PART_VIEWS)/$(PART)_$(corner).lib) $(PART_VIEWS)/$(PART).lef
@@ -103,12 +147,27 @@ runs/bti_partition_place.png: $(PART_BUILD)/8_place.def $(PART_FLOW)/picture.tcl
 	    > $(PART_BUILD)/logs/picture.log 2>&1 || { tail -30 $(PART_BUILD)/logs/picture.log; exit 1; }
 	convert $(PART_BUILD)/reports/8_place.png -colors 16 $@
 
-bti_partition-picture: runs/bti_partition_place.png
+runs/bti_partition_route.png: $(PART_FINAL)/$(PART).def $(PART_FLOW)/picture.tcl
+	FLOW_BUILD=$(PART_BUILD) FLOW_THREADS=$(THREADS) PICTURE_DEF=$(PART_FINAL)/$(PART).def PICTURE_WIRES=1 \
+	    PICTURE=$(PART_BUILD)/reports/13_route.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit $(PART_FLOW)/picture.tcl \
+	    > $(PART_BUILD)/logs/picture_route.log 2>&1 || { tail -30 $(PART_BUILD)/logs/picture_route.log; exit 1; }
+	convert $(PART_BUILD)/reports/13_route.png -colors 32 $@
+
+# The lower geometry row with OpenROAD's own global route of the partition over it, as a heat map.
+$(PART_BUILD)/reports/10_congestion.png: $(PART_BUILD)/10_global_route.def $(PART_FLOW)/congestion.tcl $(PART_FLOW)/adjustments.tcl
+	FLOW_BUILD=$(PART_BUILD) FLOW_THREADS=$(THREADS) PICTURE_DEF=$(PART_BUILD)/10_global_route.def \
+	    PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -exit $(PART_FLOW)/congestion.tcl \
+	    > $(PART_BUILD)/logs/picture_congestion.log 2>&1 || { tail -30 $(PART_BUILD)/logs/picture_congestion.log; exit 1; }
+
+bti_partition-picture: runs/bti_partition_place.png runs/bti_partition_route.png $(PART_BUILD)/reports/10_congestion.png
 
 bti_partition-early: $(PART_BUILD)/8_place.def
 	signoff run signoff/$(PART).toml --early $(PART_BUILD)/8_place.def
 
-.PHONY: bti_partition-synth bti_partition-views bti_partition-check bti_partition-picture bti_partition-early
+.PHONY: bti_partition-synth bti_partition-final bti_partition-gds bti_partition-views bti_partition-check \
+    bti_partition-picture bti_partition-early
 
 # TOP
 -include flow/top.mk

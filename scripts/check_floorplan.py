@@ -123,13 +123,22 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = 0
+        self.pending = set(pending)
 
     def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
-        if not passed:
+        # A miss that signoff/pending lists under floorplan/NAME (spaces as _) is printed, not failed.
+        listed = not passed and f"floorplan/{name.replace(' ', '_')}" in self.pending
+        print(f"{'PASS' if passed else 'LISTED' if listed else 'FAIL'}  {name}: {detail}")
+        if not passed and not listed:
             self.failures += 1
+
+
+def read_pending(path):
+    if not path or not os.path.exists(path):
+        return []
+    return [line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")]
 
 
 def find_macro(design, name):
@@ -138,23 +147,54 @@ def find_macro(design, name):
             if master in design["blocks"] and pattern.search(component)]
 
 
+def union_area(boxes):
+    """Area covered by a few rectangles, overlaps counted once."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        area += covered * (right - left)
+    return area
+
+
 def check_utilization(report, design, cells, settings):
     units = design["units"]
-    site_area = float(settings["site_width"]) * float(settings["row_height"])
-    row_area = sum(count_x * count_y * site_area for _, _, _, count_x, count_y, _ in design["rows"])
+    row_height = float(settings["row_height"])
+    site_width = float(settings["site_width"])
+    # The rows span the core, except in the channels, which count in the denominator all the same.
+    core = (min(x for _, x, _, _, _, _ in design["rows"]) / units,
+            min(y for _, _, y, _, _, _ in design["rows"]) / units,
+            max(x / units + count_x * site_width for _, x, _, count_x, _, _ in design["rows"]),
+            max(y / units + row_height for _, _, y, _, _, _ in design["rows"]))
+    halo = float(settings["macro_halo"])
     cell_area = 0.0
     macro_area = 0.0
-    for name, (master, *_rest) in design["components"].items():
+    keep_out = []
+    for name, (master, x, y, orient) in design["components"].items():
         width, height, kind = cells[master]
         if kind == "BLOCK":
             macro_area += width * height
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            left, bottom = x / units - halo, y / units - halo
+            keep_out.append((max(left, core[0]), max(bottom, core[1]),
+                             min(left + width + 2 * halo, core[2]), min(bottom + height + 2 * halo, core[3])))
         elif not SKIPPED_CELLS.match(master):
             cell_area += width * height
+    free_area = (core[2] - core[0]) * (core[3] - core[1]) - union_area(keep_out)
     x0, y0, x1, y1 = design["die"]
     target = float(settings["utilization_target"])
-    utilization = 100.0 * cell_area / row_area
+    utilization = 100.0 * cell_area / free_area
     report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of the core less macros and halos ({cell_area:.0f} of {row_area:.0f} um2), "
+                 f"{utilization:.1f}% of the core less macros and halos ({cell_area:.0f} of {free_area:.0f} um2), "
                  f"target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}; cells and macros over the die "
                  f"{100.0 * (cell_area + macro_area) / ((x1 - x0) * (y1 - y0) / units / units):.1f}%")
 
@@ -290,6 +330,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pending", help="signoff/pending, whose floorplan/NAME rows are listed misses")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -302,7 +343,7 @@ def main():
         print(f"FAIL  cells: no LEF view for {' '.join(sorted(unknown))}")
         return 1
 
-    report = Report()
+    report = Report(read_pending(arguments.pending))
     check_utilization(report, design, cells, settings)
     check_macros(report, design, cells, settings)
     check_pins(report, design, settings)

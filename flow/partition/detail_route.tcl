@@ -1,34 +1,49 @@
 source flow/partition/settings.tcl
 source flow/partition/libraries.tcl
-read_db $build/9_cts.odb
+read_db $build/10_global_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
-unset_dont_use sg13g2_dlygate*
-
-# GLOBAL ROUTE
-set reports $build/reports
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/10_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/10_route_drc.rpt
+set reports $build/reports
+detailed_route -output_drc $reports/11_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/11_route_antennas.txt
+
+# SUMMARY
+# Tracks over the global route's adjusted capacity, from its last congestion report, and the
+# markers that the detailed router left.
+proc count_in {path pattern} {
+    set total 0
+    set source [open $path]
+    foreach line [split [read $source] \n] {
+        if {[regexp $pattern $line -> count]} {
+            incr total [expr {$count eq "" ? 1 : $count}]
+        }
+    }
+    close $source
+    return $total
+}
+set summary [open $reports/11_route_summary.txt w]
+puts $summary "overflow [count_in $reports/10_congestion.rpt {congestion:(\d+)}]"
+puts $summary "violations [count_in $reports/11_route_drc.rpt {^()violation type}]"
+close $summary
+
+# Extraction drops the router's patches from the database, so it is saved first.
+write_db $build/11_route.odb
+write_def $build/11_route.def
 
 # REPORTS
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/10_route_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/10_route_hold.txt
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/11_route.spef
+read_spef $build/11_route.spef
+foreach {delay name} {max setup min hold} {
+    report_checks -path_delay $delay -group_path_count 20 -fields {slew cap fanout} \
+        -format full_clock_expanded > $reports/11_route_$name.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_route_electrical.txt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_db $build/10_route.odb
-write_def $build/10_route.def
+report_design_area

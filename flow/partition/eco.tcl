@@ -1,9 +1,11 @@
 source flow/partition/settings.tcl
 source flow/partition/libraries.tcl
-read_db $build/10_route.odb
+read_db $build/11_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_dont_use sg13g2_dlygate*
 
 # ECOS
 # Each change to the frozen design is a script in eco/partition, applied in name order to the
@@ -13,4 +15,40 @@ foreach script [lsort [glob -nocomplain eco/partition/*.tcl]] {
     source $script
 }
 
-write_db $build/11_eco.odb
+# TIMING
+# What the extracted wires still miss (setup, hold into the SRAMs, slew and load) is repaired on
+# the routed database, and the changed nets are routed again. Slew and load keep their margin
+# here too, since sign-off reads the wires 12% heavier.
+set reports $build/reports
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/12_eco_before.spef
+read_spef $build/12_eco_before.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_eco_before.txt
+source flow/partition/adjustments.tcl
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/12_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/12_eco_antennas.txt
+
+# Extraction drops the router's patches from the database, so it is saved first.
+write_db $build/12_eco.odb
+write_def $build/12_eco.def
+
+# REPORTS
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/12_eco.spef
+read_spef $build/12_eco.spef
+foreach {delay name} {max setup min hold} {
+    report_checks -path_delay $delay -group_path_count 20 -fields {slew cap fanout} \
+        -format full_clock_expanded > $reports/12_eco_$name.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_eco_electrical.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area

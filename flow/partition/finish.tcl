@@ -1,6 +1,6 @@
 source flow/partition/settings.tcl
 source flow/partition/libraries.tcl
-read_db $build/11_eco.odb
+read_db $build/12_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
@@ -13,6 +13,6 @@ check_placement
 
 set final $build/final
 file mkdir $final
-write_db $build/12_finish.odb
+write_db $build/13_finish.odb
 write_def $final/$design.def
 write_verilog $final/$design.v

@@ -12,26 +12,32 @@ link_design $design
 read_sdc $sdc_file
 
 # OUTLINE
-# Two geometry rows, the vector row and the two bands, rounded up to whole cell rows.
+# Two geometry macros and their channel across, rounded up to whole sites; two geometry rows, the
+# vector row and the two bands up, rounded up to whole cell rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set heights {}
+set sizes {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        dict set heights [$master getName] [expr {double([$master getHeight]) / $dbu}]
+        dict set sizes [$master getName] [list [expr {double([$master getWidth]) / $dbu}] \
+            [expr {double([$master getHeight]) / $dbu}]]
     }
 }
-set geometry_height [dict get $heights RM_IHPSG13_1P_512x64_c2_bm_bist]
-set vector_height [dict get $heights RM_IHPSG13_1P_256x32_c2_bm_bist]
+lassign [dict get $sizes RM_IHPSG13_1P_512x64_c2_bm_bist] geometry_width geometry_height
+set vector_height [lindex [dict get $sizes RM_IHPSG13_1P_256x32_c2_bm_bist] 1]
+set core_width [expr {ceil((2 * $geometry_width + $channel_width) / $site_width) * $site_width}]
 set core_height [expr {2 * $geometry_height + $vector_height + $lane_band_height + $vector_band_height}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_right [expr {$die_width - $core_margin_x}]
 set core_top [expr {$die_height - $core_margin_y}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y $core_right $core_top]
+puts [format "outline %.2f x %.2f um, crossing channel %.2f um" $die_width $die_height \
+    [expr {$core_width - 2 * $geometry_width}]]
 
 # TRACKS
 # Metal1 to Metal5 run on the cells' own grid (0.48 um across, 0.42 um along the rows), which

@@ -53,6 +53,7 @@ foreach name $names {
 # Each pair sits flush with the west and east core edges, so the crossing channel between the
 # two macros takes what the width leaves. The lower pair sits one vector band above the vector
 # row, the upper pair flush with the north edge, and the lane band lies between the two.
+set channels {}
 foreach {row y} [list lower [expr {$vector_top + $vector_band_height}] upper {}] {
     lassign [dict get $macro_rows $row] names orientation
     lassign $names west east
@@ -69,9 +70,44 @@ foreach {row y} [list lower [expr {$vector_top + $vector_band_height}] upper {}]
     # The channel is kept for the wires that cross the row, so no cell goes there.
     set box [list [[$west getBBox] xMax] [[$west getBBox] yMin] [[$east getBBox] xMin] [[$east getBBox] yMax]]
     odb::dbBlockage_create $block {*}$box
+    dict set channels $row $box
+
+    # The core margins beside the row are too narrow for a second channel, and wires that took
+    # them as a short cut to the port end overflowed there. They are closed to upright wires.
+    set die [$block getDieArea]
+    foreach {left right} [list [$die xMin] [[$west getBBox] xMin] [[$east getBBox] xMax] [$die xMax]] {
+        foreach layer $upright_layers {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                $left [[$west getBBox] yMin] $right [[$west getBBox] yMax]
+        }
+    }
 }
 
 # ROWS
+# Rows in a channel would bring cell rails, and with them the grid's via stacks, onto the
+# upright tracks that the crossing wires need, so they go too.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set removed 0
+dict for {row box} $channels {
+    lassign $box left bottom right top
+    foreach cell_row [$block getRows] {
+        set extent [$cell_row getBBox]
+        if {[$extent xMin] >= $left && [$extent xMax] <= $right} {
+            odb::dbRow_destroy $cell_row
+            incr removed
+        }
+    }
+}
+puts "rows removed from the channels: $removed"
+
+# CHANNEL MOUTHS
+# Each mouth of the lower channel flares by its depth on either side, where the wires turn.
+lassign [dict get $channels lower] left bottom right top
+set halo [expr {round($macro_halo * $dbu)}]
+set depth [expr {round($channel_mouth_depth * $dbu)}]
+foreach {low high} [list [expr {$bottom - $halo - $depth}] $bottom $top [expr {$top + $halo + $depth}]] {
+    set mouth [odb::dbBlockage_create $block [expr {$left - $depth}] $low [expr {$right + $depth}] $high]
+    $mouth setSoft
+}
 
 write_db $build/3_macros.odb

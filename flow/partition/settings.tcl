@@ -13,6 +13,10 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_lefs [list \
     $sram_kit/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
     $sram_kit/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+set cell_gds $platform/gds/sg13g2_stdcell.gds
+set macro_gds [list \
+    $sram_kit/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+    $sram_kit/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds]
 foreach {corner cells sram} {
     slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
     typ  sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C
@@ -24,6 +28,7 @@ foreach {corner cells sram} {
         $sram_kit/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib]
 }
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -49,15 +54,32 @@ set clock_gate_cells {sg13g2_slgcp_1}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # FLOORPLAN
-# Sizes in um. The width holds two geometry macros and their crossing channel. The height holds
-# the three macro rows and the two bands of logic between them, each band sized from its units'
-# cell area at the target utilization of the standard cells over the core less macros and halos.
+# Sizes in um. The width holds two geometry macros and the crossing channel between them. The
+# height holds the three macro rows and the two bands of logic between them.
 set utilization_target 63.0
-set die_width 1660.32
 set core_margin_x 10.56
 set core_margin_y 11.34
-set lane_band_height 396.0
-set vector_band_height 623.0
+
+# The lower geometry row's channel carries every net between the lane band and the vector band,
+# 340 of them after the clock tree. Metal2 and Metal4 give 2 / 0.48 = 4.17 upright tracks per um
+# there, so 65% use needs 340 / 4.17 / 0.65 = 126 um. The upper row keeps the same channel, so
+# that both rows line up with the lanes.
+set channel_crossings 340
+set channel_usage 0.65
+set channel_width [expr {$channel_crossings * 0.48 / 2 / $channel_usage}]
+
+# Each band is sized from its own routed cells (lane band 439,000 um2, vector band 669,000 um2),
+# so that both run at the same density and the partition comes to 63% with the channels in the
+# denominator. The lane band height is the gap between the geometry rows, and the vector band
+# height the gap between the vector row and the lower geometry row.
+set lane_band_height 415.0
+set vector_band_height 597.0
+
+# The mouths of the lower channel get no cells from global placement, so that the wires that
+# leave the channel can turn onto Metal3 and Metal5 there. Each mouth flares by its depth on
+# either side. Deeper mouths push the cells they displace against their flanks, which then
+# overflow instead.
+set channel_mouth_depth 50.0
 
 # MACROS
 # Each row lists its macros from west to east by instance name, with the orientation that turns
@@ -105,8 +127,12 @@ set scan_column_width 20.0
 set synchronizer_first_stage {*.stage1*}
 
 # PLACEMENT
+# Sign-off reads the slow corner at 1.12 times the extraction rules' capacitance, so slew and load
+# repair keep 15% of each limit in hand.
 set place_density 0.70
 set setup_margin 0.0
+set slew_margin 15
+set cap_margin 15
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
@@ -119,5 +145,15 @@ set cts_max_skew 0.10
 set hold_margin 0.10
 
 # ROUTING
-# Metal2 is kept lighter for pin access, as it is where the cells' pins are reached.
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Capacity that global routing leaves to pin access and the detailed router. Metal2 is where the
+# cells' pins are reached, so it keeps most of its tracks free, but only where there are cells.
+# Metal3 carries the geometry macros' shared input nets along each pin edge, from one macro of a
+# row to the other; at 0.5 the lane band overflowed along the lower row, so it keeps 70% for
+# wires. Metal4 and Metal5 hold no pins, and at 0.15 the router still came a track short at the
+# vector row's corner beside the ports and under the TopMetal1 via stacks.
+set routing_adjustments {Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set pin_layer Metal2
+set pin_layer_adjustment 0.65
+set upright_layers {Metal2 Metal4}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30

@@ -1,6 +1,6 @@
 source flow/partition/settings.tcl
 set corner $::env(VIEW_CORNER)
-set views $build/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 
 # One corner per session, so that every arc of the view comes from that corner alone.
@@ -23,12 +23,44 @@ foreach line [split $text \n] {
     }
 }
 close $filtered
+set ::clock_tree_built 1
 read_sdc $views/${design}_views.sdc
 source $rc_script
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/views_$corner.spef
+read_spef $build/views_$corner.spef
 
-# VIEWS
+# TIMING VIEW
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# ABSTRACT
+# The abstract closes every layer the partition uses, but on TopMetal1 it holds nothing but the
+# supply straps, which are its pins. Their obstruction goes, so that the top can lay its own
+# TopMetal1 grid on them and run its wires between them.
 if {$corner eq "slow"} {
-    write_abstract_lef $views/$design.lef
+    set abstract $views/$design.lef
+    write_abstract_lef $abstract
+    set source [open $abstract]
+    set lines [split [read $source] \n]
+    close $source
+    set kept {}
+    set obstruction 0
+    set dropped 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obstruction 1
+        } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+            set obstruction 0
+        }
+        if {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set dropped [expr {$layer eq $strap_layer}]
+        }
+        if {$obstruction && $dropped} {
+            continue
+        }
+        lappend kept $line
+    }
+    set target [open $abstract w]
+    puts -nonewline $target [join $kept \n]
+    close $target
 }
