@@ -12,35 +12,76 @@ set tech [ord::get_db_tech]
 set reports $build/reports
 
 # PARTITION OBSTRUCTIONS
-# Metal1 to Metal5 belong to the partitions, whose abstract shows only the shapes that it holds so
-# far. Each partition is blocked on those layers and their cuts, and on TopVia1, which would land
-# on its Metal5. The pin layers stay open over the strip of pin depth along the port edge, so
-# that wires reach the pins from the spine. TopMetal1 stays free between the partition's straps.
+# Metal1 to Metal5 belong to the partitions, whose abstract shows their wires but not every via
+# pad. Each partition is blocked on those layers and their cuts, and on TopVia1, which would land
+# on its Metal5. On the pin layers a strip along the port edge, a spacing deeper than the pins,
+# stays open only over each pin and a spacing beside it, so that wires come straight in from the
+# spine and make no jog next to the partition's own metal. TopMetal1 stays free between the
+# partition's straps.
 set dbu [$block getDbUnitsPerMicron]
-set spacing [expr {round($partition_pin_spacing * $dbu)}]
+set depth [expr {round($partition_pin_spacing * $dbu)}]
+
+# {layer {x0 x1 y0 y1}} of each signal pin shape of a placed partition
+proc partition_pin_shapes {inst} {
+    set shapes {}
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach pin [[$iterm getMTerm] getMPins] {
+            foreach box [$pin getGeometry] {
+                set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                $transform apply $rect
+                dict lappend shapes [[$box getTechLayer] getName] [list [$rect xMin] [$rect xMax] [$rect yMin] [$rect yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "bti_partition"} continue
     set box [$inst getBBox]
+    set shapes [partition_pin_shapes $inst]
     set pins_y0 [$box yMax]
     set pins_y1 [$box yMin]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set pin [$iterm getBBox]
-        set pins_y0 [expr {min($pins_y0, [$pin yMin])}]
-        set pins_y1 [expr {max($pins_y1, [$pin yMax])}]
-    }
-    foreach name $partition_layers {
-        set y0 [$box yMin]
-        set y1 [$box yMax]
-        if {$name in $partition_pin_layers} {
-            # The port edge faces the spine: north in the south row, south in the north row
-            if {$pins_y0 - [$box yMin] < [$box yMax] - $pins_y1} {
-                set y0 [expr {$pins_y1 + $spacing}]
-            } else {
-                set y1 [expr {$pins_y0 - $spacing}]
-            }
+    dict for {layer rects} $shapes {
+        foreach rect $rects {
+            set pins_y0 [expr {min($pins_y0, [lindex $rect 2])}]
+            set pins_y1 [expr {max($pins_y1, [lindex $rect 3])}]
         }
-        odb::dbObstruction_create $block [$tech findLayer $name] [$box xMin] $y0 [$box xMax] $y1
+    }
+    # The port edge faces the spine: north in the south row, south in the north row
+    if {$pins_y0 - [$box yMin] < [$box yMax] - $pins_y1} {
+        set strip [list [$box yMin] [expr {$pins_y1 + $depth}]]
+    } else {
+        set strip [list [expr {$pins_y0 - $depth}] [$box yMax]]
+    }
+    lassign $strip strip_y0 strip_y1
+
+    foreach name $partition_layers {
+        set layer [$tech findLayer $name]
+        if {$name ni $partition_pin_layers} {
+            odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            continue
+        }
+        if {$strip_y0 > [$box yMin]} {
+            odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] $strip_y0
+        } else {
+            odb::dbObstruction_create $block $layer [$box xMin] $strip_y1 [$box xMax] [$box yMax]
+        }
+        set spacing [$layer getSpacing]
+        set x [$box xMin]
+        set rects [expr {[dict exists $shapes $name] ? [dict get $shapes $name] : {}}]
+        foreach rect [lsort -integer -index 0 $rects] {
+            set gap_x0 [expr {[lindex $rect 0] - $spacing}]
+            if {$gap_x0 > $x} {
+                odb::dbObstruction_create $block $layer $x $strip_y0 $gap_x0 $strip_y1
+            }
+            set x [expr {max($x, [lindex $rect 1] + $spacing)}]
+        }
+        if {$x < [$box xMax]} {
+            odb::dbObstruction_create $block $layer $x $strip_y0 [$box xMax] $strip_y1
+        }
     }
 }
 
