@@ -6,9 +6,9 @@ include Makefile
 CI_OUT := build/signoff
 CI_JOBS ?= 8
 
-# The last flow stage that each level reaches today; CI runs the flow that far.
-CI_PART_STAGE ?= place
-CI_TOP_STAGE ?= place
+# Both levels route, so CI runs each through detailed routing, ECO and finishing.
+CI_PART_STAGE ?= final
+CI_TOP_STAGE ?= final
 CI_PART_DEF ?= $(PART_BUILD)/8_place.def
 CI_TOP_DEF ?= $(TOP_BUILD)/7_place.def
 
@@ -44,5 +44,5 @@ ci-equiv: ci-flow
 # FLOORPLAN, SCAN AND STAGE RESULTS
 ci-check: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_PART_DEF) --settings $(PART_SETTINGS) --pending signoff/pending
-	$(PYTHON) scripts/check_top_floorplan.py --def $(CI_TOP_DEF) --pending signoff/pending
+	$(PYTHON) scripts/check_top_floorplan.py --def $(CI_TOP_DEF) --settings $(TOP_SETTINGS) --lef $(TOP_PART_VIEWS)/bti_partition.lef --pending signoff/pending
 	$(PYTHON) scripts/check_stage.py --pending signoff/pending bti_partition $(PART_BUILD)/reports titanite_bti $(TOP_BUILD)/reports

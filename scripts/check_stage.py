@@ -17,7 +17,8 @@ def pending_keys(path):
 
 
 def listed(keys, level, check):
-    return any(k in keys for k in (f"{level}:{check}", f"{level}:*", f"{level}:{check}:*"))
+    # The project's own key, without a colon: stage/LEVEL/CHECK
+    return f"stage/{level}/{check}" in keys
 
 
 def last_stage(reports, suffix):
@@ -58,7 +59,7 @@ def main():
             failures += state == "FAIL"
         for path in sorted(reports.glob("*_route_summary.txt")):
             text = path.read_text()
-            for name, check in (("overflow", "routing"), ("violations", "routing")):
+            for name, check in (("overflow", "overflow"), ("violations", "violations")):
                 match = re.search(rf"^{name}\s+(\d+)", text, re.M)
                 if match is None:
                     print(f"FAIL {level} {path.name}: no '{name}' line")

@@ -171,13 +171,26 @@ def outline(design, sizes, name):
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failed = 0
+        self.pending = set(pending)
 
     def expect(self, condition, label, detail=""):
-        print(f"{'PASS' if condition else 'FAIL'} {label}{': ' + detail if detail else ''}")
-        if not condition:
+        # A miss that signoff/pending lists under floorplan/NAME (spaces as _) is printed, not failed.
+        listed = not condition and f"floorplan/{label.replace(' ', '_')}" in self.pending
+        state = "PASS" if condition else ("LISTED" if listed else "FAIL")
+        print(f"{state} {label}{': ' + detail if detail else ''}")
+        if not condition and not listed:
             self.failed += 1
+
+
+def read_pending(path):
+    keys = set()
+    if path and os.path.exists(path):
+        for line in open(path):
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 def check_outline(design, sizes, settings, checks):
@@ -374,12 +387,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the top")
     parser.add_argument("--settings", required=True, help="the top flow's settings.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files (the partition's abstract)")
+    parser.add_argument("--pending", help="signoff/pending, whose floorplan/NAME rows are listed misses")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(tcl_list(settings["macro_lefs"]) + args.lef)
     design = read_def(args.def_file)
-    checks = Checks()
+    checks = Checks(read_pending(args.pending))
     boxes = check_outline(design, sizes, settings, checks)
     check_keepout(design, sizes, settings, checks)
     check_memories(design, sizes, settings, boxes, checks)
