@@ -127,14 +127,22 @@ module em_out (
 
     always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
+            em_data <= '0;
+        end else if (load_output) begin
+            em_data <= entry[read_slot][63:0];
+        end
+    end
+
+    // A reset that starts asserted gives no edge in simulation, and the gated clock may never
+    // tick, so the two control bits run on the free clock to clear at its first edge.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             em_valid <= 1'b0;
-            em_data  <= '0;
             em_last  <= 1'b0;
         end else if (load_output) begin
             em_valid <= 1'b1;
-            em_data  <= entry[read_slot][63:0];
             em_last  <= entry[read_slot][64];
-        end else begin
+        end else if (em_ready) begin
             em_valid <= 1'b0;
             em_last  <= 1'b0;
         end
