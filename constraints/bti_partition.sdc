@@ -1,5 +1,5 @@
 # MODE
-# Sign-off names the mode; the flow leaves test_mode and scan_en free, so that shift paths get
+# Sign-off names the mode; the flow leaves scan_en free, so that shift paths get
 # their hold repair from the same file.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -32,14 +32,12 @@ set_timing_derate -late -net_delay 1.05
 switch $mode {
     func -
     bist {
-        # Operation and memory BIST run with every clock gate on its enable and every reset
-        # synchronizer in use.
-        set_case_analysis 0 [get_ports test_mode]
+        # Operation and memory BIST run with every clock gate on its enable. The top bypasses
+        # the partition's reset in test mode, so the partition has no test_mode port.
         set_case_analysis 0 [get_ports scan_en]
     }
     shift {
-        # Scan shift opens every clock gate and takes every reset straight from its port.
-        set_case_analysis 1 [get_ports test_mode]
+        # Scan shift opens every clock gate.
         set_case_analysis 1 [get_ports scan_en]
     }
 }

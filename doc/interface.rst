@@ -138,6 +138,8 @@ BYPASS        1111  1 bit           every other code too
 
 MBIST_STATUS captures bit 0 DONE, bit 1 PASS, bits 6:2 FAIL of the engines (partitions 0 to 3, top), bit 7 ABORTED, and bits 71:8 the signature of the selected macro (32-bit signatures zero-extended). At Update-DR, bits 4:0 of the shifted value select the macro for the next capture: ``7k + m`` for partition ``k`` and macro ``m`` (geo0 to geo3, wgt, vec0, vec1), 28 for the chord memory and 29 for the projection memory.
 
+The status bits cross from clk to TCK without a synchronizer. They change only while a run is in progress, so a capture taken after DONE or ABORTED has been read is exact. The capture that first sees DONE or ABORTED can hold the other bits from either side of that clk edge, so the status is captured again before it is used. A new selection reaches the clk domain two to three clk cycles after Update-DR, well before the next Capture-DR, which comes at least two TCK cycles later.
+
 Partition ports
 ---------------
 
@@ -147,8 +149,7 @@ All are on clk and registered inside the partition, except ``seq_clk_en``, which
 port                   dir  width  function
 =====================  ===  =====  ==================================================================================================
 ``clk``                in   1
-``rst_n``              in   1      registered copy of the core reset
-``test_mode``          in   1
+``rst_n``              in   1      registered copy of the core reset, or ``rst_n`` itself in test mode
 ``scan_en``            in   1
 ``scan_in``            in   4
 ``scan_out``           out  4
@@ -172,13 +173,13 @@ port                   dir  width  function
 ``red_index``          out  6      chord number for kind 0
 ``red_data``           out  40
 ``edge_n_out_valid``   out  1      row 0 values, in column order, to the north neighbor
-``edge_n_out_data``    out  32     s16 in 15:0, 31:16 zero
+``edge_n_out_data``    out  16     s16
 ``edge_n_in_valid``    in   1      the north neighbor's row 7
 ``edge_n_in_data``     in   32     s16 in 15:0, its weight in 31:16
 ``edge_s_out_valid``   out  1      row 7 values and weights, to the south neighbor
 ``edge_s_out_data``    out  32     s16 in 15:0, weight in 31:16
 ``edge_s_in_valid``    in   1      the south neighbor's row 0
-``edge_s_in_data``     in   32
+``edge_s_in_data``     in   16     s16 of the south neighbor's row 0
 ``host_valid``         in   1      one-cycle request
 ``host_write``         in   1
 ``host_addr``          in   13     bit 12 = 0 selects geometry (11:10 macro, 9:1 word, 0 half), bit 12 = 1 selects vec0 (word in 7:0)

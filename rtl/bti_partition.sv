@@ -4,7 +4,6 @@ module bti_partition #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_mode,
     input  logic        scan_en,
     input  logic [3:0]  scan_in,
     output logic [3:0]  scan_out,
@@ -36,13 +35,13 @@ module bti_partition #(
 
     // edge rows
     output logic        edge_n_out_valid,
-    output logic [31:0] edge_n_out_data,
+    output logic [15:0] edge_n_out_data,
     input  logic        edge_n_in_valid,
     input  logic [31:0] edge_n_in_data,
     output logic        edge_s_out_valid,
     output logic [31:0] edge_s_out_data,
     input  logic        edge_s_in_valid,
-    input  logic [31:0] edge_s_in_data,
+    input  logic [15:0] edge_s_in_data,
 
     // host
     input  logic        host_valid,
@@ -476,7 +475,7 @@ module bti_partition #(
         .edge_n_in_valid  (edge_n_in_valid),
         .edge_n_in_data   (edge_n_in_data),
         .edge_s_in_valid  (edge_s_in_valid),
-        .edge_s_in_data   (edge_s_in_data[15:0]),
+        .edge_s_in_data   (edge_s_in_data),
         .edge_n_out_valid (edge_n_out_valid),
         .edge_n_out_data  (edge_n_out_data),
         .edge_s_out_valid (edge_s_out_valid),

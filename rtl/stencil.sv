@@ -18,7 +18,7 @@ module stencil (
     input  logic        edge_s_in_valid,
     input  logic [15:0] edge_s_in_data,
     output logic        edge_n_out_valid,
-    output logic [31:0] edge_n_out_data,
+    output logic [15:0] edge_n_out_data,
     output logic        edge_s_out_valid,
     output logic [31:0] edge_s_out_data,
 
@@ -173,14 +173,14 @@ module stencil (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             edge_n_out_valid <= 1'b0;
-            edge_n_out_data <= 32'd0;
+            edge_n_out_data <= 16'd0;
             edge_s_out_valid <= 1'b0;
             edge_s_out_data <= 32'd0;
         end else begin
             edge_n_out_valid <= main_arrive && row == 3'd0;
             edge_s_out_valid <= main_arrive && row == 3'd7;
             if (main_arrive && row == 3'd0) begin
-                edge_n_out_data <= {16'd0, feed_value};
+                edge_n_out_data <= feed_value;
             end
             if (main_arrive && row == 3'd7) begin
                 edge_s_out_data <= {feed_weight, feed_value};

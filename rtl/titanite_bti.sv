@@ -99,13 +99,13 @@ module titanite_bti (
     logic [3:0][5:0]   red_index;
     logic [3:0][39:0]  red_data;
     logic [3:0]        edge_n_out_valid;
-    logic [3:0][31:0]  edge_n_out_data;
+    logic [3:0][15:0]  edge_n_out_data;
     logic [3:0]        edge_n_in_valid;
     logic [3:0][31:0]  edge_n_in_data;
     logic [3:0]        edge_s_out_valid;
     logic [3:0][31:0]  edge_s_out_data;
     logic [3:0]        edge_s_in_valid;
-    logic [3:0][31:0]  edge_s_in_data;
+    logic [3:0][15:0]  edge_s_in_data;
     logic [3:0]        host_valid;
     logic              host_write;
     logic [12:0]       host_addr;
@@ -123,7 +123,6 @@ module titanite_bti (
     bti_partition u_part0 (
         .clk               (clk),
         .rst_n             (part_rst_n[0]),
-        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .scan_in           (scan_in[3:0]),
         .scan_out          (scan_out[3:0]),
@@ -170,7 +169,6 @@ module titanite_bti (
     bti_partition u_part1 (
         .clk               (clk),
         .rst_n             (part_rst_n[1]),
-        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .scan_in           (scan_in[7:4]),
         .scan_out          (scan_out[7:4]),
@@ -217,7 +215,6 @@ module titanite_bti (
     bti_partition u_part2 (
         .clk               (clk),
         .rst_n             (part_rst_n[2]),
-        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .scan_in           (scan_in[11:8]),
         .scan_out          (scan_out[11:8]),
@@ -264,7 +261,6 @@ module titanite_bti (
     bti_partition u_part3 (
         .clk               (clk),
         .rst_n             (part_rst_n[3]),
-        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .scan_in           (scan_in[15:12]),
         .scan_out          (scan_out[15:12]),
@@ -333,7 +329,7 @@ module titanite_bti (
 
         spine_pipe #(
             .VALIDS (1),
-            .WIDTH  (32)
+            .WIDTH  (16)
         ) u_north (
             .clk       (clk),
             .rst_n     (core_rst_n),

@@ -55,7 +55,7 @@ module vector_unit (
     input  logic        edge_s_in_valid,
     input  logic [15:0] edge_s_in_data,
     output logic        edge_n_out_valid,
-    output logic [31:0] edge_n_out_data,
+    output logic [15:0] edge_n_out_data,
     output logic        edge_s_out_valid,
     output logic [31:0] edge_s_out_data,
 

@@ -46,7 +46,19 @@ name = "red_*"
 output_pct = [0, 75]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The extra rules run on one core and take over an hour on a die this size, as the release
+# bar leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
+
+# At LANES = 8 the lane base of every request slot is constant, so synthesis drops those bits of
+# the slot pipeline; the rtl check starts them at random and cannot follow. The equivalence check
+# from reset (make equiv) proves the netlist.
+[[retimed]]
+registers = ["u_ctrl.delayed"]
+reason = "the constant lane base bits of the request slot pipeline are removed by synthesis"
