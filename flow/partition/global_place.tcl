@@ -225,6 +225,10 @@ dict for {side group} $regions {
 }
 
 # GLOBAL PLACEMENT
+# The geometry BIST serves all four geometry macros and gathers at the east flank of the lower
+# channel's mouth, where global routing overflowed horizontally. Padding spreads its cells.
+set_placement_padding -instances [get_cells $bist_spread_cells] -left $bist_spread_padding -right $bist_spread_padding
+
 # The placer's own buffering stays off: its new buffers would belong to no band, and the bands'
 # regions leave them no rows. Repair after placement buffers instead.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
@@ -375,14 +379,38 @@ proc remove_unloaded {net} {
     }
 }
 
+# A flop whose reset pin is tied high has no reset.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Each chain ends on a flop with a reset, so that scan_out is known after reset, and never on a
+# synchronizer's first stage. The nearest such flop to the end is moved there.
+proc end_on_reset_flop {members first_stage} {
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $members $index]
+        if {[has_reset $inst] && ![string match $first_stage [$inst getName]]} {
+            return [concat [lreplace $members $index $index] [list $inst]]
+        }
+    }
+    error "no flop with a reset to end a scan chain on"
+}
+
 set count [llength $flops]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
     set members [lrange $flops $first $last]
-    if {[string match $synchronizer_first_stage [[lindex $members end] getName]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-    }
+    set members [end_on_reset_flop $members $synchronizer_first_stage]
 
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach inst $members {

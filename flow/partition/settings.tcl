@@ -81,6 +81,10 @@ set vector_band_height 597.0
 # overflow instead.
 set channel_mouth_depth 50.0
 
+# The geometry BIST's cells, and their padding in sites on either side during global placement
+set bist_spread_cells {u_mbist.u_geo_march.*}
+set bist_spread_padding 2
+
 # MACROS
 # Each row lists its macros from west to east by instance name, with the orientation that turns
 # their pin edge (south in R0) to the logic they feed: the geometry pairs face the lane band
@@ -104,7 +108,7 @@ set vector_band_units {u_vector u_recip u_ctrl u_mbist.u_vec_march u_vec0 u_vec1
 # in the order of their partners along the spine.
 set pin_layers {Metal2 Metal4}
 set pin_order {
-    {clk rst_n seq_clk_en} seq_* bc_* red_* edge_* host_* bist_* {test_mode scan_*}
+    {clk rst_n seq_clk_en} seq_* bc_* red_* edge_* host_* bist_* {scan_*}
 }
 
 # POWER GRID

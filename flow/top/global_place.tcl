@@ -69,6 +69,37 @@ proc drive_port {name net} {
     $term connect $net
 }
 
+# A flop whose reset pin is tied high has no reset.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Each chain ends on a flop with a reset, so that scan_out is known after reset, and never on a
+# synchronizer's first stage. The nearest such flop of the last one's edge is moved to the end,
+# which keeps the falling-edge flops behind the rising ones.
+proc end_on_reset_flop {members falling first_stage} {
+    set last_falling [expr {[lindex $members end] in $falling}]
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $members $index]
+        if {([lsearch -exact $falling $inst] >= 0) != $last_falling} {
+            break
+        }
+        if {[has_reset $inst] && ![string match $first_stage [$inst getName]]} {
+            return [concat [lreplace $members $index $index] [list $inst]]
+        }
+    }
+    error "no flop with a reset to end a scan chain on"
+}
+
 set chains_of {}
 foreach {chain clock} $scan_chains {
     dict lappend chains_of $clock $chain
@@ -84,11 +115,7 @@ dict for {clock chains} $chains_of {
     foreach chain $chains {
         set members [lrange $order 0 [expr {$size - 1}]]
         set order [lrange $order $size end]
-        set last [expr {[llength $members] - 1}]
-        for {set index $last} {$index > 0 && [string match $synchronizer_first_stage [[lindex $members $index] getName]]} {incr index -1} {}
-        if {$index != $last} {
-            set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-        }
+        set members [end_on_reset_flop $members $falling $synchronizer_first_stage]
         set net [port_net "scan_in\[$chain\]"]
         foreach inst $members {
             [$inst findITerm SCD] connect $net

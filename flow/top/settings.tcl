@@ -99,7 +99,7 @@ set scan_chains {
     19 tck
 }
 set scan_column_width 20.0
-set synchronizer_first_stage {*.stage1}
+set synchronizer_first_stage {*.stage1*}
 
 # PLACEMENT
 set place_density 0.60
