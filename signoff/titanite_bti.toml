@@ -76,3 +76,54 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+# acq_clk and jtag_tck are asynchronous to clk, and only these structures cross between them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chord_fifo.rd_gray", "u_chord_fifo.wr_gray"]
+reason = "Gray-coded chord FIFO pointers, each through two stages into the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chord_fifo.rd_run", "u_chord_fifo.wr_run"]
+reason = "each FIFO side's reset state, as a level into the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_run", "u_tap.select_toggle"]
+reason = "the MBIST_RUN level and the toggle that announces a new status selection, from TCK into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["acq_rst_n"]
+to = ["u_acq_reset.stage1", "u_acq_reset.stage2"]
+reason = "asserted asynchronously, released through the reset synchronizer of acq_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_tap.u_trst_sync.stage1", "u_tap.u_trst_sync.stage2"]
+reason = "asserted asynchronously, released through the reset synchronizer of TCK"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_chord_fifo.g_entry[*].value"]
+reason = "FIFO words, read in clk only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.status_select"]
+to = ["u_mbist.select", "u_mbist.part_bist_sig_sel"]
+reason = "taken in clk when the synchronized select toggle changes, which it does at the same TCK edge as the selection"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mbist.status_flags", "u_mbist.status_sig"]
+to = ["u_tap.status_shift"]
+reason = "BIST flags and signatures change only while a March runs; the interface specification has the TAP read them again once DONE or ABORTED is seen"
+
+# The extra rules run on one core and take over an hour on a die this size, as the release
+# bar leaves them out above 10,000 cells.
+[decks]
+extra_rules = false

@@ -1203,6 +1203,7 @@ module titanite_bti_tb;
         int figure_frame;
         start_case("workload", 3'b001);
         figure_frame = case_frames > 1 ? 1 : 0;
+        $display("FIGURE load_start_ns %0d", longint'($realtime / 1ns));
         for (int f = 0; f < case_frames; f++) begin
             run_frame(f, 1'b0, "workload");
             if (f == figure_frame) begin
@@ -1213,6 +1214,7 @@ module titanite_bti_tb;
             end
             clear_status(32'h1 << FRAME_DONE_BIT);
         end
+        $display("FIGURE load_end_ns %0d", longint'($realtime / 1ns));
     endtask
 
     // IDLE
