@@ -9,9 +9,11 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-# The placed databases now, the final ones once both levels are routed
-DFT_PART_DB ?= build/bti_partition/8_place.odb
-DFT_TOP_DB ?= build/titanite_bti/7_place.odb
+# The final databases, with the parasitics extracted from their routes
+DFT_PART_DB ?= build/bti_partition/13_finish.odb
+DFT_TOP_DB ?= build/titanite_bti/11_finish.odb
+DFT_PART_SPEF ?= build/bti_partition/12_eco.spef
+DFT_TOP_SPEF ?= build/titanite_bti/final/titanite_bti.spef
 DFT_PART_VIEW ?= build/bti_partition/views/bti_partition_typ.lib
 DFT_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -37,6 +39,14 @@ $(DFT)/copies/bti_partition.odb: $(DFT_PART_DB)
 	cp $< $@
 
 $(DFT)/copies/titanite_bti.odb: $(DFT_TOP_DB)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(DFT)/copies/bti_partition.spef: $(DFT_PART_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(DFT)/copies/titanite_bti.spef: $(DFT_TOP_SPEF)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -82,7 +92,7 @@ $(DFT)/scan/%/shift.log: $(DFT)/scan/%/chains.txt $(DFT)/scan/%/files.f tb/scan_
 dft-scan: $(DFT)/scan/bti_partition/shift.log $(DFT)/scan/titanite_bti/shift.log
 
 # FOUR-STATE RUN AFTER RESET
-# The RTL with the kit's SRAM models, which start unknown, and the placed netlists likewise.
+# The RTL with the kit's SRAM models, which start unknown, and the final netlists likewise.
 $(DFT)/xprop/rtl/files.f: design.json
 	$(call file_list,$@,tb/xprop_tb.sv $(DFT_RTL) $(DFT_MODELS))
 
@@ -129,18 +139,18 @@ $(DFT)/power/%/activity.saif: $(DFT)/power/%/window.log $(DFT)/power/netlist.f
 	$(call simulate,$(@D),$(DFT)/power/netlist.f,power_tb,$(@D)/sim.log,+test=$* +cases=$(abspath tests/cases) \
 	    +window_start_ps=$$start $(call activity,$@,power_tb.bench.dut,$$start)) || { tail -20 $(abspath $(@D))/sim.log; exit 1; }
 
-# $(call level_power,RUN,INSTANCE,MODULE,NETLIST,DATABASE,LIBERTY,SDC,SCOPE)
+# $(call level_power,RUN,INSTANCE,MODULE,NETLIST,DATABASE,LIBERTY,SDC,SCOPE,SPEF)
 define level_power
 $(DFT)/power/$(1)/$(2).json: private THREADS = $(DFT_THREADS)
-$(DFT)/power/$(1)/$(2).json: $(DFT)/power/$(1)/activity.saif $(4) $(5) scripts/saif_pins.py scripts/power.tcl
+$(DFT)/power/$(1)/$(2).json: $(DFT)/power/$(1)/activity.saif $(4) $(5) $(9) scripts/saif_pins.py scripts/power.tcl
 	$(PYTHON) scripts/saif_pins.py --saif $$< --scope $(8) --netlist $(4) --top $(3) --liberty $(6) \
 	    --out $(DFT)/power/$(1)/$(2).saif --enables $(DFT)/power/$(1)/$(2).enables.json
 	$$(call layout,scripts/power.tcl,$(DFT)/power/$(1),power_$(2),POWER_LIBS="$(6)" POWER_DB=$(5) POWER_SDC=$(7) \
-	    POWER_RC=$(DFT_PLATFORM)/setRC.tcl POWER_ACTIVITY=$(DFT)/power/$(1)/$(2).saif POWER_SCOPE=$(3) POWER_REPORT=$$@)
+	    POWER_SPEF=$(9) POWER_ACTIVITY=$(DFT)/power/$(1)/$(2).saif POWER_SCOPE=$(3) POWER_REPORT=$$@)
 endef
 
-$(foreach run,$(DFT_POWER_RUNS),$(eval $(call level_power,$(run),top,titanite_bti,$(DFT_TOP_NETLIST),$(DFT)/copies/titanite_bti.odb,$(DFT_ALL_LIBERTY),constraints/titanite_bti.sdc,power_tb/bench/dut)))
-$(foreach run,$(DFT_POWER_RUNS),$(foreach part,$(DFT_PARTS),$(eval $(call level_power,$(run),$(part),bti_partition,$(DFT_PART_NETLIST),$(DFT)/copies/bti_partition.odb,$(DFT_LIBERTY),constraints/bti_partition.sdc,power_tb/bench/dut/$(part)))))
+$(foreach run,$(DFT_POWER_RUNS),$(eval $(call level_power,$(run),top,titanite_bti,$(DFT_TOP_NETLIST),$(DFT)/copies/titanite_bti.odb,$(DFT_ALL_LIBERTY),constraints/titanite_bti.sdc,power_tb/bench/dut,$(DFT)/copies/titanite_bti.spef)))
+$(foreach run,$(DFT_POWER_RUNS),$(foreach part,$(DFT_PARTS),$(eval $(call level_power,$(run),$(part),bti_partition,$(DFT_PART_NETLIST),$(DFT)/copies/bti_partition.odb,$(DFT_LIBERTY),constraints/bti_partition.sdc,power_tb/bench/dut/$(part),$(DFT)/copies/bti_partition.spef))))
 
 DFT_POWER_REPORTS := $(foreach run,$(DFT_POWER_RUNS),$(foreach level,top $(DFT_PARTS),$(DFT)/power/$(run)/$(level).json))
 

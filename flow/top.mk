@@ -80,15 +80,23 @@ titanite_bti-gds: $(TOP_BUILD)/final/$(TOP).gds
 # flows write one nominal SPEF a level; sign-off's parasitics/CORNER.spef can be given instead.
 TOP_PART_FINAL ?= build/bti_partition/final
 FLAT_PART_NETLIST ?= $(TOP_PART_FINAL)/bti_partition.v
-FLAT_PART_SPEF_SLOW ?= $(TOP_PART_FINAL)/bti_partition.spef
+FLAT_PART_SPEF_SLOW ?= build/bti_partition/12_eco.spef
 FLAT_PART_SPEF_FAST ?= $(FLAT_PART_SPEF_SLOW)
 FLAT_TOP_SPEF_SLOW ?= $(TOP_BUILD)/final/$(TOP).spef
 FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_SPEF_SLOW)
 
-titanite_bti-flat: $(TOP_BUILD)/final/$(TOP).def
-	$(call layout,scripts/flat_timing.tcl,$(TOP_BUILD),flat_timing,FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+FLAT_MODES := func bist shift
+
+define flat_mode
+$(TOP_BUILD)/reports/flat_timing_$(1).txt: $(TOP_BUILD)/final/$(TOP).def scripts/flat_timing.tcl $(TOP_SDC) FORCE
+	$$(call layout,scripts/flat_timing.tcl,$(TOP_BUILD),flat_timing_$(1),FLAT_MODE=$(1) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
 	    FLAT_PART_SPEF_SLOW=$(FLAT_PART_SPEF_SLOW) FLAT_PART_SPEF_FAST=$(FLAT_PART_SPEF_FAST) \
 	    FLAT_TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) FLAT_TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST))
+endef
+$(foreach mode,$(FLAT_MODES),$(eval $(call flat_mode,$(mode))))
+
+titanite_bti-flat: $(foreach mode,$(FLAT_MODES),$(TOP_BUILD)/reports/flat_timing_$(mode).txt)
+	cat $^ > $(TOP_BUILD)/reports/flat_timing.txt
 	cat $(TOP_BUILD)/reports/flat_timing.txt
 
 # CHECKS AND PICTURES

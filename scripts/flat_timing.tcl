@@ -49,6 +49,9 @@ foreach corner {slow fast} {
 }
 
 # CONSTRAINTS
+# One mode a session, named as sign-off names it
+set flat_mode $::env(FLAT_MODE)
+set ::env(SIGNOFF_MODE) $flat_mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -67,7 +70,7 @@ proc worst_slack_of {file} {
     return "no path"
 }
 
-set summary [open $reports/flat_timing.txt w]
+set summary [open $reports/flat_timing_$flat_mode.txt w]
 set failed 0
 foreach corner {slow fast} {
     foreach {delay check} {max setup min hold} {
@@ -78,20 +81,20 @@ foreach corner {slow fast} {
             } else {
                 lappend options -group_path_count 20
             }
-            set file $reports/flat_${corner}_${group}_$check.txt
+            set file $reports/flat_${flat_mode}_${corner}_${group}_$check.txt
             report_checks {*}$options > $file
             set slack [worst_slack_of $file]
             if {$slack eq "no path" || $slack < 0} {
                 incr failed
             }
-            puts $summary [format "%-5s %-5s %-9s %s" $corner $check $group $slack]
+            puts $summary [format "%-5s %-5s %-5s %-9s %s" $flat_mode $corner $check $group $slack]
         }
     }
 }
 set unannotated [lindex [regexp -inline {[0-9]+ unannotated drivers} [exec cat $reports/flat_annotation.txt]] 0]
 puts $summary "parasitics: $unannotated"
 close $summary
-puts [exec cat $reports/flat_timing.txt]
+puts [exec cat $reports/flat_timing_$flat_mode.txt]
 if {$failed} {
     error "$failed flat timing figures fail or have no path"
 }

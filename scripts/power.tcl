@@ -7,9 +7,8 @@ read_db $::env(POWER_DB)
 read_sdc $::env(POWER_SDC)
 
 # PARASITICS
-# The placed database has no routes, so wires are estimated from placement.
-source $::env(POWER_RC)
-estimate_parasitics -placement
+# Extracted from the routed database with the kit's nominal rules.
+read_spef $::env(POWER_SPEF)
 
 # ACTIVITY
 # Pins the activity file leaves out would otherwise take a default toggle rate.
