@@ -51,6 +51,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Power is read over the workload's full-load frames only, from the start of the first frame
+# to the end of the last one.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 # The extra rules run on one core and take over an hour on a die this size, as the release
 # bar leaves them out above 10,000 cells.
 [decks]

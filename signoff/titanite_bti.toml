@@ -123,6 +123,12 @@ from = ["u_mbist.status_flags", "u_mbist.status_sig"]
 to = ["u_tap.status_shift"]
 reason = "BIST flags and signatures change only while a March runs; the interface specification has the TAP read them again once DONE or ABORTED is seen"
 
+# Power is read over the workload's full-load frames only, from the start of the first frame
+# to the end of the last one.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 # The extra rules run on one core and take over an hour on a die this size, as the release
 # bar leaves them out above 10,000 cells.
 [decks]
