@@ -26,7 +26,7 @@ set_design_rules -same_polarity
 # CLOCK GATING
 # Inference stays off. gatesyn ties the SCE pin of an inferred sg13g2_slgcp_1 to a tie-low cell,
 # which would hold those registers still during scan shift, and it has no option to bring scan_en
-# there. The RTL gates its register banks through clock_gate, whose te pin is scan_en.
+# there. The RTL places its gates through clock_gate, whose te pin is scan_en.
 set_clock_gating -off
 
 # LINK
