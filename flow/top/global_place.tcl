@@ -69,18 +69,38 @@ proc drive_port {name net} {
     $term connect $net
 }
 
-# A flop whose reset pin is tied high has no reset.
+# A flop whose reset pin is tied high has no reset. The tie may sit behind buffers, and a net
+# with no driver at all is a constant too.
 proc has_reset {inst} {
     set net [[$inst findITerm RESET_B] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
             return 0
         }
+        set master [[$driver getMaster] getName]
+        if {[string match *tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 1
+        }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
     }
-    return 1
+    return 0
 }
 
 # Each chain ends on a flop with a reset, so that scan_out is known after reset, and never on a
