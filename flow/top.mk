@@ -75,6 +75,22 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/merge_g
 titanite_bti-final: $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/final/$(TOP).def
 titanite_bti-gds: $(TOP_BUILD)/final/$(TOP).gds
 
+# VIEWS
+# The top's abstract and one timing view a corner, each corner in a session of its own, for the
+# chip's own floorplan and timing.
+TOP_VIEW_DIR := $(TOP_BUILD)/views
+
+$(TOP_BUILD)/stamps/views.sha: $(TOP_FLOW)/views.tcl $(TOP_COMMON) $(TOP_BUILD)/11_finish.odb FORCE
+	$(content_stamp)
+
+$(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_BUILD)/stamps/views.sha
+	rm -rf $(TOP_VIEW_DIR)
+	$(call layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD),views_slow,VIEW_CORNER=slow VIEW_DIR=$(TOP_VIEW_DIR))
+	$(call layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD),views_typ,VIEW_CORNER=typ VIEW_DIR=$(TOP_VIEW_DIR))
+	$(call layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD),views_fast,VIEW_CORNER=fast VIEW_DIR=$(TOP_VIEW_DIR))
+
+titanite_bti-views: $(TOP_VIEW_DIR)/$(TOP).lef
+
 # FLAT TIMING
 # Both levels' final netlists and parasitics, the partition's on each of its four instances. The
 # flows write one nominal SPEF a level; sign-off's parasitics/CORNER.spef can be given instead.
@@ -126,4 +142,4 @@ titanite_bti-early: $(TOP_BUILD)/7_place.def
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/7_place.def
 
 .PHONY: titanite_bti-synth titanite_bti-check titanite_bti-picture titanite_bti-early titanite_bti-final \
-    titanite_bti-gds titanite_bti-flat
+    titanite_bti-gds titanite_bti-flat titanite_bti-views

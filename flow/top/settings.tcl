@@ -20,6 +20,7 @@ set macro_lefs [list \
     $part_views/bti_partition.lef]
 foreach {corner cells sram} {
     slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+    typ  sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C
     fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
 } {
     set libs($corner) [list \
