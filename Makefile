@@ -190,3 +190,24 @@ handoff: bti_partition-gds bti_partition-views titanite_bti-gds titanite_bti-vie
 	ls -l $(HANDOFF)/*
 
 .PHONY: handoff
+
+# SIGN-OFF
+# Every level from the layout to the sign-off command, the partition first, then the project's
+# own scripts. -k lets every step run and report, whatever failed before it.
+signoff:
+	$(MAKE) -k signoff-bti_partition signoff-titanite_bti signoff-scripts
+
+signoff-bti_partition: handoff
+	signoff run signoff/bti_partition.toml
+
+signoff-titanite_bti: handoff
+	signoff run signoff/titanite_bti.toml
+
+signoff-scripts: handoff
+	$(MAKE) titanite_bti-flat
+	$(MAKE) -f ci.mk dft-checks
+	$(PYTHON) scripts/check_floorplan.py --def $(PART_FINAL)/$(PART).def --settings $(PART_SETTINGS) --pending signoff/pending
+	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/final/$(TOP).def --settings $(TOP_SETTINGS) \
+	    --lef $(TOP_PART_VIEWS)/bti_partition.lef --pending signoff/pending
+
+.PHONY: signoff signoff-bti_partition signoff-titanite_bti signoff-scripts
