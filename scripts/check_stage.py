@@ -22,12 +22,13 @@ def listed(keys, level, check):
 
 
 def last_stage(reports, suffix):
-    best = None
+    """Every report of this kind from the last stage that wrote one."""
+    stages = {}
     for path in reports.glob(f"*_{suffix}.txt"):
         match = re.match(r"(\d+)_", path.name)
-        if match and (best is None or int(match.group(1)) > best[0]):
-            best = (int(match.group(1)), path)
-    return best[1] if best else None
+        if match:
+            stages.setdefault(int(match.group(1)), []).append(path)
+    return sorted(stages[max(stages)]) if stages else []
 
 
 def worst_slack(path):
@@ -47,13 +48,13 @@ def main():
     for level, folder in zip(args.pairs[0::2], args.pairs[1::2]):
         reports = pathlib.Path(folder)
         for suffix, check in (("setup", "slack"), ("hold", "slack")):
-            path = last_stage(reports, suffix)
-            if path is None:
+            paths = last_stage(reports, suffix)
+            if not paths:
                 if suffix == "setup":
                     print(f"FAIL {level}: no setup report in {reports}")
                     failures += 1
                 continue
-            slack = worst_slack(path)
+            slack, path = min((worst_slack(path), path) for path in paths)
             state = "ok" if slack >= 0 else ("listed" if listed(keys, level, check) else "FAIL")
             print(f"{state:6} {level} {path.name}: worst {suffix} slack {slack:+.3f} ns")
             failures += state == "FAIL"

@@ -118,9 +118,11 @@ set cts_max_skew 0.15
 set hold_margin 0.10
 
 # ROUTING
-# Metal2 is kept lighter for pin access. The router's result follows its thread count, so the
-# count is fixed here and not taken from the session.
-set routing_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal2 is kept lighter for pin access. Metal3 carries no shared macro nets at the top, and the
+# spine's centre, where the partitions' pins meet, needs its horizontal tracks: at 0.3 global
+# routing ended 1,207 tracks over there, at 0.15 197. The router's result follows its thread
+# count, so the count is fixed here and not taken from the session.
+set routing_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # The top keeps off the partitions' own layers, and reaches their pins over a strip along the port
 # edge as deep as the pins and this spacing.
 set partition_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1}
