@@ -10,5 +10,4 @@ Titanite-BTI is the bolometer tomography inverter in a tokamak's radiated-power 
    interface
    floorplan
    design_review
-
-Integration notes for the chip team are still to be written and will be added here.
+   integration

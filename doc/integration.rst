@@ -1,0 +1,116 @@
+Titanite-BTI integration notes
+==============================
+
+Titanite-BTI is delivered as one hard macro, ``titanite_bti``, which contains four placed copies of the hardened partition ``bti_partition``. These notes give what the chip needs to place it, feed it, clock it, constrain it and test it. Ports and registers are specified in :doc:`interface`, and the layout is derived in :doc:`floorplan`.
+
+The block is not signed off yet. The open items are listed in the README and in ``signoff/pending``, and the last section below repeats the ones that concern the chip.
+
+Deliverables
+------------
+
+``make handoff`` builds both levels from the repository and collects their views in ``build/handoff``. The chip needs only the ``titanite_bti`` set. The partition set is for flat timing and for debug.
+
+=========================================  =============================================================
+file                                       contents
+=========================================  =============================================================
+``titanite_bti.gds``                       full layout, partitions and SRAMs merged
+``titanite_bti.lef``                       abstract: outline, pins, obstructions
+``titanite_bti_slow.lib``                  timing view, slow corner (1.08 V, 125 C)
+``titanite_bti_typ.lib``                   timing view, typical corner (1.2 V, 25 C)
+``titanite_bti_fast.lib``                  timing view, fast corner (1.32 V, -40 C)
+``titanite_bti.v``                         routed netlist, partitions as instances of ``bti_partition``
+``titanite_bti.def``                       routed top level
+``titanite_bti.spef``                      top-level parasitics, nominal extraction rules
+``titanite_bti.sdc``                       constraints for all modes, selected by ``SIGNOFF_MODE``
+``titanite_bti_views.sdc``                 the functional constraints the timing views were written with
+``bti_partition.*``                        the same set for the partition
+=========================================  =============================================================
+
+Each timing view was written in a session with only its own corner loaded, from the constraints without their driving cells, so the chip's own drivers are not counted twice. The SRAM models behind them are the kit's, and the typical view rests on the SRAMs' typical tables only.
+
+Outline and placement
+---------------------
+
+============================  ============================================================
+item                          value
+============================  ============================================================
+outline                       3,502.08 x 3,485.16 um, 12.2 mm2
+orientation                   as drawn (R0); the floorplan's pin sides assume it
+interfaces, ``clk``, resets   west edge, at the spine's end
+TAP and scan                  south edge, in the channel between the two south partitions
+keep-out                      160 um square at the north-east corner, empty on every layer
+TopMetal2                     only the twelve supply taps below
+routing inside the block      up to TopMetal1
+============================  ============================================================
+
+The north-east keep-out holds the chip's process and temperature monitor. Nothing of ours lies in it, neither cells nor signal or supply wires, and the abstract blocks it, so the chip can route to the monitor over it.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each enters at six TopMetal2 taps, 200 x 10 um, three on the north edge and three on the south edge. The chip's TopMetal2 grid lands on them and on nothing else of the block.
+
+=====  ===========================================  =====================
+rail   tap centres, x in um                         y in um
+=====  ===========================================  =====================
+VDD    478.68, 1,646.04, 2,813.40                   5.00 and 3,480.16
+VSS    688.68, 1,856.04, 3,023.40                   5.00 and 3,480.16
+=====  ===========================================  =====================
+
+The static drop inside the block is analysed from these taps. The block uses all of the 2% budget at 1.25 times full load (1.6% at full load): 1.0% from the taps to the partitions' pins and the top's cells, and 0.6% inside a partition. The chip's grid must therefore hold each tap within its own budget, which is outside this block's.
+
+Clocks and resets
+-----------------
+
+=============  ========  ====================  ==========================================================
+port           period    relation              note
+=============  ========  ====================  ==========================================================
+``clk``        8.0 ns    shared with fabric    AHB-Lite, emissivity stream and core
+``acq_clk``    25.0 ns   asynchronous to clk   chord stream
+``jtag_tck``   50.0 ns   asynchronous to clk   TAP; ``jtag_tdo`` changes on the falling edge
+=============  ========  ====================  ==========================================================
+
+The clock trees start at the ports. Their insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. All three clocks run at 40 ns in scan shift.
+
+Resets are asserted asynchronously and released inside the block through its own synchronizers. ``rst_n`` must be released synchronously to ``clk``, as AHB-Lite's HRESETn is. The minimum lengths are 4 clk cycles and 2 acq_clk cycles for ``rst_n``, 4 acq_clk cycles and 4 clk cycles for ``acq_rst_n``, and 1 tck cycle for ``jtag_trst_n``. What each reset clears is given in the specification's section on resets.
+
+Port timing
+-----------
+
+The block's constraints give the fabric these shares of each period. They are the budgets the block was closed to, so the chip must meet them outside.
+
+=====================================  ===============  ==============================
+ports                                  clock            external delay, in and out
+=====================================  ===============  ==============================
+``ahb_*``                              clk              3.6 ns
+``em_*``                               clk              3.2 ns
+``chord_*``                            acq_clk          10 ns
+``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``  tck           25 ns, TDO from the falling edge
+=====================================  ===============  ==============================
+
+Every output comes straight from a flop, and every input goes to a flop or a synchronizer.
+
+Test
+----
+
+Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. Shift runs at 40 ns on all three clocks.
+
+==============  =========================  ======  =========================================
+chains          clock                      flops   note
+==============  =========================  ======  =========================================
+0 to 15         clk, in the partitions     2,031   four a partition; odd chains have 2,032
+16, 17          clk, top                   1,192
+18              acq_clk                    290
+19              tck                        127     the last flop captures on the falling edge
+==============  =========================  ======  =========================================
+
+Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode. No chain ends on a synchronizer's first stage. There is no compression and no ATPG pattern set yet.
+
+Memory BIST runs under the TAP: load ``MBIST_RUN`` (1000) to start, then ``MBIST_STATUS`` (1001) to read DONE, PASS, the fail flags and the selected macro's signature. The status crosses from clk without a synchronizer, so it is captured again once DONE or ABORTED has been seen. The expected signatures of a good run are in ``tests/cases/mbist_signatures.hex``. A BIST run invalidates the geometry, which the host must load again. The IDCODE is 0x1B710001.
+
+Open items that concern the chip
+--------------------------------
+
+- The die is 1.005:1 against the 1.3:1 asked for, because the partition synthesizes to about 59,600 cells against the 25,000 planned. The outline above is the one the block is built to.
+- Global routing at the spine's centre and at the partition's lower crossing channel ends over the adjusted capacity, though detailed routing closes with no violations.
+- The power figures rest on the SRAMs' typical tables and a zero-delay simulation, so they are estimates.
