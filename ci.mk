@@ -22,10 +22,11 @@ ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 
-# RTL, TESTBENCH AND MUTANTS
+# RTL, TESTBENCH, MUTANTS AND COVERAGE
+# Coverage joined at the RTL freeze.
 ci-function:
-	signoff run signoff/bti_partition.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/ci-bti_partition-function
-	signoff run signoff/titanite_bti.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/ci-titanite_bti-function
+	signoff run signoff/bti_partition.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/ci-bti_partition-function
+	signoff run signoff/titanite_bti.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/ci-titanite_bti-function
 
 # FLOW AT FULL SIZE
 ci-flow:
