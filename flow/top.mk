@@ -73,7 +73,7 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/merge_g
 	    || { tail -20 $(TOP_BUILD)/logs/12_gds.log; exit 1; }
 
 titanite_bti-final: $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/final/$(TOP).def
-titanite_bti-gds: $(TOP_BUILD)/final/$(TOP).gds
+titanite_bti-gds: $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/synth/$(TOP).v
 
 # VIEWS
 # The top's abstract and one timing view a corner, each corner in a session of its own, for the

@@ -77,6 +77,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops are swapped in after the floorplan and stitched after global placement"
 
+# AHB-Lite inputs that the slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every transfer is taken as a single one and protection is ignored, as the interface specification states; HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which both get a zero-wait OKAY"
+
 # CROSSINGS
 # acq_clk and jtag_tck are asynchronous to clk, and only these structures cross between them.
 [[crossing]]

@@ -107,7 +107,7 @@ set trunk [odb::dbNet_create $block scan_en_branch_root]
 set_dont_touch [get_cells scan_en_buffer_*]
 puts "scan_en: [llength $scan_repeaters] repair cells taken out, $scan_buffers tree buffers for [llength $scan_leaves] pins"
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # CLOCK TREE

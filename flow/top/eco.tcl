@@ -18,24 +18,28 @@ report_worst_slack -min -digits 3 >> $reports/10_eco_before.txt
 report_tns -max -digits 3 >> $reports/10_eco_before.txt
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "extracted: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts [format "extracted: setup %.3f ns, hold %.3f ns, %d slew and %d load misses" $setup_slack $hold_slack \
+    $slew_misses $load_misses]
 
 # ECO ROUND
-# Repair on the extracted wires, then route what changed
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
-    global_route -start_incremental
-    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
-    puts "partition antenna diodes: [protect_partition_nets]"
-    detailed_placement
-    global_route -end_incremental
-    set_thread_count $route_threads
-    detailed_route -output_drc $reports/10_eco_drc.rpt
-    set_thread_count $threads
-    check_antennas -report_file $reports/10_eco_antennas.txt
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
-} else {
-    puts "no ECO round: the extracted layout meets both margins"
-}
+# Repair on the extracted wires, then route what changed. The flow's extraction reads below
+# sign-off's slow corner, which takes 1.12 times its capacitance, so the round runs even when
+# the counts above are clean, with slew and load kept 15% inside their limits.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+puts "partition antenna diodes: [protect_partition_nets]"
+detailed_placement
+global_route -end_incremental
+set_thread_count $route_threads
+detailed_route -output_drc $reports/10_eco_drc.rpt
+set_thread_count $threads
+check_antennas -report_file $reports/10_eco_antennas.txt
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+puts [format "after the round: %d slew and %d load misses" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 
 # REPORTS
 report_worst_slack -max -digits 3 > $reports/10_eco_wns.txt

@@ -8,7 +8,7 @@ read_constraints
 set_routing_layers -signal $signal_layers
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 

@@ -103,7 +103,11 @@ set scan_column_width 20.0
 set synchronizer_first_stage {*.stage1*}
 
 # PLACEMENT
+# Sign-off reads the slow corner at 1.12 times the extraction rules' capacitance, so slew and load
+# repair keep 15% of each limit in hand.
 set place_density 0.60
+set slew_margin 15
+set cap_margin 15
 set signal_layers Metal2-TopMetal1
 
 # CLOCK TREE
