@@ -66,6 +66,11 @@ module titanite_bti_tb;
     // March C- takes ten operations a word of the deepest macro
     localparam int MARCH_CYCLES = 10 * 512;
 
+    // A cut this long after MBIST_RUN falls after the March of the 256-word and 64-word macros
+    // (2560 cycles) and before that of the 512-word ones, with 250 cycles either side for the
+    // start and the abort to cross into clk.
+    localparam int SHORT_MARCH_CUT = 10 * 256 + 250;
+
     // CLOCKS
     real clk_period_ns = 8.0;
     real acq_period_ns = 25.0;
@@ -1777,6 +1782,8 @@ module titanite_bti_tb;
         logic [63:0] want;
         int          output_end;
         int          target;
+        int          request_edge;
+        int          short_macros [14];
         string       path;
 
         path = {cases_dir, "/mbist_signatures.hex"};
@@ -1984,12 +1991,15 @@ module titanite_bti_tb;
         reg_expect(CTRL_ADDR, CTRL_GEO_VALID, 32'h0, "CTRL.GEO_VALID after a withdrawn BIST request");
         clear_status(32'h7);
 
-        // a run cut by jtag_trst_n
+        // a run cut by jtag_trst_n between the end of the shorter Marches and that of the 512x64
         irq_expect = IRQ_ANY;
         u_tap.shift_ir(IR_MBIST_RUN, captured);
+        request_edge = clk_edges;
         wait_status_bit(BIST_ACTIVE_BIT, 1'b1, 2000, "second BIST start");
         frame_blocked = 1'b1;
-        wait_clk(1500);
+        while (clk_edges - request_edge < SHORT_MARCH_CUT) begin
+            @(posedge clk);
+        end
         u_tap.pulse_trst();
         wait_status_bit(BIST_ACTIVE_BIT, 1'b0, 200, "BIST abort by jtag_trst_n");
         u_tap.reset_by_tms();
@@ -2001,6 +2011,18 @@ module titanite_bti_tb;
         u_tap.shift_dr(72, 72'd0, status);
         if (status[0] && !status[7]) begin
             fail($sformatf("MBIST_STATUS %02h after jtag_trst_n in mid-March: done and not aborted", status[7:0]));
+        end
+
+        // the macros whose March had ended keep their whole signatures
+        short_macros = '{4, 5, 6, 11, 12, 13, 18, 19, 20, 25, 26, 27, 28, 29};
+        u_tap.shift_dr(72, {67'd0, 5'(short_macros[0])}, out);
+        foreach (short_macros[i]) begin
+            u_tap.shift_dr(72, {67'd0, 5'(short_macros[(i + 1) % $size(short_macros)])}, out);
+            want = short_macros[i] >= 28 ? signatures[2] : signatures[1];
+            if (out[71:8] !== want) begin
+                fail($sformatf("signature of macro %0d after a cut at %0d cycles: %016h, expected %016h",
+                               short_macros[i], SHORT_MARCH_CUT, out[71:8], want));
+            end
         end
         u_tap.shift_ir(IR_BYPASS, captured);
         clear_status(32'h7);
