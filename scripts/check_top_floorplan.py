@@ -310,21 +310,21 @@ def check_top_metal(design, settings, checks):
 
 
 def follow(design, net, pin_of, forward=True):
-    """Nets from net through pass-through cells, in the direction of the signal."""
+    """Nets reached from net through pass-through cells, in the direction of the signal. A net may
+    branch into several buffers (slew and hold repair), so every branch is followed."""
     seen = [net]
-    while True:
-        step = None
-        for component, pin in design["connections"][net]:
+    queue = [net]
+    while queue:
+        current = queue.pop(0)
+        for component, pin in design["connections"][current]:
             master = design["components"].get(component, ("",))[0]
             for pattern, (input_pin, output_pin) in PASS_THROUGH.items():
                 if pattern.fullmatch(master) and pin == (input_pin if forward else output_pin):
                     other = pin_of.get((component, output_pin if forward else input_pin))
                     if other and other not in seen:
-                        step = other
-        if not step:
-            return seen
-        net = step
-        seen.append(net)
+                        seen.append(other)
+                        queue.append(other)
+    return seen
 
 
 def check_scan(design, settings, checks):
