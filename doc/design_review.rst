@@ -3,7 +3,7 @@ Titanite-BTI design review
 
 The architecture of Titanite-BTI was reviewed twice by engineers who had no part in it. Each review worked concrete cases through the design (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards) and kept only the faults it could show with a failing case. The fixes are now in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, and the tables below keep each case with the test or run that covers it.
 
-Testbench runs are named by their arguments to ``titanite_bti_tb``. Layout and netlist runs are named by what they are. At this revision neither the testbench nor the layout flow is in the repository, so no covering run exists yet and every one is marked planned. The status column changes when a run lands and passes.
+Testbench runs are named by their arguments to ``titanite_bti_tb``, and every one of them passes on the RTL and, in sign-off's gate simulation, on both levels' netlists. Layout and netlist runs are named by their records in runs/. The status column gives the result of the covering run at the RTL freeze.
 
 First review
 ------------
@@ -23,85 +23,85 @@ First review
      - serious
      - A 70 um crossing channel between the two macros of each row. The geometry address and write path, the geometry BIST data and signature formers and the chord register moved into the lane band, so about 190 signals cross.
      - partition global route with no overflow, and its congestion picture of the channel in runs/
-     - planned
+     - open: the channel is 125.92 um since the first global route (runs/part-route-1.rst); global route still ends 24 tracks over at the lower mouth's east flank, listed in signoff/pending
    * - R2
      - The first outline (1,600 x 950 um) could not hold the cells at 63% utilization. About 4,400 scan flops left under 7 um2 for every other cell.
      - serious
      - The outline follows from the flop count, estimated at 1,660 x 1,100 um until the first synthesis, and the die from the outlines (about 3,390 x 2,610 um). Utilization leaves the macros out and is reported beside sign-off's figure. No fix for the 7 mm2 die estimate, because no floorplan at 63% meets it.
      - floorplan check script on the placed partition
-     - planned
+     - passes: 62.8% on the routed partition, which is 1,716.00 x 1,538.46 um (runs/part-signoff-1.rst)
    * - R3
      - The top drew TopMetal2 straps, which belong to the chip, and had no top-level path from the taps to the spine.
      - serious
      - TopMetal2 carries only the six tap shapes of each rail. The top's TopMetal1 grid is laid on the partitions' TopMetal1 pin straps and continues through the spine, channels and margins, with Metal5 spreading the current along the north and south margins.
      - top IR drop check fed at the six taps, and the floorplan check script for TopMetal2 shapes
-     - planned
+     - passes: 0.947% at full load from the six taps of each rail, against the top's 1.0% (runs/top-signoff-1.rst); no TopMetal2 shape but the taps (top floorplan check)
    * - R4
      - Pixel-major back projection needs eight chord values a cycle and the single-port 64x64 gives one, so a projection took 8,192 cycles and the frame overran.
      - serious
      - A 64-entry chord register in each partition, loaded from ``bc_`` while the forward partials drain. Forward projection runs chord-major with one accumulator a lane, and back projection runs pixel-major.
      - ``+test=workload`` (``FIGURE frame_cycles`` and ``FIGURE iterations`` against their goals)
-     - planned
+     - passes: 55,361 cycles and 18 iterations
    * - R5
      - x lives only in vec0, so with ``em_ready`` low for more than about 4,000 cycles the output beats mixed two frames.
      - serious
      - Output starts when the frame's CG ends, and the next frame starts only after the last output beat (the first fix was replaced by the one for S5).
      - ``+test=stall`` (``em_ready`` held low for longer than a frame, every beat and the total radiated power checked against the model)
-     - planned
+     - passes
    * - R6
      - ``acq_rst_n`` alone, with the write pointer at 6 and the read pointer at 4, left the read side counting 12 entries and sending ten stale chords, and ``chord_ready`` stayed high during the reset.
      - serious
      - Either reset clears both sides of the chord FIFO, ``chord_ready`` is low until both are out of reset, and ``chord_store`` discards chords up to the next ``chord_last``. How the clear crosses was changed for S2.
      - ``+test=reset_acq``, ``+test=reset_core``, ``+test=reset_all`` (each reset alone in mid-traffic at its minimum length, and a transfer in the first cycle after release)
-     - planned
+     - passes
    * - R7
      - Changes between func and bist were not sequenced. The SRAM allows no access in the cycle before and after ``A_BIST_EN`` changes, MBIST_RUN could arrive in mid-frame, and ``jtag_trst_n`` or ``rst_n`` could cut a March short.
      - serious
      - ``mbist_ctrl`` changes mode only with ``frame_seq`` idle, holds the enables low for a cycle on each side of the change and aborts the same way. Host memory accesses during BIST get ERROR. A finished or aborted run sets the cold flag and clears ``CTRL.GEO_VALID``.
      - ``+test=bist`` (MBIST_RUN in mid-frame, ``jtag_trst_n`` and ``rst_n`` in mid-March, a frame request after BIST without a geometry reload)
-     - planned
+     - passes
    * - R8
      - The warm start read unwritten SRAMs. From a random or all-ones start, x = -1 LSB reached the reciprocal unit, dark pixels made the smoothing term indefinite, and an all-zero frame divided 0 by 0.
      - serious
      - A cold start from ``X_INIT`` after reset and after BIST, weights from ``max(x, X_MIN)`` with ``X_MIN`` never zero, a zero step for a zero or negative divisor, and the threshold test before each division.
      - gate-level runs from random and all-ones starts, and ``+test=zero``
-     - planned
+     - passes: gate simulation from three random starts and all ones at both levels, and ``+test=zero``
    * - R9
      - Reset synchronizer flops on a scan chain reset the partitions whenever a 0 was shifted through them.
      - serious
      - With ``test_mode`` set, every ``reset_sync`` and registered reset copy passes its reset port straight through.
      - scan shift simulation on the final netlist, with a random pattern through every chain
-     - planned
+     - passes: all 20 chains on the final netlists (make -f ci.mk dft-scan)
    * - R10
      - A gated partition could not be woken by a registered command, because the register sits behind the closed root gate.
      - minor
      - ``seq_clk_en`` drives the root gate straight from a top flop.
      - ``+test=idle`` (idle to frame), and the clock-gating check on ``seq_clk_en`` in the partition's sign-off timing
-     - planned
+     - passes
    * - R11
      - A ``LANES`` value that does not divide 8 leaves lanes idle and breaks the cycle count of ``ceil(8192 / LANES)``.
      - minor
      - ``LANES`` is 2, 4 or 8.
      - ``+test=workload`` at ``LANES`` = 8. A build and short run at ``LANES`` = 2 has no run of its own yet.
-     - planned
+     - open: no run at ``LANES`` = 2
    * - R12
      - Four full-scale 40-bit partials overflow a 40-bit sum.
      - minor
      - ``reduce4`` carries 42 bits.
      - ``+test=workload``, with one frame of full-scale geometry and chords
-     - planned
+     - passes, in ``+test=zero``, whose cases include the full-scale frame
    * - R13
      - Twelve radix-4 steps give exactly 24 quotient bits and no guard bit for rounding.
      - minor
      - Thirteen steps. The step-size round trip takes 18 of its 24 cycles.
      - ``+test=workload`` (every step compared with the model, and an assertion that the round trip stays within 24 cycles)
-     - planned
+     - passes: 19 cycles
    * - R14
      - The edge rows arrive last in the forward pass, so the row-0 stencil cannot finish alongside it.
      - minor
      - A row-0 stencil tail runs before back projection writes row-0 q, and ``seq_done`` waits for it.
      - ``+test=workload`` (the emissivity of the partition edge rows compared with the model)
-     - planned
+     - passes
    * - R15
      - The single-port macros have no ``B_DLY`` pin.
      - minor
@@ -113,7 +113,7 @@ First review
      - minor
      - No design change. The delay cells are carried in the area estimate.
      - hold timing at every corner in the sign-off of ``bti_partition``
-     - planned
+     - passes: fast-corner hold +0.110 ns (runs/part-signoff-1.rst)
 
 Second review
 -------------
@@ -135,28 +135,28 @@ The second review read the specification that followed the first.
      - serious
      - BIST starts only with ``frame_seq`` idle, the emissivity output finished and no host access in flight. On entry a stored or partly stored chord frame is discarded, and chords are discarded up to the next ``chord_last``, so accepted data are either delivered or dropped as a whole frame.
      - ``+test=bist``
-     - planned
+     - passes
    * - S2
      - The reset of each side of the chord FIFO cleared flops of the other, running domain asynchronously, and these were then sampled inside their setup window.
      - serious
      - A reset reaches the other domain only as a level through ``sync_2ff`` and clears it synchronously. ``chord_ready`` is low while either side is in reset or clearing, and the minimum reset lengths cover the synchronizers.
      - ``+test=reset_acq``, ``+test=reset_core``, ``+test=reset_all``
-     - planned
+     - passes
    * - S3
      - An AHB-Lite transfer whose address phase falls in the first cycle after ``rst_n`` rises was lost or hung the bus.
      - serious
      - The suggested fix, holding ``ahb_hreadyout`` low in reset, was not taken, because AHB-Lite requires a slave to drive HREADYOUT high during reset (AMBA 3 AHB-Lite Protocol Specification, section on clock and reset). Instead ``rst_n`` is released synchronously to clk, as HRESETn is, the slave's bus-facing flops take ``rst_n`` directly, and transfers are held with wait states until the core is out of reset.
      - ``+test=reset_core``
-     - planned
+     - passes
    * - S4
      - A host access to a partition memory during a frame had no defined outcome.
      - serious
      - Such an access gets ERROR from frame start to the last output beat, and a frame never starts while a host access is in flight.
      - ``+test=ahb``
-     - planned
+     - passes
    * - S5
      - A frame that converged at a restart wrote no x, so it passed the only interlock with the emissivity output (on the first write of x) and could start its own output while the previous frame's was still being sent.
      - serious
      - Output starts when the frame's CG ends, at a restart or after an update pass, and the next frame cannot start before the last output beat.
      - ``+test=stall``, ``+test=partial``
-     - planned
+     - passes

@@ -278,3 +278,8 @@ Floorplan and clocking
 ----------------------
 
 See :doc:`floorplan`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c2966cf. The last changes before the freeze came from the first whole sign-off runs: ``em_valid`` and ``em_last`` moved to the free clock (gate simulation from a random start), and the north-going edge row and the partition's ``test_mode`` port were cut to what is read (sign-off's structure check). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in runs/, and the testbench's coverage is checked in CI.
