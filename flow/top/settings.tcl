@@ -124,8 +124,9 @@ set hold_margin 0.10
 # ROUTING
 # Metal2 is kept lighter for pin access. Metal3 carries no shared macro nets at the top, and the
 # spine's centre, where the partitions' pins meet, needs its horizontal tracks: at 0.3 global
-# routing ended 1,207 tracks over there, at 0.15 197. The router's result follows its thread
-# count, so the count is fixed here and not taken from the session.
+# routing ended 1,207 tracks over there, at 0.15 197, and 466 once slew repair kept its margin.
+# The router's result follows its thread count, so the count is fixed here and not taken from
+# the session.
 set routing_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # The top keeps off the partitions' own layers, and reaches their pins over a strip along the port
 # edge as deep as the pins and this spacing.
