@@ -20,3 +20,7 @@ name = "clk"
 modes = ["func", "bist"]
 period_ns = 8.0
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2720000

@@ -72,3 +72,7 @@ max = 62500
 [[goal]]
 figure = "bench_iterations"
 min = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 13100000
