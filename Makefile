@@ -25,7 +25,7 @@ PART_FLOW := flow/partition
 PART_SETTINGS := $(PART_FLOW)/settings.tcl
 PART_SDC := constraints/bti_partition.sdc
 PART_RTL ?= $(if $(wildcard designs/bti_partition.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/bti_partition.json'))['files']))"),$(wildcard rtl/*.sv))
-PART_COMMON := $(PART_SETTINGS) $(PART_FLOW)/libraries.tcl $(PART_SDC)
+PART_COMMON := $(PART_SETTINGS) flow/die.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC)
 
 # stage: number_name, script, previous checkpoint
 PART_STAGES := \

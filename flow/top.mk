@@ -11,7 +11,7 @@ TOP_RTL ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print
 # The partition enters as its abstract, whose Liberty cell takes the place of its RTL in synthesis
 export TOP_PART_VIEWS ?= build/bti_partition/views
 TOP_VIEWS := $(TOP_PART_VIEWS)/bti_partition.lef $(foreach corner,slow fast,$(TOP_PART_VIEWS)/bti_partition_$(corner).lib)
-TOP_COMMON := $(TOP_SETTINGS) $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS)
+TOP_COMMON := $(TOP_SETTINGS) flow/die.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS)
 
 $(TOP_BUILD)/stamps/1_synth.sha: tools/synth.tcl $(TOP_COMMON) $(TOP_RTL) FORCE
 	$(content_stamp)

@@ -193,9 +193,12 @@ def check_utilization(report, design, cells, settings):
     x0, y0, x1, y1 = design["die"]
     target = float(settings["utilization_target"])
     utilization = 100.0 * cell_area / free_area
+    # The rows themselves are where cells can go: the channels and the halos have none.
+    row_area = sum(count_x * site_width * row_height for _, _, _, count_x, _, _ in design["rows"])
     report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.1f}% of the core less macros and halos ({cell_area:.0f} of {free_area:.0f} um2), "
-                 f"target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}; cells and macros over the die "
+                 f"target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}; {100.0 * cell_area / row_area:.1f}% of the "
+                 f"rows ({row_area:.0f} um2); cells and macros over the die "
                  f"{100.0 * (cell_area + macro_area) / ((x1 - x0) * (y1 - y0) / units / units):.1f}%")
 
 

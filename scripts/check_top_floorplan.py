@@ -20,8 +20,6 @@ PARTITIONS = {
     "u_part2": ("east", "south", "R180"),
     "u_part3": ("east", "north", "MY"),
 }
-ASPECT_RATIO = 1.3
-ASPECT_TOLERANCE = 0.02
 TAPS_PER_EDGE = 3
 # Repair may put buffers and inverters into a scan chain or between a port and a partition pin.
 PASS_THROUGH = {re.compile(r"sg13g2_(buf|dlygate)\w*"): ("A", "X"), re.compile(r"sg13g2_inv_\w+"): ("A", "Y")}
@@ -31,7 +29,7 @@ def read_settings(path):
     """Evaluate the flow's settings in tclsh and return the variables that the checks use."""
     names = ["macro_lefs", "keepout_size", "channel_limit", "memory_pattern", "west_pin_groups",
              "south_pin_ports", "tap_height", "signal_layers", "scan_chains", "scan_flops",
-             "synchronizer_first_stage"]
+             "synchronizer_first_stage", "die_aspect_range"]
     script = f"source {{{path}}}\n" + "".join(
         f"puts [string map {{\\n \" \"}} [list {name} ${name}]]\n" for name in names)
     environment = dict(os.environ)
@@ -196,7 +194,8 @@ def read_pending(path):
 def check_outline(design, sizes, settings, checks):
     x0, y0, x1, y1 = design["die"]
     ratio = (x1 - x0) / (y1 - y0)
-    checks.expect(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE, "die aspect ratio", f"{ratio:.3f}")
+    low, high = (float(value) for value in settings["die_aspect_range"].split())
+    checks.expect(low <= ratio <= high, "die aspect ratio", f"{ratio:.3f}, accepted {low:.2f} to {high:.2f}")
 
     boxes = {}
     for name, (column, row, orient) in PARTITIONS.items():

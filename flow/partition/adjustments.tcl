@@ -1,7 +1,7 @@
 # GLOBAL ROUTING CAPACITY
 # Metal2 gives up most of its capacity to pin access, but only where there are cells: the
-# channels, their mouths and the core margins hold none, and keep the whole layer for the wires
-# that pass.
+# channels, their mouths and the core margin west of the rows hold none, and keep the whole
+# layer for the wires that pass.
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -24,7 +24,7 @@ foreach y [lsort -integer [dict keys $rows]] {
     lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $pair] west east
     lappend strips [list [$core xMin] $bottom [$core xMax] [$west yMin]]
     lappend strips [list [$core xMin] [$west yMin] [$west xMax] [$west yMax]]
-    lappend strips [list [$east xMin] [$west yMin] [$core xMax] [$west yMax]]
+    lappend strips [list [$east xMax] [$west yMin] [$core xMax] [$west yMax]]
     set bottom [$west yMax]
 }
 if {$bottom < [$core yMax]} {

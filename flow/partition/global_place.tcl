@@ -203,15 +203,27 @@ foreach inst $free {
 }
 puts "registers moved to the band of their input logic: $turned"
 
+# The strip at the inner end joins the lane band beside the upper row and the vector band beside
+# the lower row.
+set strip_left 0
+foreach box [dict get $rows [$lower yMin]] {
+    set strip_left [expr {max($strip_left, [$box xMax] + $halo)}]
+}
 set boxes [list \
-    lane [list [$core xMin] [expr {[$lower yMax] + $halo}] [$core xMax] [expr {[$upper yMin] - $halo}]] \
-    vector [list [$core xMin] [$core yMin] [$core xMax] [expr {[$lower yMin] - $halo}]]]
+    lane [list \
+        [list [$core xMin] [expr {[$lower yMax] + $halo}] [$core xMax] [expr {[$upper yMin] - $halo}]] \
+        [list $strip_left [expr {[$upper yMin] - $halo}] [$core xMax] [$core yMax]]] \
+    vector [list \
+        [list [$core xMin] [$core yMin] [$core xMax] [expr {[$lower yMin] - $halo}]] \
+        [list $strip_left [expr {[$lower yMin] - $halo}] [$core xMax] [expr {[$lower yMax] + $halo}]]]]
 set regions {}
 set band_regions {}
-foreach {side box} $boxes {
+foreach {side side_boxes} $boxes {
     set region [odb::dbRegion_create $block ${side}_band]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}$box
+    foreach box $side_boxes {
+        odb::dbBox_create $region {*}$box
+    }
     dict set regions $side [odb::dbGroup_create $region ${side}_band]
     lappend band_regions $region
 }

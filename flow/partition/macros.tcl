@@ -49,10 +49,29 @@ foreach name $names {
     set vector_top [expr {$core_bottom + $height}]
 }
 
+# BANDS
+# The height between the macro rows is shared so that both bands' cells run at one density.
+# The lane band also has the strip beside the upper row, the vector band the strip beside the
+# lower row and the stretch beside the vector row.
+lassign [dict get $macro_rows upper] names
+lassign [macro_size [find_macro $block [lindex $names 0]] $dbu] geometry_width geometry_height
+set vector_width [expr {$x - $macro_halo - $core_left}]
+set core_width [expr {$core_right - $core_left}]
+set strip [expr {$core_width - 2 * $geometry_width - $channel_width - $macro_halo}]
+set gap [expr {$core_top - $core_bottom - 2 * $geometry_height - ($vector_top - $core_bottom)}]
+set free [expr {$core_width * $gap + 2 * $strip * $geometry_height \
+    + ($core_width - $vector_width) * ($vector_top - $core_bottom)}]
+set lane_area [expr {$free * $lane_band_cells / ($lane_band_cells + $vector_band_cells)}]
+set lane_band_height [expr {($lane_area - $strip * $geometry_height) / $core_width}]
+set vector_band_height [expr {ceil(($gap - $lane_band_height) / $row_height) * $row_height}]
+puts [format "lane band %.2f um, vector band %.2f um, strip %.2f um" \
+    [expr {$gap - $vector_band_height}] $vector_band_height $strip]
+
 # GEOMETRY ROWS
-# Each pair sits flush with the west and east core edges, so the crossing channel between the
-# two macros takes what the width leaves. The lower pair sits one vector band above the vector
-# row, the upper pair flush with the north edge, and the lane band lies between the two.
+# Each pair sits at the west core edge with the crossing channel between its two macros, and
+# the strip takes the rest of the width at the inner end. The lower pair sits one vector band
+# above the vector row, the upper pair flush with the north edge, and the lane band lies
+# between the two.
 set channels {}
 foreach {row y} [list lower [expr {$vector_top + $vector_band_height}] upper {}] {
     lassign [dict get $macro_rows $row] names orientation
@@ -64,22 +83,20 @@ foreach {row y} [list lower [expr {$vector_top + $vector_band_height}] upper {}]
         set y [expr {$core_top - $height}]
     }
     place_at $west $core_left $y $orientation
-    place_at $east [expr {$core_right - $width}] $y $orientation
-    puts [format "%s row channel %.2f um" $row [expr {$core_right - $core_left - 2 * $width}]]
+    place_at $east [expr {ceil(($core_left + $width + $channel_width) / $site_width) * $site_width}] $y $orientation
+    puts [format "%s row channel %.2f um" $row [expr {double([[$east getBBox] xMin] - [[$west getBBox] xMax]) / $dbu}]]
 
     # The channel is kept for the wires that cross the row, so no cell goes there.
     set box [list [[$west getBBox] xMax] [[$west getBBox] yMin] [[$east getBBox] xMin] [[$east getBBox] yMax]]
     odb::dbBlockage_create $block {*}$box
     dict set channels $row $box
 
-    # The core margins beside the row are too narrow for a second channel, and wires that took
-    # them as a short cut to the port end overflowed there. They are closed to upright wires.
+    # The core margin west of the row is too narrow for a second channel, and wires that took
+    # it as a short cut overflowed there. It is closed to upright wires.
     set die [$block getDieArea]
-    foreach {left right} [list [$die xMin] [[$west getBBox] xMin] [[$east getBBox] xMax] [$die xMax]] {
-        foreach layer $upright_layers {
-            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-                $left [[$west getBBox] yMin] $right [[$west getBBox] yMax]
-        }
+    foreach layer $upright_layers {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$die xMin] [[$west getBBox] yMin] [[$west getBBox] xMin] [[$west getBBox] yMax]
     }
 }
 

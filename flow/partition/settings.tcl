@@ -54,26 +54,29 @@ set clock_gate_cells {sg13g2_slgcp_1}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # FLOORPLAN
-# Sizes in um. The width holds two geometry macros and the crossing channel between them. The
-# height holds the three macro rows and the two bands of logic between them.
+# Sizes in um. The partition's shape comes from the die: its area from the cells at the target
+# utilization, its aspect from the die's, given the spine and the plain channel. The width must
+# hold the two geometry macros and the crossing channel between them, and what it has beyond
+# them becomes a strip of cell rows at the inner end, beside both geometry rows.
+source flow/die.tcl
 set utilization_target 63.0
 set core_margin_x 10.56
 set core_margin_y 11.34
 
-# The lower geometry row's channel carries every net between the lane band and the vector band,
-# 340 of them after the clock tree. Metal2 and Metal4 give 2 / 0.48 = 4.17 upright tracks per um
-# there, so 65% use needs 340 / 4.17 / 0.65 = 126 um. The upper row keeps the same channel, so
-# that both rows line up with the lanes.
+# The lower geometry row's channel carried 340 nets between the lane band and the vector band
+# after the clock tree in the first layout, which had no strip beside the rows. Metal2 and Metal4
+# give 2 / 0.48 = 4.17 upright tracks per um there, so 65% use needs 340 / 4.17 / 0.65 = 126 um.
+# The upper row keeps the same channel, so that both rows line up with the lanes.
 set channel_crossings 340
 set channel_usage 0.65
 set channel_width [expr {$channel_crossings * 0.48 / 2 / $channel_usage}]
 
-# Each band is sized from its own routed cells (lane band 439,000 um2, vector band 669,000 um2),
-# so that both run at the same density and the partition comes to 63% with the channels in the
-# denominator. The lane band height is the gap between the geometry rows, and the vector band
-# height the gap between the vector row and the lower geometry row.
-set lane_band_height 415.0
-set vector_band_height 597.0
+# Routed standard-cell area of each band's units (part-signoff-1). The bands are sized from
+# these so that both run at the same density: the lane band is the gap between the geometry rows
+# with the strip beside the upper row, the vector band the gap between the vector row and the
+# lower geometry row with the cells beside the vector row and the strip beside the lower row.
+set lane_band_cells 439000.0
+set vector_band_cells 669000.0
 
 # The mouths of the lower channel get no cells from global placement, so that the wires that
 # leave the channel can turn onto Metal3 and Metal5 there. Each mouth flares by its depth on
@@ -83,7 +86,7 @@ set channel_mouth_depth 50.0
 
 # The geometry BIST's cells, and their padding in sites on either side during global placement
 set bist_spread_cells {u_mbist.u_geo_march.*}
-set bist_spread_padding 2
+set bist_spread_padding 4
 
 # MACROS
 # Each row lists its macros from west to east by instance name, with the orientation that turns

@@ -38,28 +38,29 @@ set part_width [um [$part_master getWidth]]
 set part_height [um [$part_master getHeight]]
 
 # DIE
-# Two partition widths and the channel between them give the width, the aspect ratio gives the
-# height, and the spine between the two rows of partitions takes what is left.
+# Two partition widths and the channel between them give the width; two partition heights, the
+# spine beside u_part3 and u_part3's displacement give the height. The keep-out reaches into the
+# core by its size less the margin, and u_part3 moves south by that.
 set site_master [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set site_width [um [$site_master getWidth]]
 set row_height [um [$site_master getHeight]]
 set margin_x [snap_up $die_margin $site_width]
 set margin_y [snap_down $die_margin $row_height]
+set shift [snap_up [expr {$keepout_size - $margin_y}] $row_height]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set east_x [expr {$core_x0 + [snap_down [expr {$part_width + $channel_limit}] $site_width]}]
 set channel [expr {$east_x - $core_x0 - $part_width}]
 set core_x1 [expr {$east_x + [snap_up $part_width $site_width]}]
 set die_width [expr {$core_x1 + $margin_x}]
-set core_height [snap_down [expr {$die_width / $die_aspect - 2 * $margin_y}] $row_height]
-set least_height [snap_up [expr {2 * $part_height + $spine_least}] $row_height]
-if {$core_height < $least_height} {
-    puts [format "partitions of %.2f um leave no %.0f um spine at %.2f:1, so the die is %.2f:1" \
-        $part_height $spine_least $die_aspect [expr {$die_width / ($least_height + 2 * $margin_y)}]]
-    set core_height $least_height
-}
+set core_height [snap_up [expr {2 * $part_height + $spine_height + $shift}] $row_height]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_height [expr {$core_y1 + $margin_y}]
+lassign $die_aspect_range low high
+set ratio [expr {$die_width / $die_height}]
+if {$ratio < $low || $ratio > $high} {
+    puts [format "the die is %.3f:1, outside %.2f to %.2f" $ratio $low $high]
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -85,9 +86,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # PARTITIONS
-# Every partition's port edge faces the spine. The keep-out pushes u_part3 south by its own
-# height, so the spine narrows beside it.
-set shift [snap_up $keepout_size $row_height]
+# Every partition's port edge faces the spine, which narrows beside u_part3.
 set north_y [expr {$core_y0 + [snap_down [expr {$core_height - $part_height}] $row_height]}]
 set slots [dict create \
     u_part0 [list $core_x0 $north_y R0] \
@@ -101,8 +100,8 @@ dict for {name inst} $partitions {
 }
 set spine_y0 [expr {$core_y0 + $part_height}]
 set spine_y1 $north_y
-puts [format "die %.2f x %.2f um, channel %.2f um, spine %.2f um, %.2f um beside u_part3" \
-    $die_width $die_height $channel [expr {$spine_y1 - $spine_y0}] [expr {$spine_y1 - $shift - $spine_y0}]]
+puts [format "die %.2f x %.2f um (%.3f:1), channel %.2f um, spine %.2f um, %.2f um beside u_part3" \
+    $die_width $die_height $ratio $channel [expr {$spine_y1 - $spine_y0}] [expr {$spine_y1 - $shift - $spine_y0}]]
 
 # SPINE MEMORIES
 # One along each side of the spine's west half, pin edges facing the logic between them (the

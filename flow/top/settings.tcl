@@ -48,15 +48,11 @@ set scan_flops {
 }
 
 # FLOORPLAN
-# The die is two partition widths and their channel across, at 1.3:1, unless two partition heights
-# leave the spine less than its least height, which then sets the die height. The keep-out square
-# for the chip's monitor takes the north-east corner. The two spine memories lie along the sides
-# of the spine's west half, clear of the partitions' pins.
-set die_aspect 1.3
-set spine_least 370.0
-set die_margin 20.0
-set channel_limit 30.0
-set keepout_size 160.0
+# The die is two partition widths and their channel across, and two partition heights, the
+# spine beside u_part3 and u_part3's displacement up (flow/die.tcl). The keep-out square for the
+# chip's monitor takes the north-east corner. The two spine memories lie along the sides of the
+# spine's west half, clear of the partitions' pins.
+source flow/die.tcl
 set memory_pattern RM_IHPSG13_1P_64x64*
 set memory_margin 10.0
 set memory_clearance 50.0
