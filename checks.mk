@@ -106,6 +106,48 @@ $(DFT)/xprop/%/run.log: $(DFT)/xprop/%/files.f tb/xprop_tb.sv $(DFT_RTL)
 dft-xprop: $(DFT)/xprop/rtl/run.log
 dft-xprop-netlist: $(DFT)/xprop/netlist/run.log
 
+# MEMORY BIST THROUGH THE TAP
+# One MBIST_RUN over all 30 macros, read back through the TAP alone, on the RTL and on the final
+# netlists. The fault run holds one read data bit of u_part2's geo1 macro at 0, and its target
+# passes only if the run fails on that engine and macro alone. The partition netlist is flat, so
+# its fault site takes the netlist's escaped name.
+DFT_BIST_BENCH := tb/bist_tap_tb.sv tb/bench_tap_driver.sv
+DFT_BIST_FAULT_BIT := 17
+
+$(DFT)/bist/rtl/files.f: design.json
+	$(call file_list,$@,$(DFT_BIST_BENCH) $(DFT_RTL) $(DFT_MODELS))
+	printf '`define BIST_FAULT_NET dut.u_part2.u_geo1.u_macro.A_DOUT[%s]\n`define BIST_FAULT_MACRO 15\n' \
+	    $(DFT_BIST_FAULT_BIT) > $(@D)/bist_setup.svh
+
+$(DFT)/bist/netlist/files.f: $(DFT_NETLISTS)
+	grep -q 'RM_IHPSG13_1P_512x64_c2_bm_bist \\u_geo1\.u_macro ' $(DFT_PART_NETLIST) \
+	    || { echo "no u_geo1.u_macro in $(DFT_PART_NETLIST)"; exit 1; }
+	$(call file_list,$@,$(DFT_BIST_BENCH) $(DFT_NETLISTS) $(DFT_MODELS))
+	printf '`define BIST_FAULT_NET dut.u_part2.\\u_geo1.u_macro .A_DOUT[%s]\n`define BIST_FAULT_MACRO 15\n' \
+	    $(DFT_BIST_FAULT_BIT) > $(@D)/bist_setup.svh
+
+$(DFT)/bist/%/run.log: $(DFT)/bist/%/files.f $(DFT_BIST_BENCH) tests/cases/mbist_signatures.hex
+	$(call simulate,$(@D),$<,bist_tap_tb,$@,+cases=$(abspath tests/cases)) || { tail -30 $(abspath $@); exit 1; }
+	grep -E "^run:|^engine|BIST TAP" $@
+
+# $(call bist_fault,LEVEL): the run with the fault, which must fail on u_part2 and macro 15 only
+define bist_fault
+! ( $(call simulate,$(DFT)/bist/$(1),$(DFT)/bist/$(1)/files.f,bist_tap_tb,$(DFT)/bist/$(1)/fault.log,+cases=$(abspath tests/cases) +fault) )
+grep -E "^fault:|^run:|^macro|^engine|BIST TAP" $(DFT)/bist/$(1)/fault.log
+test "$$(grep -c '^engine .*FAIL$$' $(DFT)/bist/$(1)/fault.log)" = 1
+grep -q '^engine u_part2: FAIL flag 1, 6 of 7 .*FAIL$$' $(DFT)/bist/$(1)/fault.log
+grep -q '^macro 15 ' $(DFT)/bist/$(1)/fault.log
+endef
+
+dft-bist: $(DFT)/bist/netlist/run.log
+dft-bist-rtl: $(DFT)/bist/rtl/run.log
+
+dft-bad-bist: $(DFT)/bist/netlist/files.f
+	$(call bist_fault,netlist)
+
+dft-bad-bist-rtl: $(DFT)/bist/rtl/files.f
+	$(call bist_fault,rtl)
+
 # GATED FLOPS
 $(DFT)/gating/report.txt: $(DFT_NETLISTS) $(DFT)/copies/bti_partition_typ.lib scripts/gated_flops.py scripts/netlist.py
 	mkdir -p $(@D)
@@ -205,7 +247,8 @@ dft-bad-power: $(DFT_POWER_REPORTS)
 
 dft-bad-inputs: dft-bad-scan dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power
 
-dft-checks: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power
+dft-checks: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power dft-bist dft-bad-bist
 
 .PHONY: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power dft-checks dft-bad-inputs \
+    dft-bist dft-bist-rtl dft-bad-bist dft-bad-bist-rtl \
     dft-bad-scan dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power
