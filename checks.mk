@@ -91,6 +91,47 @@ $(DFT)/scan/%/shift.log: $(DFT)/scan/%/chains.txt $(DFT)/scan/%/files.f tb/scan_
 
 dft-scan: $(DFT)/scan/bti_partition/shift.log $(DFT)/scan/titanite_bti/shift.log
 
+# SCAN CAPTURE
+# A load, one capture cycle with scan_en low in test mode, and an unload behind a second pattern.
+# The partition alone gets seq_clk_en high, since the top drives its root gate from a flop.
+DFT_CAPTURE_PART_ARGS := --netlist $(DFT_PART_NETLIST) --top bti_partition --clocks clk --resets rst_n --tie-high seq_clk_en
+DFT_CAPTURE_TOP_ARGS := --netlist $(DFT_NETLISTS) --top titanite_bti --clocks clk acq_clk jtag_tck \
+    --resets rst_n acq_rst_n jtag_trst_n
+
+$(DFT)/capture/bti_partition/chains.txt: $(DFT_PART_NETLIST) scripts/scan_capture.py scripts/scan_chains.py scripts/netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/scan_capture.py $(DFT_CAPTURE_PART_ARGS) --liberty $(DFT_LIBERTY) --out $(@D) > $@ || { cat $@; exit 1; }
+
+$(DFT)/capture/titanite_bti/chains.txt: $(DFT_NETLISTS) scripts/scan_capture.py scripts/scan_chains.py scripts/netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/scan_capture.py $(DFT_CAPTURE_TOP_ARGS) --liberty $(DFT_LIBERTY) --out $(@D) > $@ || { cat $@; exit 1; }
+
+$(DFT)/capture/bti_partition/files.f: $(DFT_PART_NETLIST)
+	$(call file_list,$@,tb/scan_capture_tb.sv $(DFT_PART_NETLIST) $(DFT_MODELS))
+
+$(DFT)/capture/titanite_bti/files.f: $(DFT_NETLISTS)
+	$(call file_list,$@,tb/scan_capture_tb.sv $(DFT_NETLISTS) $(DFT_MODELS))
+
+$(DFT)/capture/%/capture.log: $(DFT)/capture/%/chains.txt $(DFT)/capture/%/files.f tb/scan_capture_tb.sv
+	$(call simulate,$(@D),$(@D)/files.f,scan_capture_tb,$@) || { tail -30 $(abspath $@); exit 1; }
+	cat $(@D)/chains.txt
+	grep -E "^capture:|^chain|reset nets|SCAN CAPTURE" $@
+
+dft-capture: $(DFT)/capture/bti_partition/capture.log $(DFT)/capture/titanite_bti/capture.log
+
+# scan_en held high at every scan pin of the partition, so that the capture cycle shifts instead
+$(DFT)/bad/capture/files.f: $(DFT_PART_NETLIST) $(DFT)/capture/bti_partition/chains.txt
+	mkdir -p $(@D)
+	sed 's/\.SCE([^)]*)/.SCE(1'"'"'b1)/g' $(DFT_PART_NETLIST) > $(@D)/bti_partition.v
+	cmp -s $(DFT_PART_NETLIST) $(@D)/bti_partition.v && { echo "no SCE pin found"; exit 1; } || true
+	cp $(DFT)/capture/bti_partition/capture_*.svh $(DFT)/capture/bti_partition/capture_*.txt $(@D)/
+	$(call file_list,$@,tb/scan_capture_tb.sv $(@D)/bti_partition.v $(DFT_MODELS))
+
+dft-bad-capture: $(DFT)/bad/capture/files.f
+	! ( $(call simulate,$(DFT)/bad/capture,$<,scan_capture_tb,$(DFT)/bad/capture/capture.log) )
+	grep -E "^capture:|^chain [0-9]*:|SCAN CAPTURE" $(DFT)/bad/capture/capture.log
+	grep -q "SCAN CAPTURE FAIL" $(DFT)/bad/capture/capture.log
+
 # FOUR-STATE RUN AFTER RESET
 # The RTL with the kit's SRAM models, which start unknown, and the final netlists likewise.
 $(DFT)/xprop/rtl/files.f: design.json
@@ -170,7 +211,8 @@ $(DFT)/power/rtl.f: design.json
 $(DFT)/power/netlist.f: $(DFT_NETLISTS)
 	$(call file_list,$@,tb/power_tb.sv $(DFT_BENCH) $(DFT_NETLISTS) $(DFT_MODELS))
 
-.PRECIOUS: $(DFT)/power/%/window.log $(DFT)/scan/%/files.f $(DFT)/xprop/%/files.f
+.PRECIOUS: $(DFT)/power/%/window.log $(DFT)/scan/%/files.f $(DFT)/xprop/%/files.f $(DFT)/capture/%/files.f \
+    $(DFT)/capture/%/chains.txt $(DFT)/bist/%/files.f
 
 $(DFT)/power/%/window.log: $(DFT)/power/rtl.f tb/power_tb.sv $(DFT_BENCH) $(DFT_RTL)
 	mkdir -p $(@D)
@@ -247,8 +289,8 @@ dft-bad-power: $(DFT_POWER_REPORTS)
 
 dft-bad-inputs: dft-bad-scan dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power
 
-dft-checks: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power dft-bist dft-bad-bist
+dft-checks: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power dft-bist dft-bad-bist dft-capture dft-bad-capture
 
 .PHONY: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power dft-checks dft-bad-inputs \
-    dft-bist dft-bist-rtl dft-bad-bist dft-bad-bist-rtl \
+    dft-bist dft-bist-rtl dft-bad-bist dft-bad-bist-rtl dft-capture dft-bad-capture \
     dft-bad-scan dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power
