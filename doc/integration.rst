@@ -108,6 +108,39 @@ Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in 
 
 Memory BIST runs under the TAP: load ``MBIST_RUN`` (1000) to start, then ``MBIST_STATUS`` (1001) to read DONE, PASS, the fail flags and the selected macro's signature. The status crosses from clk without a synchronizer, so it is captured again once DONE or ABORTED has been seen. The expected signatures of a good run are in ``tests/cases/mbist_signatures.hex``. A BIST run invalidates the geometry, which the host must load again. The IDCODE is 0x1B710001.
 
+BIST through the TAP
+--------------------
+
+A tester can run the memory BIST from the TAP alone, with no bus access. One ``MBIST_RUN`` tests all 30 macros at once. Every engine runs its macros in parallel, so the run lasts one March C- over the deepest macro, 512 words at ten accesses a word.
+
+#. Release ``rst_n`` and keep ``test_mode`` and ``scan_en`` low. A frame that is running, or output that is still going out, delays the start.
+#. Reset the TAP and go to Run-Test/Idle.
+#. Load ``MBIST_RUN`` (1000) and stay in Run-Test/Idle for at least 860 TCK cycles at 20 MHz. A change of instruction before the March ends aborts the run.
+#. Load ``MBIST_STATUS`` (1001) and shift 72 bits with 0 in bits 4:0. This first capture is only a check, because the status crosses from clk without a synchronizer.
+#. Shift 30 more scans of 72 bits. Scan ``n`` (1 to 30) captures the signature of macro ``n - 1`` in bits 71:8 and the flags in bits 7:0, and shifts in the select code of macro ``n`` (0 after the last).
+
+A good run reads DONE and PASS set, the five fail flags and ABORTED clear in every scan, and each signature equal to the one for its macro type below. The signatures are computed by the reference model for a fault-free March C- and are committed in ``tests/cases/mbist_signatures.hex``.
+
+================  =========================================  ==================
+select codes      macros                                     signature
+================  =========================================  ==================
+7k to 7k + 3      geo0 to geo3 of partition k, 512x64        0x520752071446069D
+7k + 4 to 7k + 6  wgt, vec0 and vec1 of partition k, 256x32  0x000000000C49622D
+28 and 29         chord and projection memories, 64x64       0x0000000000077070
+================  =========================================  ==================
+
+The figures below were measured by the run of ``make -f ci.mk dft-bist-rtl`` on the RTL with the kit's SRAM models.
+
+======================================================  ===================================
+step                                                    time
+======================================================  ===================================
+end of the ``MBIST_RUN`` load to the run's end          5,136 clk cycles (41.1 us)
+wait in Run-Test/Idle used by the testbench             860 TCK cycles (43.0 us)
+status and 30 signatures read back                      120.4 us
+======================================================  ===================================
+
+A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) showed ABORTED set and DONE clear. With one read data bit of partition 2's geo1 held at 0 (``dft-bad-bist-rtl``), PASS was clear, only partition 2's fail flag was set and only the signature of macro 15 differed.
+
 Open items that concern the chip
 --------------------------------
 
