@@ -129,7 +129,7 @@ select codes      macros                                     signature
 28 and 29         chord and projection memories, 64x64       0x0000000000077070
 ================  =========================================  ==================
 
-The figures below were measured by the run of ``make -f ci.mk dft-bist-rtl`` on the RTL with the kit's SRAM models.
+The figures below were measured by ``make -f ci.mk dft-bist`` on the final netlists of both levels with the kit's cell and SRAM models. The same run on the RTL (``dft-bist-rtl``) gave the same counts.
 
 ======================================================  ===================================
 step                                                    time
@@ -139,7 +139,7 @@ wait in Run-Test/Idle used by the testbench             860 TCK cycles (43.0 us)
 status and 30 signatures read back                      120.4 us
 ======================================================  ===================================
 
-A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) showed ABORTED set and DONE clear. With one read data bit of partition 2's geo1 held at 0 (``dft-bad-bist-rtl``), PASS was clear, only partition 2's fail flag was set and only the signature of macro 15 differed.
+A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) showed ABORTED set and DONE clear. With one read data bit of partition 2's geo1 held at 0 (``dft-bad-bist``, on the netlists and on the RTL), PASS was clear, only partition 2's fail flag was set and only the signature of macro 15 differed.
 
 Open items that concern the chip
 --------------------------------
