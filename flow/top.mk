@@ -115,6 +115,14 @@ titanite_bti-flat: $(foreach mode,$(FLAT_MODES),$(TOP_BUILD)/reports/flat_timing
 	cat $^ > $(TOP_BUILD)/reports/flat_timing.txt
 	cat $(TOP_BUILD)/reports/flat_timing.txt
 
+# SPINE DEMAND
+# The global route's horizontal demand across each gcell column of the spine, from which the
+# spine's height beside u_part3 is set (flow/die.tcl)
+$(TOP_BUILD)/reports/spine_demand.txt: $(TOP_BUILD)/9_route.odb scripts/spine_demand.tcl
+	$(call layout,scripts/spine_demand.tcl,$(TOP_BUILD),spine_demand,DEMAND_DB=$< DEMAND_REPORT=$@ DEMAND_USE=0.65)
+
+titanite_bti-demand: $(TOP_BUILD)/reports/spine_demand.txt
+
 # CHECKS AND PICTURES
 titanite_bti-check: $(TOP_BUILD)/7_place.def
 	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/7_place.def --settings $(TOP_SETTINGS) \
@@ -136,10 +144,17 @@ runs/titanite_bti_place.png: $(TOP_BUILD)/7_place.def $(TOP_FLOW)/picture.tcl
 runs/titanite_bti_route.png: $(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/picture.tcl
 	$(call top_picture,$<,route,1)
 
-titanite_bti-picture: runs/titanite_bti_place.png runs/titanite_bti_route.png
+# The spine's centre with OpenROAD's own global route of the final top over it, as a heat map
+$(TOP_BUILD)/reports/9_congestion.png: $(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/congestion.tcl
+	mkdir -p $(TOP_BUILD)/logs
+	FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(THREADS) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -exit $(TOP_FLOW)/congestion.tcl \
+	    > $(TOP_BUILD)/logs/picture_congestion.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/picture_congestion.log; exit 1; }
+
+titanite_bti-picture: runs/titanite_bti_place.png runs/titanite_bti_route.png $(TOP_BUILD)/reports/9_congestion.png
 
 titanite_bti-early: $(TOP_BUILD)/7_place.def
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/7_place.def
 
-.PHONY: titanite_bti-synth titanite_bti-check titanite_bti-picture titanite_bti-early titanite_bti-final \
+.PHONY: titanite_bti-synth titanite_bti-check titanite_bti-picture titanite_bti-early titanite_bti-final titanite_bti-demand \
     titanite_bti-gds titanite_bti-flat titanite_bti-views

@@ -108,6 +108,13 @@ repair_timing -setup -hold -hold_margin $hold_margin
 puts "partition antenna diodes: [protect_partition_nets]"
 detailed_placement
 check_placement
+
+# A global route without overflow stores no markers, and its report then repeats the markers of
+# the route before it. Those go first, so that the report holds this route's alone.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 global_route -congestion_report_file $reports/9_congestion_repaired.rpt
 
 # ANTENNAS

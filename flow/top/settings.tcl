@@ -79,8 +79,8 @@ set pin_layers_up {Metal2 Metal4}
 set rail_width 0.44
 set spine_strap_width 2.0
 set spine_strap_rows 8
-set margin_strap_width 6.0
-set tap_length 200.0
+set margin_strap_width 7.0
+set tap_length 400.0
 set tap_gap 10.0
 set tap_height 10.0
 set memory_strap_width 4.0
@@ -101,7 +101,7 @@ set synchronizer_first_stage {*.stage1*}
 # PLACEMENT
 # Sign-off reads the slow corner at 1.12 times the extraction rules' capacitance, so slew and load
 # repair keep 15% of each limit in hand.
-set place_density 0.60
+set place_density 0.45
 set slew_margin 15
 set cap_margin 15
 set signal_layers Metal2-TopMetal1
