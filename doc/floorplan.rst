@@ -1,9 +1,9 @@
 Titanite-BTI floorplan and clocking
 ===================================
 
-Titanite-BTI is laid out as four copies of one hardened partition (``bti_partition``) in a 2 x 2 array around a horizontal spine, which holds the top level (``titanite_bti``). Each partition is arranged around its geometry stream, and the die follows from the partition outline, the 1.3:1 aspect ratio and the keep-out.
+Titanite-BTI is laid out as four copies of one hardened partition (``bti_partition``) in a 2 x 2 array around a horizontal spine, which holds the top level (``titanite_bti``). Each partition is arranged around its geometry stream, and its outline follows from its cell area at 63% and the die's 1.3:1 aspect ratio, given the spine, the plain channel and the keep-out.
 
-The plan below was first sized from estimates. The first synthesis gave about 59,600 cells a partition against the 25,000 planned, and the first global routes showed the crossing channel too narrow, so the sizes here are the ones the flow now builds, each with the run that set it (runs/). Figures still marked (est.) are estimates. Macro and cell sizes come from the IHP SG13G2 LEF views.
+The plan below was first sized from estimates. The first synthesis gave about 59,600 cells a partition against the 25,000 planned, the first global routes showed the crossing channel too narrow, and the first signed-off layout kept the partition near square, which made the die 1.005:1. The sizes here are the ones the flow now builds, each with the run that set it (runs/). Figures still marked (est.) are estimates. Macro and cell sizes come from the IHP SG13G2 LEF views.
 
 Partition
 ---------
@@ -25,92 +25,81 @@ At ``LANES`` = 8 lane k only ever needs chord values ``k``, ``8 + k``, up to ``5
 Crossing channel
 ~~~~~~~~~~~~~~~~
 
-The geometry macros block Metal1 to Metal4 over their whole area, and Metal5 runs horizontally, so signals between the lane band and the vector band can only pass between the two macros of row 2. Each row has a crossing channel between its macros. Row 1 keeps the same channel so that both rows line up with the lanes.
+The geometry macros block Metal1 to Metal4 over their whole area, and Metal5 runs horizontally, so signals between the lane band and the vector band pass either between the two macros of row 2 or beside row 2 at the partition's inner end. Each row has a crossing channel between its macros. Row 1 keeps the same channel so that both rows line up with the lanes.
 
-To keep the crossing count down, the geometry address and write path, the geometry BIST data and signature formers, and the chord register sit in the lane band, and global placement holds each unit to its band. The plan counted about 190 crossings. The router counted 402 after the bands were held (runs/part-groute-1.rst), and 340 after the clock tree. The vertical layers inside the partition are Metal2 and Metal4 at a 0.48 um pitch, 4.17 tracks per um together, so 65% use needs 340 / 4.17 / 0.65 = 126 um. The channel is 125.92 um, a whole number of sites. We keep the channels free of standard cells so that Metal2 there is not spent on pin access, and the mouths of the lower channel are kept free 50 um deep so that wires can turn there. The geometry BIST cells are padded by two sites during global placement, because they gathered at the east flank of the lower mouth.
+To keep the crossing count down, the geometry address and write path, the geometry BIST data and signature formers, and the chord register sit in the lane band, and global placement holds each unit to its band. The plan counted about 190 crossings. The router counted 402 after the bands were held (runs/part-groute-1.rst), and 340 after the clock tree. The vertical layers inside the partition are Metal2 and Metal4 at a 0.48 um pitch, 4.17 tracks per um together, so 65% use needs 340 / 4.17 / 0.65 = 126 um. The channel is 125.60 um, a whole number of sites. The channel is sized from its crossings and not from the spare width, which goes into the strip at the inner end (see Outline). On the present outline 216 nets cross in the channel and 488 beside row 2 in the strip (part-floorplan-2).
+
+We keep the channels free of standard cells so that Metal2 there is not spent on pin access, and the mouths of the lower channel are kept free 50 um deep so that wires can turn there. The geometry BIST cells are padded by four sites during global placement, because they gather at the east flank of the lower channel's upper mouth.
 
 Vector band
 ~~~~~~~~~~~
 
-``u_vec0``, ``u_vec1`` and ``u_wgt`` (256x32, 416.64 x 118.78 um each) sit in a row along the port edge, in MX so that their pins face north into the vector logic. With 5 um halos they take about 1,280 um of the edge, which leaves about 370 um at the inner end for the partition's pins. The vector unit, the reciprocal unit, the partition control and the BIST engine fill the band between the macro row and row 2.
+``u_vec0``, ``u_vec1`` and ``u_wgt`` (256x32, 416.64 x 118.78 um each) sit in a row along the port edge, in MX so that their pins face north into the vector logic. With 5 um halos they take about 1,260 um of the edge, which leaves about 708 um at the inner end for the partition's pins. The vector unit, the reciprocal unit, the partition control and the BIST engine fill the band between the macro row and row 2.
 
 Outline
 ~~~~~~~
 
-The width follows from the geometry rows.
+The outline follows from the area that the cells need and from the die's shape. We define utilization as standard-cell area (clock tree, repair and hold cells included, fill excluded) over the core area less the macro footprints and their halos. Sign-off's ``utilisation_pct`` counts the macros too, so the project's floorplan check reports our figure beside it, and beside the share of the cell rows that the cells fill.
 
-==========================  =========
-item                        width, um
-==========================  =========
-core margin                 10.56
-``u_geo0`` or ``u_geo2``    784.48
-crossing channel            125.92
-``u_geo1`` or ``u_geo3``    784.48
-core margin                 10.56
-partition                   1,716.00
-==========================  =========
+The first estimate (25,000 cells, 631,200 um2) was low. The partition synthesizes to about 59,000 cells with 8,126 flops, and the routed cells of the first layout took 1,105,900 um2 with the clock tree, repair and hold cells (runs/part-signoff-1.rst): 439,000 um2 for the lane band's units and 669,000 um2 for the vector band's. At 63% these need 1,759,000 um2, and the seven macros with their 5 um halos add 806,000 um2, so the core is 2,565,000 um2.
 
-The height follows from the cell area at 63% utilization. We define utilization as standard-cell area (clock tree, repair and hold cells included, fill excluded) over the core area less the macro footprints and their halos. Sign-off's ``utilisation_pct`` counts the macros too, so the project's floorplan check reports our figure beside it. The crossing channels count in the denominator, so the placeable area runs at about 64.6% (est.) when the partition is at 63%.
+The die is two partitions and the 29.76 um plain channel across, and two partitions, the spine and ``u_part3``'s displacement up (see Die), with a margin all round. Holding it at 1.3:1 fixes the partition's aspect, and the floorplan script solves the quadratic in the core height that this gives. The width that the two geometry macros and the channel need (1,699 um) is only a floor.
 
-==========================================================  ============  =========  ==========
-cells                                                       count (est.)  area, um2  total, um2
-==========================================================  ============  =========  ==========
-scan flops with reset (``sg13g2_sdfrbp_1``)                 6,000         68.9       413,700
-hold delay cells on SRAM inputs (``sg13g2_dlygate4sd3_1``)  1,600         16.3       26,100
-other cells, at an assumed mean                             17,400        11         191,400
-partition                                                   25,000                   631,200
-==========================================================  ============  =========  ==========
+==========================  =========  ==========
+item                        width, um  height, um
+==========================  =========  ==========
+core margins                21.12      22.68
+core                        1,972.80   1,300.32
+partition                   1,993.92   1,323.00
+==========================  =========  ==========
 
-The 6,000 flops are the chord register (1,024), the line and edge buffers (about 2,000), the lane and vector pipelines and the signatures. The 1,600 delay cells meet the SRAM input hold at the slow corner (0.85 ns on address, 1.05 ns on data and mask).
-
-That estimate was low. The partition synthesizes to about 59,000 cells with 8,126 flops, and the routed cells take 1,105,900 um2 with the clock tree, repair and hold cells (runs/part-signoff-1.rst). The height is therefore set band by band from the routed cell area of each band's units, so that both bands run at the same density:
+Across, row 2 holds ``u_geo2``, the 125.60 um channel and ``u_geo3`` from the west core edge, and a 5 um halo. The remaining 273.30 um at the inner end is a strip of cell rows beside both geometry rows. The strip gives the lane band a second way down to the vector band, next to the ports, and it takes the width that the channels would otherwise have taken as rows without cells. Up, the height between the macro rows is shared between the bands so that both run at the same density. The lane band counts the strip beside row 1, and the vector band counts the strip beside row 2 and the stretch beside the vector row.
 
 =======================================  ==========
 strip, north to south in R0              height, um
 =======================================  ==========
 core margin                              11.34
 row 1 (512x64)                           191.34
-lane band                                415
+lane band                                326.36
 row 2 (512x64)                           191.34
-vector band                              597
+vector band                              472.50
 vector row (256x32)                      118.78
 core margin                              11.34
-partition, rounded to whole cell rows    1,538.46
+partition, rounded to whole cell rows    1,323.00
 =======================================  ==========
 
-The routed partition is at 62.8% by our definition, against 63% +/- 2 (the floorplan check on the final DEF).
+The routed partition is at 62.3% by our definition, against 63% +/- 2, and its cells fill 64.2% of the rows (the floorplan check on the final DEF, part-signoff-2).
 
 Die
 ---
 
-The partitions sit 2 x 2 around a horizontal spine. The die width follows from two partition widths, the plain channel between them and a 20 um margin at each side, which carries the top's Metal5 supply spreading along the north and south edges and keeps the top's cells off the outline.
+The partitions sit 2 x 2 around a horizontal spine. The die width follows from two partition widths, the plain channel between them and a 20 um margin at each side, which carries the top's Metal5 supply spreading along the north and south edges and keeps the top's cells off the outline. The height follows from two partition heights, the spine and the displacement of ``u_part3``.
 
-- width: 20.16 + 1,716.00 + 29.76 + 1,716.00 + 20.16 = 3,502.08 um
-- height at 1.3:1 would be 2,694 um, which leaves no spine between two 1,538.46 um partitions
-- the spine's least height (370 um) therefore sets the height: 18.90 + 1,538.46 + 370.44 + 1,538.46 + 18.90 = 3,485.16 um
-- die area 12.2 mm2, aspect 1.005:1
+- width: 20.16 + 1,993.92 + 29.76 + 1,993.92 + 20.16 = 4,057.92 um
+- height: 18.90 + 1,323.00 + 442.26 + 1,323.00 + 18.90 = 3,126.06 um, with the spine 442.26 um in the west half and 298.62 um beside ``u_part3``
+- die area 12.69 mm2, aspect 1.298:1
 
-The die is far from 1.3:1 and above the 7 mm2 estimate, because each partition holds more than twice the planned cells. This miss is listed in signoff/pending. At the planned 25,000 cells the partitions would have been 1,100 um tall and the die near 1.3:1.
+The die is above the 7 mm2 estimate because each partition holds more than twice the planned cells. At 63% and 1.3:1 no floorplan of these cells can meet that estimate.
 
-The 160 um square at the north-east corner belongs to the chip's process and temperature monitor and holds no cells, macros or signal wires of ours. We keep the top's grid out of it as well. A north-east partition at the usual place would overlap it, and the row cannot move west because the channel between partitions is already at its limit. ``u_part3`` therefore moves 160 um south, which leaves it 20 um below the keep-out and narrows the spine beside it to 208 um.
+The 160 um square at the north-east corner belongs to the chip's process and temperature monitor and holds no cells, macros or signal wires of ours. We keep the top's grid out of it as well. A north-east partition at the usual place would overlap it by the keep-out less the die margin, 141.10 um, and the row cannot move west because the channel between partitions is already at its limit. ``u_part3`` therefore moves 143.64 um (38 cell rows) south, which leaves it 2.54 um below the keep-out, and the spine beside it is that much lower than in the west half.
 
-===========  ==========  =====  ===========  ==============  ==============
-instance     pixel rows  place  orientation  x, um           y, um        
-===========  ==========  =====  ===========  ==============  ==============
-``u_part0``  0 to 7      NW     R0           20 to 1,736     1,928 to 3,466
-``u_part3``  24 to 31    NE     MY           1,766 to 3,482  1,765 to 3,304
-``u_part1``  8 to 15     SW     MX           20 to 1,736     19 to 1,557
-``u_part2``  16 to 23    SE     R180         1,766 to 3,482  19 to 1,557
-===========  ==========  =====  ===========  ==============  ==============
+===========  ==========  =====  ===========  ====================  ====================
+instance     pixel rows  place  orientation  x, um                 y, um
+===========  ==========  =====  ===========  ====================  ====================
+``u_part0``  0 to 7      NW     R0           20.16 to 2,014.08     1,784.16 to 3,107.16
+``u_part3``  24 to 31    NE     MY           2,043.84 to 4,037.76  1,640.52 to 2,963.52
+``u_part1``  8 to 15     SW     MX           20.16 to 2,014.08     18.90 to 1,341.90
+``u_part2``  16 to 23    SE     R180         2,043.84 to 4,037.76  18.90 to 1,341.90
+===========  ==========  =====  ===========  ====================  ====================
 
 Every partition has its port edge toward the spine. The orientations also map the partition's east end, which we call its inner end, onto the end nearest the die centre in all four places (MY and R180 flip x for the east column). Pins placed at the inner end are therefore close to the centre of the spine in every instance.
 
 Spine
 ~~~~~
 
-The spine holds the top logic and the two 64x64 macros (784.48 x 64.36 um). The interfaces, ``clk``, ``acq_clk`` and their resets enter at the west end. ``reduce4``, ``step_div``, ``frame_seq`` and the broadcast registers sit at the centre, next to the partitions' inner ends. The two 64x64 macros lie in the west half, where the spine is 370 um tall, one along each side with their pins facing the logic between them (the north one in R0, the south one in MX). They stay clear of the partitions' pin zones at the inner ends.
+The spine holds the top logic and the two 64x64 macros (784.48 x 64.36 um). The interfaces, ``clk``, ``acq_clk`` and their resets enter at the west end. ``reduce4``, ``step_div``, ``frame_seq`` and the broadcast registers sit at the centre, next to the partitions' inner ends. The two 64x64 macros lie in the west half, one along each side with their pins facing the logic between them (the north one in R0, the south one in MX). They stay clear of the partitions' pin zones at the inner ends.
 
-The spine offers about 994,000 um2 (1,736 um at 370 um and 1,736 um at 208 um). The top's own logic routes to about 18,000 cells. The east half of the spine's centre is where the partitions' pin fields and the four ``red_`` buses meet, and it is the top's most crowded place (runs/top-signoff-1.rst).
+The spine's height beside ``u_part3`` is set from the global route's demand. In the first layout the spine there was 208 um and global routing ended 466 tracks over. On this outline the route puts at most 725 tracks of horizontal demand across one gcell column beside ``u_part3`` (x = 2,052 um) and 752 in the west half (x = 1,865 um), as ``make titanite_bti-demand`` counts them. Metal3 and Metal5 give 4.05 tracks per um after the routing adjustments, so the 296 um spine carries that column at 60% of its capacity, and the rest is for the wires that turn into the four pin fields. The west half is taller by the displacement, 442 um. The spine's cells are spread to a placement density of 0.45, since the congestion map showed the west half's centre crowded and the east half nearly empty.
 
 Top-level signals stay in the spine, the channels and the margins. Over a partition the top may use TopMetal1 only between the partition's own TopMetal1 straps.
 
@@ -136,7 +125,7 @@ The 208 west pins at one pin every four tracks (1.68 um) on two layers take abou
 Partition
 ~~~~~~~~~
 
-All 449 partition pins sit on the port edge, in the free 428 um at the inner end (1,276 to 1,704 um in R0), on Metal2 and Metal4. The groups are ordered from the inner end by where their partner sits in the spine.
+All 449 partition pins sit on the port edge, in the free 708 um at the inner end (1,276 to 1,983 um in R0), on Metal2 and Metal4. The groups are ordered from the inner end by where their partner sits in the spine.
 
 =====================================================  ====  ================================================
 group                                                  pins  partner
@@ -167,7 +156,7 @@ level               signal layers         grid
                                           six tap shapes of each rail
 ==================  ====================  ==================================================================
 
-TopMetal2 belongs to the chip. Each rail enters at six taps, three on the north edge and three on the south, centred on the thirds of the die with VDD west of VSS (VDD at 478.68, 1,646.04 and 2,813.40 um, VSS 210 um east of each). The north-east taps stay west of the keep-out, which starts at 3,342 um. Current that passes through a partition on its way to the spine flows in the top's own TopMetal1 wires, so the top's IR analysis, fed at the six taps, sees it.
+TopMetal2 belongs to the chip. Each rail enters at six taps, three on the north edge and three on the south, each 400 x 10 um and placed at the middles of the die's thirds with VDD west of VSS (VDD from 271.32, 1,623.96 and 2,976.60 um, VSS from 681.32, 2,033.96 and 3,386.60 um). The north-east taps stay west of the keep-out, which starts at 3,897.92 um. Metal5 straps 7 um wide along the north and south margins spread each tap's current to the TopMetal1 straps. Current that passes through a partition on its way to the spine flows in the top's own TopMetal1 wires, so the top's IR analysis, fed at the six taps, sees it.
 
 The static drop limit is 2% of the supply at 1.25 times full load. Static drop scales with current, so this is 1.6% at full load, and the drops of the two levels add along the path from a tap to a cell. We share it out as follows, in percent of the supply and in millivolts at the typical corner's 1.2 V, where the drop is analysed.
 
@@ -179,7 +168,9 @@ level              path                                            share    at 1
 total                                                              1.6%     19.2 mV
 =================  ==============================================  =======  ========
 
-The top gets the larger share because a whole partition's current crosses its wires from taps that can be more than 1 mm away. Full load means a frame that uses its whole iteration budget, and the power window covers full-load frames only. Strap widths and pitches are set by the first IR runs.
+The top gets the larger share because a whole partition's current crosses its wires from taps that can be more than 1 mm away. Full load means a frame that uses its whole iteration budget, and the power window covers full-load frames only.
+
+Sign-off analyses the top with each partition's current drawn at one node, so the top's drop is set by the path from the taps over the margins and up the TopMetal1 straps to each partition. With 200 um taps and 6 um margin straps it was 0.901% (10.81 mV), highest at the east partitions, which are fed over the margins from one tap each. Taps of 400 um and margin straps of 7 um bring it to 0.518% (6.21 mV). The current each tap carries at full load is in the integration notes.
 
 Clocks
 ------
