@@ -258,6 +258,20 @@ dft-bad-scan: $(DFT)/bad/scan/files.f $(DFT)/scan/bti_partition/chains.txt
 	! ( $(call simulate,$(DFT)/bad/scan,$<,scan_shift_tb,$(DFT)/bad/scan/shift.log) )
 	grep -E "^chain|SCAN SHIFT" $(DFT)/bad/scan/shift.log
 
+# A clock gate whose test enable is tied low stays closed in shift mode wherever its functional
+# enable is low, so the registers behind it drop out of their chain and the shift must fail.
+$(DFT)/bad/gate/files.f: $(DFT_PART_NETLIST)
+	mkdir -p $(@D)
+	perl -0pe 's/(sg13g2_slgcp_1 \\u_wgt\.u_cg\.u_cell\s+\(\.GATE\([^)]*\),\s*\.SCE\()[^)]*\)/$${1}1'"'"'b0)/' \
+	    $(DFT_PART_NETLIST) > $(@D)/bti_partition.v
+	cmp -s $(DFT_PART_NETLIST) $(@D)/bti_partition.v && { echo "u_wgt.u_cg test enable not found"; exit 1; } || true
+	cp $(DFT)/scan/bti_partition/scan_setup.svh $(DFT)/scan/bti_partition/scan_dut.svh $(@D)/
+	$(call file_list,$@,tb/scan_shift_tb.sv $(@D)/bti_partition.v $(DFT_MODELS))
+
+dft-bad-gate: $(DFT)/bad/gate/files.f $(DFT)/scan/bti_partition/chains.txt
+	! ( $(call simulate,$(DFT)/bad/gate,$<,scan_shift_tb,$(DFT)/bad/gate/shift.log) )
+	grep -E "^chain|SCAN SHIFT" $(DFT)/bad/gate/shift.log
+
 dft-bad-reset: $(DFT)/scan/titanite_bti/chains.txt $(DFT)/scan/titanite_bti/files.f
 	mkdir -p $(DFT)/bad/reset
 	cp $(DFT)/scan/titanite_bti/scan_setup.svh $(DFT)/scan/titanite_bti/scan_dut.svh $(DFT)/bad/reset/
@@ -287,10 +301,10 @@ dft-bad-power: $(DFT_POWER_REPORTS)
 	    --idle $(DFT)/power/workload --levels top $(DFT_PARTS) > $(DFT)/power/bad.txt
 	grep -E "ERROR|of full load" $(DFT)/power/bad.txt | head -6
 
-dft-bad-inputs: dft-bad-scan dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power
+dft-bad-inputs: dft-bad-scan dft-bad-gate dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power
 
-dft-checks: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power dft-bist dft-bad-bist dft-capture dft-bad-capture
+dft-checks: dft-scan dft-bad-gate dft-xprop dft-xprop-netlist dft-gating dft-power dft-bist dft-bad-bist dft-capture dft-bad-capture
 
-.PHONY: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power dft-checks dft-bad-inputs \
+.PHONY: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power dft-checks dft-bad-inputs dft-bad-gate \
     dft-bist dft-bist-rtl dft-bad-bist dft-bad-bist-rtl dft-capture dft-bad-capture \
     dft-bad-scan dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power
