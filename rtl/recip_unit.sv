@@ -25,7 +25,9 @@ module recip_unit (
     // The quotient reaches 65536 exactly when the upper half of W_NUM is at least the divisor.
     assign saturate_next = w_num[31:16] >= {1'b0, divisor_next};
 
-    logic        valid     [STAGES+1];
+    // The valid bits stay a packed vector. As an unpacked array with a reset, the sign-off rtl
+    // check reads them in reverse stage order and pairs each stage with the wrong register.
+    logic [STAGES:0] valid;
     logic        saturate  [STAGES+1];
     logic [14:0] divisor   [STAGES+1];
     logic [14:0] remainder [STAGES+1];

@@ -61,11 +61,3 @@ to_ns = "load_end_ns"
 # bar leaves them out above 10,000 cells.
 [decks]
 extra_rules = false
-
-# At LANES = 8 the lane base of every request slot is constant, so synthesis drops those bits of
-# the slot pipeline. The rtl check starts them at random, and from such starts the weight path
-# that the slots drive (control state, reciprocal pipeline, weight writes) no longer matches.
-# The equivalence check from reset (make equiv) proves the netlist, and gate simulation passes.
-[[retimed]]
-registers = ["u_ctrl.delayed", "u_ctrl.state", "u_ctrl.seq_done", "u_ctrl.weight_bank", "u_recip.*", "u_vector.wgt_*"]
-reason = "the constant lane base bits of the request slot pipeline are removed by synthesis"
