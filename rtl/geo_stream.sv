@@ -47,6 +47,9 @@ module geo_stream #(
     output logic                 busy
 );
 
+    localparam int PASSES    = 8 / LANES;
+    localparam int PASS_BITS = (LANES == 8) ? 0 : (LANES == 4) ? 1 : 2;
+
     // MACRO INPUT REGISTERS
     logic [31:0] wdata_q;
     logic        half_q;
@@ -82,7 +85,6 @@ module geo_stream #(
     logic [1:0] lane_first;
     logic [1:0] lane_last;
     logic [2:0] lane_group [2];
-    logic [2:0] lane_base  [2];
     logic [2:0] host_valid;
     logic [1:0] host_macro [3];
     logic [2:0] host_half;
@@ -107,13 +109,11 @@ module geo_stream #(
             lane_first[0] <= req_first;
             lane_last[0] <= req_last;
             lane_group[0] <= req_group;
-            lane_base[0] <= req_base;
         end
         if (lane_valid[0]) begin
             lane_first[1] <= lane_first[0];
             lane_last[1] <= lane_last[0];
             lane_group[1] <= lane_group[0];
-            lane_base[1] <= lane_base[0];
         end
         if (req_host) begin
             host_macro[0] <= host_macro_next;
@@ -132,20 +132,17 @@ module geo_stream #(
     logic         pre_last;
     logic         read_b;
     logic [127:0] pair_word;
-    logic [2:0]   select_base;
 
     always_ff @(posedge clk) begin
         if (lane_valid[1]) begin
             pre_first <= lane_first[1];
             pre_last <= lane_last[1];
             pre_group <= lane_group[1];
-            pre_base <= lane_base[1];
         end
     end
 
     assign read_b = pre_group[2];
     assign pair_word = read_b ? {geo3_rdata, geo2_rdata} : {geo1_rdata, geo0_rdata};
-    assign select_base = (LANES == 8) ? 3'd0 : pre_base;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -160,11 +157,40 @@ module geo_stream #(
             coef_first <= pre_first;
             coef_last <= pre_last;
             coef_group <= pre_group;
-            coef_base <= pre_base;
             for (int lane = 0; lane < LANES; lane++) begin
-                coef[lane*16 +: 16] <= pair_word[(32'(select_base) + lane)*16 +: 16];
+                coef[lane*16 +: 16] <= pair_word[(32'(pre_base) + lane)*16 +: 16];
             end
         end
+    end
+
+    // LANE BASE
+    // Only the pass within the chord group travels with the read, and the base is rebuilt from it.
+    // With 8 lanes the base is 0.
+    if (PASSES > 1) begin : g_pass
+        logic [1:0][PASS_BITS-1:0] lane_pass;
+        logic [PASS_BITS-1:0]      pre_pass;
+        logic [PASS_BITS-1:0]      coef_pass;
+
+        always_ff @(posedge clk) begin
+            if (req_lane) begin
+                lane_pass[0] <= req_base[2 -: PASS_BITS];
+            end
+            if (lane_valid[0]) begin
+                lane_pass[1] <= lane_pass[0];
+            end
+            if (lane_valid[1]) begin
+                pre_pass <= lane_pass[1];
+            end
+            if (pre_valid) begin
+                coef_pass <= pre_pass;
+            end
+        end
+
+        assign pre_base = 3'(pre_pass * LANES);
+        assign coef_base = 3'(coef_pass * LANES);
+    end else begin : g_single_pass
+        assign pre_base = 3'd0;
+        assign coef_base = 3'd0;
     end
 
     // HOST READ SELECT

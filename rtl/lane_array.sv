@@ -33,6 +33,10 @@ module lane_array #(
     output logic                 busy
 );
 
+    localparam int LANE_BITS  = (LANES == 8) ? 3 : (LANES == 4) ? 2 : 1;
+    localparam int CHUNK_BITS = 6 - LANE_BITS;
+    localparam int DRAIN_BITS = $clog2(LANES + 1);
+
     // CHORD REGISTER
     logic [15:0] chord [64];
 
@@ -44,19 +48,14 @@ module lane_array #(
         end
     end
 
-    // With 8 lanes every pass starts at coefficient 0, so the base select folds away.
-    logic [2:0] operand_base;
-
-    assign operand_base = (LANES == 8) ? 3'd0 : pre_base;
-
     // PIPELINE TAGS
     logic       mul_valid;
     logic       mul_first;
     logic       mul_last;
-    logic [5:0] mul_index;
+    logic [CHUNK_BITS-1:0] mul_chunk;   // first chord over LANES
     logic       acc_valid;
     logic       acc_last;
-    logic [5:0] acc_index;
+    logic [CHUNK_BITS-1:0] acc_chunk;
     logic       tree_valid;
     logic       tree_first;
 
@@ -76,11 +75,11 @@ module lane_array #(
         if (coef_valid) begin
             mul_first <= coef_first;
             mul_last <= coef_last;
-            mul_index <= {coef_group, (LANES == 8) ? 3'd0 : coef_base};
+            mul_chunk <= CHUNK_BITS'({coef_group, coef_base} >> LANE_BITS);
         end
         if (mul_valid) begin
             acc_last <= mul_last;
-            acc_index <= mul_index;
+            acc_chunk <= mul_chunk;
             tree_first <= mul_first;
         end
     end
@@ -97,7 +96,7 @@ module lane_array #(
         logic [2:0]  chord_low;
         logic [15:0] operand_next;
 
-        assign chord_low = operand_base + 3'(lane);
+        assign chord_low = pre_base + 3'(lane);
         assign operand_next = back_mode ? chord[{pre_group, chord_low}] : fwd_operand;
 
         lane_mac u_mac (
@@ -146,15 +145,15 @@ module lane_array #(
 
     // DRAIN
     // A chord group takes at least 128 cycles, so a drain of LANES partials always ends before the next load.
-    logic [3:0] drain_count;
+    logic [DRAIN_BITS-1:0] drain_count;
     logic [5:0] drain_index;
 
     assign shadow_load = acc_valid && acc_last;
-    assign shadow_shift = drain_count != 4'd0;
+    assign shadow_shift = drain_count != '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drain_count <= 4'd0;
+            drain_count <= '0;
             drain_index <= 6'd0;
             part_valid <= 1'b0;
             part_index <= 6'd0;
@@ -162,10 +161,10 @@ module lane_array #(
         end else begin
             part_valid <= shadow_shift;
             if (shadow_load) begin
-                drain_count <= 4'(LANES);
-                drain_index <= acc_index;
+                drain_count <= DRAIN_BITS'(LANES);
+                drain_index <= 6'(acc_chunk * LANES);
             end else if (shadow_shift) begin
-                drain_count <= drain_count - 4'd1;
+                drain_count <= drain_count - DRAIN_BITS'(1);
                 drain_index <= drain_index + 6'd1;
             end
             if (shadow_shift) begin

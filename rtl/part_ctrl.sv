@@ -103,9 +103,10 @@ module part_ctrl #(
     localparam logic [2:0] BACK_Q  = 3'd5;
     localparam logic [2:0] UPDATE  = 3'd6;
 
-    localparam int PASSES    = 8 / LANES;
-    localparam int PASS_BITS = (LANES == 8) ? 0 : (LANES == 4) ? 1 : 2;
-    localparam int CHUNKS    = 8 * PASSES;
+    localparam int PASSES     = 8 / LANES;
+    localparam int PASS_BITS  = (LANES == 8) ? 0 : (LANES == 4) ? 1 : 2;
+    localparam int CHUNKS     = 8 * PASSES;
+    localparam int CHUNK_BITS = 3 + PASS_BITS;
 
     localparam logic [1:0] IDLE  = 2'd0;
     localparam logic [1:0] ISSUE = 2'd1;
@@ -179,7 +180,7 @@ module part_ctrl #(
     logic [1:0] state;
     logic [2:0] cmd;
     logic [6:0] pixel;
-    logic [5:0] chunk;
+    logic [CHUNK_BITS-1:0] chunk;
     logic [1:0] sub;
     logic       phase_a;
     logic [2:0] gap_count;
@@ -204,7 +205,7 @@ module part_ctrl #(
             state <= IDLE;
             cmd <= 3'd0;
             pixel <= 7'd0;
-            chunk <= 6'd0;
+            chunk <= '0;
             sub <= 2'd0;
             phase_a <= 1'b0;
             gap_count <= 3'd0;
@@ -225,7 +226,7 @@ module part_ctrl #(
                     if (cmd_valid_q) begin
                         cmd <= cmd_q;
                         pixel <= 7'd0;
-                        chunk <= 6'd0;
+                        chunk <= '0;
                         sub <= 2'd0;
                         phase_a <= 1'b1;
                         cmd_start <= 1'b1;
@@ -249,27 +250,27 @@ module part_ctrl #(
                                 pixel <= 7'd0;
                                 if (phase_a) begin
                                     phase_a <= 1'b0;
-                                    chunk <= 6'd1;
+                                    chunk <= CHUNK_BITS'(1);
                                     gap_count <= 3'd0;
                                     state <= GAP;
-                                end else if (chunk == 6'(CHUNKS - 1)) begin
+                                end else if (chunk == CHUNK_BITS'(CHUNKS - 1)) begin
                                     state <= DRAIN;
                                 end else begin
-                                    chunk <= chunk + 6'd1;
+                                    chunk <= chunk + CHUNK_BITS'(1);
                                 end
                             end else begin
                                 pixel <= pixel + 7'd1;
                             end
                         end else if (mode_back) begin
-                            if (chunk == 6'(CHUNKS - 1)) begin
-                                chunk <= 6'd0;
+                            if (chunk == CHUNK_BITS'(CHUNKS - 1)) begin
+                                chunk <= '0;
                                 if (pixel == 7'd127) begin
                                     state <= DRAIN;
                                 end else begin
                                     pixel <= pixel + 7'd1;
                                 end
                             end else begin
-                                chunk <= chunk + 6'd1;
+                                chunk <= chunk + CHUNK_BITS'(1);
                             end
                         end else begin
                             if (pixel == 7'd127) begin
@@ -307,7 +308,6 @@ module part_ctrl #(
         logic       valid;
         logic [6:0] pixel;
         logic [2:0] group;
-        logic [2:0] base;
         logic       lane_first;
         logic       lane_last;
         logic       pixel_first;
@@ -317,17 +317,13 @@ module part_ctrl #(
 
     slot_t slot_now;
     slot_t delayed [4];
-    logic [5:0] pass_index;
-
-    assign pass_index = chunk & 6'(PASSES - 1);
 
     always_comb begin
         slot_now.valid = state == ISSUE && sub == 2'd0;
         slot_now.pixel = pixel;
         slot_now.group = 3'(chunk >> PASS_BITS);
-        slot_now.base = 3'(pass_index * LANES);
-        slot_now.lane_first = mode_back ? chunk == 6'd0 : pixel == 7'd0;
-        slot_now.lane_last = mode_back ? chunk == 6'(CHUNKS - 1) : pixel == 7'd127;
+        slot_now.lane_first = mode_back ? chunk == '0 : pixel == 7'd0;
+        slot_now.lane_last = mode_back ? chunk == CHUNK_BITS'(CHUNKS - 1) : pixel == 7'd127;
         slot_now.pixel_first = pixel == 7'd0;
         slot_now.pixel_last = pixel == 7'd127;
         slot_now.phase_a = phase_a && mode_fwd;
@@ -377,7 +373,6 @@ module part_ctrl #(
     assign geo_valid = (mode_fwd ? delayed[3].valid : slot_now.valid) && (mode_fwd || mode_back);
     assign geo_pixel = mode_fwd ? delayed[3].pixel : slot_now.pixel;
     assign geo_slot_group = mode_fwd ? delayed[3].group : slot_now.group;
-    assign geo_slot_base = mode_fwd ? delayed[3].base : slot_now.base;
     assign geo_slot_first = mode_fwd ? delayed[3].lane_first : slot_now.lane_first;
     assign geo_slot_last = mode_fwd ? delayed[3].lane_last : slot_now.lane_last;
     assign low_macro = geo_slot_base < 3'd4;
@@ -500,8 +495,39 @@ module part_ctrl #(
             geo_first <= geo_slot_first;
             geo_last <= geo_slot_last;
             geo_group <= geo_slot_group;
-            geo_base <= geo_slot_base;
         end
+    end
+
+    // LANE BASE
+    // The base is the pass within the chord group times LANES, so only the pass is registered.
+    // With 8 lanes a chord group is one pass and the base is 0.
+    if (PASSES > 1) begin : g_pass
+        logic [PASS_BITS-1:0]      pass_now;
+        logic [3:0][PASS_BITS-1:0] pass_delayed;   // beside the slot pipeline
+        logic [PASS_BITS-1:0]      geo_slot_pass;
+        logic [PASS_BITS-1:0]      geo_pass;
+
+        assign pass_now = chunk[PASS_BITS-1:0];
+        assign geo_slot_pass = mode_fwd ? pass_delayed[3] : pass_now;
+        assign geo_slot_base = 3'(geo_slot_pass * LANES);
+        assign geo_base = 3'(geo_pass * LANES);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pass_delayed <= '0;
+            end else begin
+                pass_delayed <= {pass_delayed[2:0], pass_now};
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (|geo_men_next) begin
+                geo_pass <= geo_slot_pass;
+            end
+        end
+    end else begin : g_single_pass
+        assign geo_slot_base = 3'd0;
+        assign geo_base = 3'd0;
     end
 
     // HOST READ RETURN
