@@ -330,6 +330,10 @@ module vector_unit (
     end
 
     // MACRO INPUT REGISTERS
+    logic [15:0] wgt_din_low;   // a weight fills the low half of its word
+
+    assign wgt_din = {16'd0, wgt_din_low};
+
     // The command schedule keeps reads and writes of one macro in different cycles.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -378,7 +382,7 @@ module vector_unit (
 
         if (weight_valid) begin
             wgt_sram_addr <= {!weight_bank, wgt_count};
-            wgt_din <= {16'd0, weight_value};
+            wgt_din_low <= weight_value;
         end else if (wgt_rd) begin
             wgt_sram_addr <= wgt_addr;
         end
