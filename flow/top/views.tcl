@@ -32,7 +32,22 @@ write_spef $build/views_$corner.spef
 read_spef $build/views_$corner.spef
 
 # TIMING VIEW
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# The view is named after the kit's cell library of its corner and takes that library's operating
+# conditions, which the timing model leaves out, so that the chip reads it as the same corner.
+set source [open [lindex $libs($corner) 0]]
+set kit_header [read $source 20000]
+close $source
+regexp {library\s*\(\s*(\S+?)\s*\)} $kit_header -> kit_library
+regexp {operating_conditions\s*\(\s*(\S+?)\s*\)\s*\{[^\}]*\}} $kit_header conditions conditions_name
+set timing_view $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_[regsub {^sg13g2_stdcell_} $kit_library ""] -cell_name $design $timing_view
+set source [open $timing_view]
+set text [read $source]
+close $source
+regsub {\n(\s*nom_voltage[^\n]*\n)} $text "\n\\1  $conditions\n  default_operating_conditions : $conditions_name;\n" text
+set target [open $timing_view w]
+puts -nonewline $target $text
+close $target
 
 # ABSTRACT
 if {$corner eq "slow"} {
