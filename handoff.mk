@@ -1,18 +1,111 @@
 # HAND-OFF
-# What chip integration takes from each level: layout, abstract, timing views by corner,
-# netlist, parasitics and constraints.
+# What chip integration takes from each level: layout,
+# abstract, timing views and parasitics by corner, netlists with and without supply pins, and
+# constraints by mode. Every view is read back in a fresh session, and a view that does not read
+# fails the target. The manifest names each file, where it came from, its checksum and the commit.
 HANDOFF := build/handoff
+HANDOFF_LEVELS ?= bti_partition titanite_bti
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_RC_CORNERS := slow typ fast
+HANDOFF_MODES := func shift bist
+HANDOFF_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-handoff: bti_partition-gds bti_partition-views titanite_bti-gds titanite_bti-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/bti_partition $(HANDOFF)/titanite_bti
-	cp $(PART_FINAL)/$(PART).gds $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).v $(PART_BUILD)/12_eco.spef \
-	    $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART)_*.lib $(PART_VIEWS)/$(PART)_views.sdc \
-	    constraints/$(PART).sdc $(HANDOFF)/bti_partition/
-	mv $(HANDOFF)/bti_partition/12_eco.spef $(HANDOFF)/bti_partition/$(PART).spef
-	cp $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).def $(TOP_BUILD)/final/$(TOP).v \
-	    $(TOP_BUILD)/final/$(TOP).spef $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_*.lib \
-	    $(TOP_VIEW_DIR)/$(TOP)_views.sdc constraints/$(TOP).sdc $(HANDOFF)/titanite_bti/
-	ls -l $(HANDOFF)/*
+# The SRAM layouts hold empty cells of their own
+HANDOFF_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_.*
 
-.PHONY: handoff
+# Ends each recipe line that a foreach repeats
+define newline
+
+
+endef
+
+# LEVELS
+HANDOFF_BUILD_bti_partition := $(PART_BUILD)
+HANDOFF_FLOW_bti_partition := $(PART_FLOW)
+HANDOFF_DB_bti_partition := $(PART_BUILD)/13_finish.odb
+HANDOFF_DEF_bti_partition := $(PART_FINAL)/$(PART).def
+HANDOFF_GDS_bti_partition := $(PART_FINAL)/$(PART).gds
+HANDOFF_GDS_SCRIPT_bti_partition := $(FLOW_HOME)/util/def2stream.py
+HANDOFF_VIEWS_bti_partition := $(PART_VIEWS)
+HANDOFF_ENV_bti_partition :=
+HANDOFF_BLOCKS_bti_partition :=
+
+# The top is read back against the partition views of this set, not those of its build
+HANDOFF_BUILD_titanite_bti := $(TOP_BUILD)
+HANDOFF_FLOW_titanite_bti := $(TOP_FLOW)
+HANDOFF_DB_titanite_bti := $(TOP_BUILD)/11_finish.odb
+HANDOFF_DEF_titanite_bti := $(TOP_BUILD)/final/$(TOP).def
+HANDOFF_GDS_titanite_bti := $(TOP_BUILD)/final/$(TOP).gds
+HANDOFF_GDS_SCRIPT_titanite_bti := $(TOP_FLOW)/merge_gds.py
+HANDOFF_VIEWS_titanite_bti := $(TOP_VIEW_DIR)
+HANDOFF_ENV_titanite_bti := TOP_PART_VIEWS=$(HANDOFF)/bti_partition
+HANDOFF_BLOCKS_titanite_bti := --block bti_partition=$(HANDOFF)/bti_partition/bti_partition.lef
+
+# $(call handoff_write,LEVEL): copy the built views and write the rest from the final database
+define handoff_write
+rm -rf $(HANDOFF)/$(1) $(HANDOFF)/readback/$(1)_*
+mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/readback
+cp $(HANDOFF_GDS_$(1)) $(HANDOFF_DEF_$(1)) $(HANDOFF_VIEWS_$(1))/$(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+$(call layout,scripts/handoff_netlist.tcl,$(HANDOFF_BUILD_$(1)),handoff_netlist,HANDOFF_SETTINGS=$(HANDOFF_FLOW_$(1))/settings.tcl HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_DIR=$(HANDOFF)/$(1))
+$(call layout,scripts/handoff_spef.tcl,$(HANDOFF_BUILD_$(1)),handoff_spef,HANDOFF_SETTINGS=$(HANDOFF_FLOW_$(1))/settings.tcl HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_CORNERS="$(HANDOFF_RC_CORNERS)")
+$(foreach mode,$(HANDOFF_MODES),$(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_BUILD_$(1)),handoff_sdc_$(mode),HANDOFF_SETTINGS=$(HANDOFF_FLOW_$(1))/settings.tcl HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_MODE=$(mode))$(newline))
+endef
+
+# $(call handoff_check,LEVEL,DIR,CHECK,CORNER_OR_MODE,REPORT[,EXPECT])
+define handoff_check
+$(call layout,scripts/handoff_readback.tcl,$(HANDOFF_BUILD_$(1)),handoff_$(notdir $(basename $(5))),$(HANDOFF_ENV_$(1)) HANDOFF_SETTINGS=$(HANDOFF_FLOW_$(1))/settings.tcl HANDOFF_DIR=$(2) HANDOFF_CHECK=$(3) HANDOFF_CORNER=$(4) HANDOFF_MODE=$(4) HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" HANDOFF_REPORT=$(5) HANDOFF_EXPECT='$(6)')
+endef
+
+# $(call handoff_gds,LEVEL,DIR,REPORT[,EXPECT])
+define handoff_gds
+$(PYTHON) scripts/handoff_gds.py --gds $(2)/$(1).gds --lef $(2)/$(1).lef --map $(HANDOFF_MAP) $(HANDOFF_BLOCKS_$(1)) \
+    --allow-empty '$(HANDOFF_EMPTY_CELLS)' --report $(3) --expect '$(4)'
+endef
+
+# $(call handoff_readback,LEVEL): every check on the level's set, each in a session of its own
+define handoff_readback
+$(call handoff_check,$(1),$(HANDOFF)/$(1),physical,,$(HANDOFF)/readback/$(1)_physical.txt)
+$(call handoff_check,$(1),$(HANDOFF)/$(1),supplies,,$(HANDOFF)/readback/$(1)_supplies.txt)
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check,$(1),$(HANDOFF)/$(1),corner,$(corner),$(HANDOFF)/readback/$(1)_corner_$(corner).txt)$(newline))
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_check,$(1),$(HANDOFF)/$(1),mode,$(mode),$(HANDOFF)/readback/$(1)_mode_$(mode).txt)$(newline))
+$(call handoff_gds,$(1),$(HANDOFF)/$(1),$(HANDOFF)/readback/$(1)_gds.txt)
+cat $(HANDOFF)/readback/$(1)_*.txt
+endef
+
+handoff-bti_partition: bti_partition-gds bti_partition-views
+	@test "$(PART_VIEW_SOURCE)" = 13_finish || { echo "hand-off views must come from 13_finish, not $(PART_VIEW_SOURCE)"; exit 1; }
+	$(call handoff_write,bti_partition)
+	$(call handoff_readback,bti_partition)
+
+handoff-titanite_bti: handoff-bti_partition titanite_bti-gds titanite_bti-views
+	$(call handoff_write,titanite_bti)
+	$(call handoff_readback,titanite_bti)
+
+# MANIFEST
+# PATH:STAGE:SCRIPT:SOURCE of every file of a level's set
+handoff_files = \
+    $(1)/$(1).gds:gds:$(HANDOFF_GDS_SCRIPT_$(1)):$(HANDOFF_DEF_$(1)) \
+    $(1)/$(1).def:finish:$(HANDOFF_FLOW_$(1))/finish.tcl:$(HANDOFF_DB_$(1)) \
+    $(1)/$(1).lef:views_slow:$(HANDOFF_FLOW_$(1))/views.tcl:$(HANDOFF_DB_$(1)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib:views_$(corner):$(HANDOFF_FLOW_$(1))/views.tcl:$(HANDOFF_DB_$(1))) \
+    $(1)/$(1).v:handoff_netlist:scripts/handoff_netlist.tcl:$(HANDOFF_DB_$(1)) \
+    $(1)/$(1)_pg.v:handoff_netlist:scripts/handoff_netlist.tcl:$(HANDOFF_DB_$(1)) \
+    $(foreach corner,$(HANDOFF_RC_CORNERS),$(1)/$(1)_$(corner).spef:handoff_spef:scripts/handoff_spef.tcl:$(HANDOFF_DB_$(1))) \
+    $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc:handoff_sdc_$(mode):scripts/handoff_sdc.tcl:$(HANDOFF_DB_$(1)))
+
+define handoff_manifest
+$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.json \
+    $(foreach level,$(HANDOFF_LEVELS),$(addprefix --file ,$(call handoff_files,$(level))) \
+    $(foreach check,physical supplies $(addprefix corner_,$(HANDOFF_CORNERS)) $(addprefix mode_,$(HANDOFF_MODES)) gds,\
+        --readback $(HANDOFF)/readback/$(level)_$(check).txt))
+endef
+
+handoff: handoff-titanite_bti
+	$(handoff_manifest)
+
+# The manifest of the sets already written, such as the partition's alone
+handoff-manifest:
+	$(handoff_manifest)
+
+.PHONY: handoff handoff-bti_partition handoff-titanite_bti handoff-manifest
