@@ -108,4 +108,41 @@ handoff: handoff-titanite_bti
 handoff-manifest:
 	$(handoff_manifest)
 
-.PHONY: handoff handoff-bti_partition handoff-titanite_bti handoff-manifest
+# BAD INPUTS
+# Each case spoils one view of the partition's set, and passes only when its read-back check
+# fails with the fault named here.
+HANDOFF_BAD := build/handoff_bad
+
+# case:check:corner or mode:fault
+HANDOFF_BAD_CASES := \
+    spef_net:corner:slow:parasitics.*unannotated \
+    lef_pin:physical::layout.*not.in.the.abstract \
+    lef_size:physical::layout.*die.area \
+    liberty_corner:corner:typ:not.the.kit.s.corner \
+    netlist_cell:corner:slow:netlist.*sg13g2_buf_2_unknown \
+    netlist_supply:supplies::supply.pins.on.no.net \
+    sdc_port:mode:func:constraints.*not.found \
+    sdc_clock:mode:func:slack.differs
+
+HANDOFF_BAD_GDS_CASES := \
+    gds_top:top.cell \
+    gds_label:without.their.label
+
+define handoff_bad_case
+$(HANDOFF_BAD)/$(1).txt: handoff-bti_partition scripts/handoff_bad.py scripts/handoff_readback.tcl
+	$(PYTHON) scripts/handoff_bad.py --case $(1) --good $(HANDOFF)/bti_partition --design $(PART) --out $(HANDOFF_BAD)/$(1)
+	$$(call handoff_check,bti_partition,$(HANDOFF_BAD)/$(1),$(2),$(3),$(HANDOFF_BAD)/$(1).txt,$(4))
+endef
+$(foreach case,$(HANDOFF_BAD_CASES),$(eval $(call handoff_bad_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(if $(filter physical supplies,$(word 2,$(subst :, ,$(case)))),,$(word 3,$(subst :, ,$(case)))),$(lastword $(subst :, ,$(case))))))
+
+define handoff_bad_gds_case
+$(HANDOFF_BAD)/$(1).txt: handoff-bti_partition scripts/handoff_bad.py scripts/handoff_gds.py
+	$(PYTHON) scripts/handoff_bad.py --case $(1) --good $(HANDOFF)/bti_partition --design $(PART) --out $(HANDOFF_BAD)/$(1)
+	$$(call handoff_gds,bti_partition,$(HANDOFF_BAD)/$(1),$(HANDOFF_BAD)/$(1).txt,$(2))
+endef
+$(foreach case,$(HANDOFF_BAD_GDS_CASES),$(eval $(call handoff_bad_gds_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))))))
+
+handoff-bad: $(foreach case,$(HANDOFF_BAD_CASES) $(HANDOFF_BAD_GDS_CASES),$(HANDOFF_BAD)/$(firstword $(subst :, ,$(case))).txt)
+	@grep -H -E '^(CAUGHT|MISSED)' $^
+
+.PHONY: handoff handoff-bti_partition handoff-titanite_bti handoff-manifest handoff-bad
