@@ -14,8 +14,9 @@ proc pass {text} {
     puts "PASS $text"
 }
 
-# Every message of warning or error level that reading a view prints is a fault of the view
-proc read_view {what command} {
+# Every message of warning or error level that reading a view prints is a fault of the view, but
+# for those that match one of the expected patterns
+proc read_view {what command {expected {}}} {
     set text ""
     set clean 1
     if {[catch {with_output_to_variable text $command} message]} {
@@ -24,6 +25,16 @@ proc read_view {what command} {
     }
     foreach line [split $text \n] {
         if {[regexp {\[(WARNING|ERROR)\s} $line] || [regexp {^(Error|Warning):} $line]} {
+            set allowed 0
+            foreach pattern $expected {
+                if {[regexp $pattern $line]} {
+                    set allowed 1
+                }
+            }
+            if {$allowed} {
+                puts "expected: $line"
+                continue
+            }
             fail "$what: $line"
             set clean 0
         }
@@ -108,11 +119,11 @@ proc read_kit_lefs {} {
     }
 }
 
-proc read_netlist {file} {
-    if {![read_view "$::design netlist" [list read_verilog $file]]} {
+proc read_netlist {file {expected {}}} {
+    if {![read_view "$::design netlist" [list read_verilog $file] $expected]} {
         return 0
     }
-    return [read_view "$::design netlist" [list link_design $::design]]
+    return [read_view "$::design netlist" [list link_design $::design] $expected]
 }
 
 switch $check {
@@ -181,9 +192,12 @@ switch $check {
         foreach lib $libs(slow) {
             read_liberty $lib
         }
+        # Where a rail enters at several pins of its own, as at the top's taps, the netlist joins
+        # each pin to the rail by an assign, and the reader says that it joins them.
         set lef [view_file $design.lef]
         set netlist [view_file ${design}_pg.v]
-        if {$lef ne "" && $netlist ne "" && [read_view "abstract" [list read_lef $lef]] && [read_netlist $netlist]} {
+        set joined {{\[WARNING STA-3591\] (VDD|VSS) is fed twice, once by an assign}}
+        if {$lef ne "" && $netlist ne "" && [read_view "abstract" [list read_lef $lef]] && [read_netlist $netlist $joined]} {
             set block [ord::get_db_block]
             set open {}
             set instances 0
@@ -202,6 +216,30 @@ switch $check {
             }
             set master [[ord::get_db] findMaster $design]
             compare_terms "netlist with supplies" [terms_of [$master getMTerms] 0] [terms_of [$block getBTerms] 0]
+
+            # Every supply pin of the abstract is on its one rail, and the rails are apart
+            set rails {}
+            foreach term [$master getMTerms] {
+                set use [$term getSigType]
+                set bterm [$block findBTerm [$term getName]]
+                if {$use in {POWER GROUND} && $bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                    dict lappend rails $use [[$bterm getNet] getName]
+                }
+            }
+            set nets {}
+            foreach use {POWER GROUND} {
+                set names [lsort -unique [expr {[dict exists $rails $use] ? [dict get $rails $use] : {}}]]
+                if {[llength $names] != 1} {
+                    fail "supplies: the $use pins are on [llength $names] nets ($names)"
+                } else {
+                    lappend nets $names
+                }
+            }
+            if {[llength $nets] == 2 && [lindex $nets 0] eq [lindex $nets 1]} {
+                fail "supplies: power and ground pins share net [lindex $nets 0]"
+            } elseif {[llength $nets] == 2} {
+                pass "supplies: [llength [dict get $rails POWER]] power pins on [lindex $nets 0], [llength [dict get $rails GROUND]] ground pins on [lindex $nets 1]"
+            }
         }
     }
 
@@ -317,7 +355,17 @@ switch $check {
                                 lappend names $name
                             }
                         }
-                        fail "parasitics: $unannotated drivers unannotated and $partial in part: [join $names { }]"
+                        # Count those that drive nothing, to tell dangling nets from missing ones
+                        set unloaded 0
+                        foreach name $names {
+                            set pins [get_pins -quiet $name]
+                            set nets [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $name]}]
+                            if {[llength $nets] && ![llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
+                                && ![llength [get_ports -quiet -of_objects $nets -filter "direction == output"]]} {
+                                incr unloaded
+                            }
+                        }
+                        fail "parasitics: $unannotated drivers unannotated and $partial in part, $unloaded of them with no load: [join $names { }]"
                     } else {
                         pass "parasitics: every driver annotated"
                     }
