@@ -5,28 +5,51 @@ Titanite-BTI is delivered as one hard macro, ``titanite_bti``, which contains fo
 
 The block is not signed off yet. The open items are listed in the README and in ``signoff/pending``, and the last section below repeats the ones that concern the chip.
 
-Deliverables
-------------
+Hand-off views
+--------------
 
-``make handoff`` builds both levels from the repository and collects their views in ``build/handoff``. The chip needs only the ``titanite_bti`` set. The partition set is for flat timing and for debug.
+``make handoff`` builds both levels from the repository and writes the views of each into ``build/handoff/LEVEL``. The chip needs only the ``titanite_bti`` set. The partition set is for flat timing and debug, and the top's own read-back takes the partition's abstract and timing views from it. The partition's files carry the same suffixes.
 
-=========================================  =============================================================
-file                                       contents
-=========================================  =============================================================
-``titanite_bti.gds``                       full layout, partitions and SRAMs merged
-``titanite_bti.lef``                       abstract: outline, pins, obstructions
-``titanite_bti_slow.lib``                  timing view, slow corner (1.08 V, 125 C)
-``titanite_bti_typ.lib``                   timing view, typical corner (1.2 V, 25 C)
-``titanite_bti_fast.lib``                  timing view, fast corner (1.32 V, -40 C)
-``titanite_bti.v``                         routed netlist, partitions as instances of ``bti_partition``
-``titanite_bti.def``                       routed top level
-``titanite_bti.spef``                      top-level parasitics, nominal extraction rules
-``titanite_bti.sdc``                       constraints for all modes, selected by ``SIGNOFF_MODE``
-``titanite_bti_views.sdc``                 the functional constraints the timing views were written with
-``bti_partition.*``                        the same set for the partition
-=========================================  =============================================================
+=================================  ================================================================  ==================================
+file                               contents                                                          written by
+=================================  ================================================================  ==================================
+``titanite_bti.gds``               full layout, with the partitions and SRAMs merged                 GDS merge of the final DEF
+``titanite_bti.def``               routed layout                                                     finish stage
+``titanite_bti.lef``               abstract: outline, pins and obstructions                          views stage
+``titanite_bti_slow.lib``          timing view at the kit's slow_1p08V_125C                          views stage
+``titanite_bti_typ.lib``           timing view at the kit's typ_1p20V_25C                            views stage
+``titanite_bti_fast.lib``          timing view at the kit's fast_1p32V_m40C                          views stage
+``titanite_bti.v``                 routed netlist, partitions as instances of ``bti_partition``      ``scripts/handoff_netlist.tcl``
+``titanite_bti_pg.v``              the same netlist with every supply pin connected                  ``scripts/handoff_netlist.tcl``
+``titanite_bti_slow.spef``         parasitics, capacitance 1.12 times nominal                        ``scripts/handoff_spef.tcl``
+``titanite_bti_typ.spef``          parasitics, nominal                                               ``scripts/handoff_spef.tcl``
+``titanite_bti_fast.spef``         parasitics, capacitance 0.88 times nominal                        ``scripts/handoff_spef.tcl``
+``titanite_bti_func.sdc``          constraints of the functional mode                                ``scripts/handoff_sdc.tcl``
+``titanite_bti_shift.sdc``         constraints of scan shift                                         ``scripts/handoff_sdc.tcl``
+``titanite_bti_bist.sdc``          constraints of memory BIST                                        ``scripts/handoff_sdc.tcl``
+``MANIFEST.json``                  every file of both sets, with the read-back results               ``scripts/handoff_manifest.py``
+=================================  ================================================================  ==================================
 
-Each timing view was written in a session with only its own corner loaded, from the constraints without their driving cells, so the chip's own drivers are not counted twice. The SRAM models behind them are the kit's, and the typical view rests on the SRAMs' typical tables only.
+The manifest gives each file's stage, script, source database, size and SHA-256, and the commit it was built from. A commit is marked ``-dirty`` when the checkout had changes.
+
+Each timing view was written in a session with only its own corner loaded, from the constraints without their driving cells, so the chip's own drivers are not counted twice. Each is named after the kit's cell library of its corner and carries that library's nominal and operating conditions. The SRAM models behind them are the kit's, and the typical view rests on the SRAMs' typical tables only.
+
+The parasitics are extracted from the final database with the kit's rules, which are nominal only. As in sign-off, the slow corner takes their capacitance 1.12 times and the fast corner 0.88 times, ground and coupling alike, while resistance stays nominal. Each via takes its resistance from the kit's technology LEF, because the flow's RC settings stay in the database with far lower values. We extract the hand-off parasitics ourselves rather than take those that the sign-off run leaves, because the hand-off set is written before sign-off runs and must build from a clean checkout.
+
+Each mode's constraints are the committed SDC as the timer reads it in that mode, over the routed clock tree with both corners' parasitics loaded. The port budgets' reference pins and the case analysis are written out, so the chip reads the file without ``SIGNOFF_MODE`` and without the sign-off helper that the committed SDC sources. Note that the reference pin is chosen with both corners loaded, whereas sign-off chooses it in a session for each corner.
+
+The top's supplies enter at six pins a rail (``VDD_north_0`` to ``VDD_south_2`` and ``VSS_north_0`` to ``VSS_south_2``), one at each TopMetal2 tap, and all pins of a rail are one net inside the block. The netlist with supply pins joins each of them to its rail by an ``assign``.
+
+Every view is read back in a session of its own, and any view that fails fails ``make handoff``:
+
+- the abstract with the technology LEF, against the DEF's die area and pins,
+- the netlist with supply pins against the abstract's pins, with every supply pin of every cell on a net and each rail's pins on one net,
+- each timing view against the kit corner it rests on and against the netlist's ports, with every instance of the netlist linked to a Liberty cell,
+- each SPEF against the netlist, with every driver annotated,
+- each mode's SDC on the netlist and parasitics without a warning, giving the worst setup and hold slack at both corners that the committed SDC gave,
+- the GDS's top cell, outline, pin shapes and labels against the abstract, with no empty cell but the SRAMs' own, and for the top each merged partition at its abstract's size.
+
+The read-back treats every warning as a fault but one. The reader's notice that an ``assign`` joins a rail's pins is expected at the top, and the check then holds those pins to one net instead. ``make handoff-bad`` spoils one view of the partition's set at a time (a SPEF net, a LEF pin, the LEF size, the Liberty corner, a cell, a supply pin, an SDC port, the clock period, the GDS top cell and a pin label) and passes only when each fails its read-back with the fault it names.
 
 Outline and placement
 ---------------------
