@@ -29,7 +29,7 @@ The geometry macros block Metal1 to Metal4 over their whole area, and Metal5 run
 
 To keep the crossing count down, the geometry address and write path, the geometry BIST data and signature formers, and the chord register sit in the lane band, and global placement holds each unit to its band. The plan counted about 190 crossings. The router counted 402 after the bands were held (runs/part-groute-1.rst), and 340 after the clock tree. The vertical layers inside the partition are Metal2 and Metal4 at a 0.48 um pitch, 4.17 tracks per um together, so 65% use needs 340 / 4.17 / 0.65 = 126 um. The channel is 125.60 um, a whole number of sites. The channel is sized from its crossings and not from the spare width, which goes into the strip at the inner end (see Outline). On the present outline 216 nets cross in the channel and 488 beside row 2 in the strip (part-floorplan-2).
 
-We keep the channels free of standard cells so that Metal2 there is not spent on pin access, and the mouths of the lower channel are kept free 50 um deep so that wires can turn there. The geometry BIST cells are padded by four sites during global placement, because they gather at the east flank of the lower channel's upper mouth.
+We keep the channels free of standard cells so that Metal2 there is not spent on pin access, and the mouths of the lower channel are kept free 50 um deep so that wires can turn there. The geometry BIST cells are padded by four sites during global placement, because they gather at the east flank of the lower channel's upper mouth. Each cell rail joins the TopMetal1 straps at every second strap only, alternating from rail to rail, because the via stacks took the horizontal tracks that the wires into the channel need (part-floorplan-2). Global routing still ends 9 tracks over at that mouth, which stays open in signoff/pending.
 
 Vector band
 ~~~~~~~~~~~

@@ -355,17 +355,25 @@ switch $check {
                                 lappend names $name
                             }
                         }
-                        # Count those that drive nothing, to tell dangling nets from missing ones
-                        set unloaded 0
+                        # A driver with no load has no wire, so there is nothing to annotate. Only
+                        # a driver that reaches a load without parasitics fails.
+                        set unloaded {}
+                        set loaded {}
                         foreach name $names {
                             set pins [get_pins -quiet $name]
                             set nets [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $name]}]
                             if {[llength $nets] && ![llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
                                 && ![llength [get_ports -quiet -of_objects $nets -filter "direction == output"]]} {
-                                incr unloaded
+                                lappend unloaded $name
+                            } else {
+                                lappend loaded $name
                             }
                         }
-                        fail "parasitics: $unannotated drivers unannotated and $partial in part, $unloaded of them with no load: [join $names { }]"
+                        if {[llength $loaded] || $partial} {
+                            fail "parasitics: [llength $loaded] drivers with a load unannotated and $partial in part: [join $loaded { }]"
+                        } else {
+                            pass "parasitics: every driver with a load annotated; [llength $unloaded] drive no load and have no wire: [join $unloaded { }]"
+                        }
                     } else {
                         pass "parasitics: every driver annotated"
                     }

@@ -106,16 +106,47 @@ report_tns -max -digits 3 >> $reports/9_groute_wns.txt
 # overflow at the spine's centre, where the partitions' pins meet.
 repair_timing -setup -hold -hold_margin $hold_margin
 puts "partition antenna diodes: [protect_partition_nets]"
+
+# Repair splits the ties of the partitions' constant inputs and can leave some of the new tie
+# cells driving nothing. Those go.
+set dead_ties 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+    }
+    if {!$loads} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                $iterm disconnect
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr dead_ties
+    }
+}
+puts "tie cells that drove nothing, removed: $dead_ties"
 detailed_placement
 check_placement
 
-# A global route without overflow stores no markers, and its report then repeats the markers of
-# the route before it. Those go first, so that the report holds this route's alone.
+# A global route without overflow stores no markers and writes no report, or repeats the markers
+# of the route before it. Those and the last run's report go first, and an empty report stands
+# for a route without overflow.
 set markers [$block findMarkerCategory "Global route"]
 if {$markers ne "NULL"} {
     odb::dbMarkerCategory_destroy $markers
 }
+file delete -force $reports/9_congestion_repaired.rpt
 global_route -congestion_report_file $reports/9_congestion_repaired.rpt
+if {![file exists $reports/9_congestion_repaired.rpt]} {
+    close [open $reports/9_congestion_repaired.rpt w]
+}
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
