@@ -11,6 +11,8 @@ CI_PART_STAGE ?= final
 CI_TOP_STAGE ?= final
 CI_PART_DEF ?= $(PART_BUILD)/8_place.def
 CI_TOP_DEF ?= $(TOP_BUILD)/7_place.def
+# Utilization counts the clock tree, repair and hold cells, so it is checked on the routed DEF.
+CI_PART_FLOORPLAN_DEF ?= $(PART_FINAL)/$(PART).def
 
 ci: ci-model ci-function ci-flow ci-early ci-equiv ci-check
 	@echo "CI: every step passed"
@@ -44,6 +46,6 @@ ci-equiv: ci-flow
 
 # FLOORPLAN, SCAN AND STAGE RESULTS
 ci-check: ci-flow
-	$(PYTHON) scripts/check_floorplan.py --def $(CI_PART_DEF) --settings $(PART_SETTINGS) --pending signoff/pending
+	$(PYTHON) scripts/check_floorplan.py --def $(CI_PART_FLOORPLAN_DEF) --settings $(PART_SETTINGS) --pending signoff/pending
 	$(PYTHON) scripts/check_top_floorplan.py --def $(CI_TOP_DEF) --settings $(TOP_SETTINGS) --lef $(TOP_PART_VIEWS)/bti_partition.lef --pending signoff/pending
 	$(PYTHON) scripts/check_stage.py --pending signoff/pending bti_partition $(PART_BUILD)/reports titanite_bti $(TOP_BUILD)/reports
