@@ -92,26 +92,39 @@ $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_BUILD)/stamps/views.sha
 titanite_bti-views: $(TOP_VIEW_DIR)/$(TOP).lef
 
 # FLAT TIMING
-# Both levels' final netlists and parasitics, the partition's on each of its four instances. The
-# flows write one nominal SPEF a level; sign-off's parasitics/CORNER.spef can be given instead.
+# Both levels' final netlists, the partition's on each of its four instances, with the parasitics
+# that sign-off extracted for each corner and left in its folder of each level. Each level's
+# parasitics are checked against its own netlist first, and each mode is then timed flat, one
+# corner a session.
 TOP_PART_FINAL ?= build/bti_partition/final
 FLAT_PART_NETLIST ?= $(TOP_PART_FINAL)/bti_partition.v
-FLAT_PART_SPEF_SLOW ?= build/bti_partition/12_eco.spef
-FLAT_PART_SPEF_FAST ?= $(FLAT_PART_SPEF_SLOW)
-FLAT_TOP_SPEF_SLOW ?= $(TOP_BUILD)/final/$(TOP).spef
-FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_SPEF_SLOW)
-
+FLAT_PART_PARASITICS ?= build/signoff/bti_partition/parasitics
+FLAT_TOP_PARASITICS ?= build/signoff/$(TOP)/parasitics
 FLAT_MODES := func bist shift
+FLAT_CORNERS := slow fast
+FLAT_INPUTS := FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_PARASITICS=$(FLAT_PART_PARASITICS) \
+    FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS)
 
-define flat_mode
-$(TOP_BUILD)/reports/flat_timing_$(1).txt: $(TOP_BUILD)/final/$(TOP).def scripts/flat_timing.tcl $(TOP_SDC) FORCE
-	$$(call layout,scripts/flat_timing.tcl,$(TOP_BUILD),flat_timing_$(1),FLAT_MODE=$(1) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
-	    FLAT_PART_SPEF_SLOW=$(FLAT_PART_SPEF_SLOW) FLAT_PART_SPEF_FAST=$(FLAT_PART_SPEF_FAST) \
-	    FLAT_TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) FLAT_TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST))
+# $(call flat_level,LEVEL,CORNER)
+define flat_level
+$(TOP_BUILD)/reports/flat_parasitics_$(1)_$(2).txt: $(TOP_BUILD)/final/$(TOP).def scripts/flat_timing.tcl FORCE
+	$$(call layout,scripts/flat_timing.tcl,$(TOP_BUILD),flat_parasitics_$(1)_$(2),FLAT_LEVEL=$(1) FLAT_CORNER=$(2) $(FLAT_INPUTS))
 endef
-$(foreach mode,$(FLAT_MODES),$(eval $(call flat_mode,$(mode))))
+$(foreach corner,$(FLAT_CORNERS),$(foreach level,$(TOP) $(PART),$(eval $(call flat_level,$(level),$(corner)))))
 
-titanite_bti-flat: $(foreach mode,$(FLAT_MODES),$(TOP_BUILD)/reports/flat_timing_$(mode).txt)
+# $(call flat_session,MODE,CORNER)
+define flat_session
+$(TOP_BUILD)/reports/flat_timing_$(1)_$(2).txt: $(TOP_BUILD)/final/$(TOP).def scripts/flat_timing.tcl $(TOP_SDC) \
+    $(TOP_BUILD)/reports/flat_parasitics_$(TOP)_$(2).txt $(TOP_BUILD)/reports/flat_parasitics_$(PART)_$(2).txt FORCE
+	$$(call layout,scripts/flat_timing.tcl,$(TOP_BUILD),flat_timing_$(1)_$(2),FLAT_LEVEL=flat FLAT_MODE=$(1) FLAT_CORNER=$(2) $(FLAT_INPUTS))
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+$(TOP_BUILD)/reports/flat_timing_%.txt: $(foreach corner,$(FLAT_CORNERS),$(TOP_BUILD)/reports/flat_timing_%_$(corner).txt)
+	cat $^ > $@
+
+titanite_bti-flat: $(foreach corner,$(FLAT_CORNERS),$(foreach level,$(TOP) $(PART),$(TOP_BUILD)/reports/flat_parasitics_$(level)_$(corner).txt)) \
+    $(foreach mode,$(FLAT_MODES),$(TOP_BUILD)/reports/flat_timing_$(mode).txt)
 	cat $^ > $(TOP_BUILD)/reports/flat_timing.txt
 	cat $(TOP_BUILD)/reports/flat_timing.txt
 
