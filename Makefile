@@ -175,22 +175,34 @@ bti_partition-early: $(PART_BUILD)/8_place.def
 include handoff.mk
 
 # SIGN-OFF
-# Every level from the layout to the sign-off command, the partition first, then the project's
-# own scripts. -k lets every step run and report, whatever failed before it.
+# The hand-off views first, which builds every level to GDS. Then the sign-off command on each
+# level, the partition first, flat timing on sign-off's parasitics and the floorplan checks. The
+# DFT and power scripts read only the final layouts, so they run beside the sign-off runs. -k lets
+# every step run and report, whatever failed before it. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+DFT_JOBS ?= 4
+
 signoff:
+	status=0; $(MAKE) handoff || status=1; \
+	$(MAKE) -k -j 2 signoff-levels signoff-dft || status=1; exit $$status
+
+signoff-levels:
 	$(MAKE) -k signoff-bti_partition signoff-titanite_bti signoff-scripts
 
-signoff-bti_partition: handoff
-	signoff run signoff/bti_partition.toml
+signoff-bti_partition:
+	signoff run signoff/bti_partition.toml $(SIGNOFF_FLAGS)
 
-signoff-titanite_bti: handoff
-	signoff run signoff/titanite_bti.toml
+signoff-titanite_bti:
+	signoff run signoff/titanite_bti.toml $(SIGNOFF_FLAGS)
 
-signoff-scripts: handoff
+signoff-scripts:
 	$(MAKE) titanite_bti-flat
-	$(MAKE) -f ci.mk dft-checks
 	$(PYTHON) scripts/check_floorplan.py --def $(PART_FINAL)/$(PART).def --settings $(PART_SETTINGS) --pending signoff/pending
 	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/final/$(TOP).def --settings $(TOP_SETTINGS) \
 	    --lef $(TOP_PART_VIEWS)/bti_partition.lef --pending signoff/pending
 
-.PHONY: signoff signoff-bti_partition signoff-titanite_bti signoff-scripts
+signoff-dft:
+	$(MAKE) -f ci.mk -k -j $(DFT_JOBS) dft-checks
+
+.PHONY: signoff signoff-levels signoff-bti_partition signoff-titanite_bti signoff-scripts signoff-dft

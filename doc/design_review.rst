@@ -23,13 +23,13 @@ First review
      - serious
      - A 70 um crossing channel between the two macros of each row. The geometry address and write path, the geometry BIST data and signature formers and the chord register moved into the lane band, so about 190 signals cross.
      - partition global route with no overflow, and its congestion picture of the channel in runs/
-     - open: the channel is 125.92 um since the first global route (runs/part-route-1.rst); global route still ends 24 tracks over at the lower mouth's east flank, listed in signoff/pending
+     - open: the channel is 125.60 um on the present outline, beside a strip of rows at the inner end; global route ends 9 tracks over at the lower channel's upper mouth (runs/part-floorplan-2.rst), listed in signoff/pending
    * - R2
      - The first outline (1,600 x 950 um) could not hold the cells at 63% utilization. About 4,400 scan flops left under 7 um2 for every other cell.
      - serious
      - The outline follows from the flop count, estimated at 1,660 x 1,100 um until the first synthesis, and the die from the outlines (about 3,390 x 2,610 um). Utilization leaves the macros out and is reported beside sign-off's figure. No fix for the 7 mm2 die estimate, because no floorplan at 63% meets it.
      - floorplan check script on the placed partition
-     - passes: 62.8% on the routed partition, which is 1,716.00 x 1,538.46 um (runs/part-signoff-1.rst)
+     - passes: 61.8% on the routed partition, which is 1,993.92 x 1,323.00 um (runs/part-signoff-2.rst)
    * - R3
      - The top drew TopMetal2 straps, which belong to the chip, and had no top-level path from the taps to the spine.
      - serious
@@ -160,3 +160,31 @@ The second review read the specification that followed the first.
      - Output starts when the frame's CG ends, at a restart or after an update pass, and the next frame cannot start before the last output beat.
      - ``+test=stall``, ``+test=partial``
      - passes
+
+Review of the reshaped outline
+------------------------------
+
+After the first signed-off layouts the partition was reshaped to give the die its 1.3:1, and the changed floorplan and sizing were reviewed once more against the measured layouts and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 7
+
+   * - case
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+     - status
+   * - R17
+     - At about 1,970 um wide, giving all the spare width to the crossing channels would make each about 380 um of rows without cells, where 340 crossings need about 126 um. Both bands would lose about 200 um of height, the cells would fill about 68% of the rows, and the lower channel's mouth, already over capacity, would lose 15 to 21% of its horizontal tracks.
+     - serious
+     - Each channel is sized from its measured crossings (125.60 um). The rest of the width (273.30 um) is a strip of cell rows at the inner end beside both geometry rows, which gives the lane band a second way down to the vector band beside the ports.
+     - the floorplan check's utilization over the rows, and the partition's global route with its congestion picture in runs/
+     - partly open: 61.8% by our definition and 63.7% of the rows (final DEF); 488 nets cross in the strip and 216 in the channel; global route ends 9 tracks over at the channel's upper mouth (runs/part-floorplan-2.rst), listed in signoff/pending
+   * - R18
+     - The spine beside ``u_part3`` kept the 208 um at which the top's global route ended 466 tracks over, and ``u_part3`` moved by the whole keep-out instead of the keep-out less the die margin.
+     - serious
+     - ``u_part3`` moves 143.64 um. The spine beside it is 296 um, where the route's worst column takes 725 tracks at 60% of the adjusted capacity, and 442 um in the west half. The die is 4,057.92 x 3,126.06 um, 12.69 mm2 at 1.298:1.
+     - the top's global route without overflow, its congestion picture, and the die against the die_area_um2 goal at 1.25 to 1.35:1
+     - passes: no overflow after repair, 0 router violations (runs/top-floorplan-2.rst); floorplan check 1.298:1

@@ -283,3 +283,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c2966cf. The last changes before the freeze came from the first whole sign-off runs: ``em_valid`` and ``em_last`` moved to the free clock (gate simulation from a random start), and the north-going edge row and the partition's ``test_mode`` port were cut to what is read (sign-off's structure check). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in runs/, and the testbench's coverage is checked in CI.
+
+Three changes followed the freeze, each with sign-off's rtl report as its reason (8e55bed is the RTL of the present layouts). That check read the reciprocal unit's unpacked ``valid`` pipeline in reverse stage order and so failed 361 registers, which the configuration had listed as retimed. ``valid`` is now a packed vector (2ce693e), and no register is listed as retimed any more. The request-slot pipeline now carries the pass within a chord group rather than the lane base, in registers that exist only where a group takes more than one pass, and the chunk and drain counters are sized from ``LANES`` (48a0622). The weight memory's write data registers only its weight half (8e55bed). At ``LANES`` = 8 these remove 29 registers that always held a constant, and the partition keeps 8,097 flops. The ports and the behaviour at them are unchanged: the bench, mutants and coverage pass at both levels, and the synthesized partition is proved equal to the RTL.
