@@ -247,7 +247,7 @@ dft-power: $(DFT)/power/report.txt
 
 # BAD INPUTS
 # Each check is run once on an input that must fail it, and the target passes only if it does.
-$(DFT)/bad/scan/files.f: $(DFT_PART_NETLIST)
+$(DFT)/bad/scan/files.f: $(DFT_PART_NETLIST) $(DFT)/scan/bti_partition/chains.txt
 	mkdir -p $(@D)
 	sed 's/(scan_in\[1\])/(1'"'"'b0)/' $(DFT_PART_NETLIST) > $(@D)/bti_partition.v
 	cmp -s $(DFT_PART_NETLIST) $(@D)/bti_partition.v && { echo "scan_in[1] not found"; exit 1; } || true
@@ -260,7 +260,7 @@ dft-bad-scan: $(DFT)/bad/scan/files.f $(DFT)/scan/bti_partition/chains.txt
 
 # A clock gate whose test enable is tied low stays closed in shift mode wherever its functional
 # enable is low, so the registers behind it drop out of their chain and the shift must fail.
-$(DFT)/bad/gate/files.f: $(DFT_PART_NETLIST)
+$(DFT)/bad/gate/files.f: $(DFT_PART_NETLIST) $(DFT)/scan/bti_partition/chains.txt
 	mkdir -p $(@D)
 	perl -0pe 's/(sg13g2_slgcp_1 \\u_wgt\.u_cg\.u_cell\s+\(\.GATE\([^)]*\),\s*\.SCE\()[^)]*\)/$${1}1'"'"'b0)/' \
 	    $(DFT_PART_NETLIST) > $(@D)/bti_partition.v
