@@ -15,6 +15,11 @@ part-signoff-1, first   3b49334  sign-off, FAIL      +0.216    0    +0.098      
 part-signoff-1, pass    ac9db10  SIGNOFF PASS        +0.301    0    +0.110         24             0    1,716.00 x 1,538.46
 top-signoff-1, first    43b51f2  sign-off, FAIL      +0.683    0    +0.086         197            0    3,502.08 x 3,485.16
 top-signoff-1, pass     8b8cb03  SIGNOFF PASS        +0.608    0    +0.081         466            0    3,502.08 x 3,485.16
+part-floorplan-2        9cbe034  global route        +0.59     0    +0.09          5, then 9      n/a  1,993.92 x 1,323.00
+top-floorplan-2         f56d1ba  GDS                 +0.602    0    +0.102         0              0    4,057.92 x 3,126.06
+part-signoff-2          c707ef9  SIGNOFF PASS        +0.132    0    +0.102         9              0    1,993.92 x 1,323.00
+top-signoff-2           c707ef9  @TOPVERDICT@  @TOPWNS@    0    @TOPHOLD@         0              0    4,057.92 x 3,126.06
+release-1               a189d8f  @RELVERDICT@  see record  0    see record     9 / 0          0    both levels
 ======================  =======  ==================  ========  ===  =============  =============  ===  =====================
 
 (a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's.
