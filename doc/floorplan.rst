@@ -41,7 +41,7 @@ Outline
 
 The outline follows from the area that the cells need and from the die's shape. We define utilization as standard-cell area (clock tree, repair and hold cells included, fill excluded) over the core area less the macro footprints and their halos. Sign-off's ``utilisation_pct`` counts the macros too, so the project's floorplan check reports our figure beside it, and beside the share of the cell rows that the cells fill.
 
-The first estimate (25,000 cells, 631,200 um2) was low. The partition synthesizes to about 59,000 cells with 8,126 flops, and the routed cells of the first layout took 1,105,900 um2 with the clock tree, repair and hold cells (runs/part-signoff-1.rst): 439,000 um2 for the lane band's units and 669,000 um2 for the vector band's. At 63% these need 1,759,000 um2, and the seven macros with their 5 um halos add 806,000 um2, so the core is 2,565,000 um2.
+The first estimate (25,000 cells, 631,200 um2) was low. The partition synthesizes to about 59,000 cells with 8,097 flops (8,126 before 29 registers whose value never changes were removed), and the routed cells of the first layout took 1,105,900 um2 with the clock tree, repair and hold cells (runs/part-signoff-1.rst): 439,000 um2 for the lane band's units and 669,000 um2 for the vector band's. At 63% these need 1,759,000 um2, and the seven macros with their 5 um halos add 806,000 um2, so the core is 2,565,000 um2.
 
 The die is two partitions and the 29.76 um plain channel across, and two partitions, the spine and ``u_part3``'s displacement up (see Die), with a margin all round. Holding it at 1.3:1 fixes the partition's aspect, and the floorplan script solves the quadratic in the core height that this gives. The width that the two geometry macros and the channel need (1,699 um) is only a floor.
 
@@ -68,7 +68,7 @@ core margin                              11.34
 partition, rounded to whole cell rows    1,323.00
 =======================================  ==========
 
-The routed partition is at 62.3% by our definition, against 63% +/- 2, and its cells fill 64.2% of the rows (the floorplan check on the final DEF, part-signoff-2).
+The routed partition is at 62.1% by our definition, against 63% +/- 2, and its cells fill 64.0% of the rows (the floorplan check on the final DEF, part-signoff-2).
 
 Die
 ---
@@ -120,7 +120,7 @@ TAP                                                    5     south  channel betw
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  42    south  channel between ``u_part1`` and ``u_part2``
 =====================================================  ====  =====  ===========================================
 
-The 208 west pins at one pin every four tracks (1.68 um) on two layers take about 175 um of the spine's 370 um end (est.). The 20 um margin beside the partitions could not carry them to the spine, so every west pin sits at the spine's end. The 47 south pins at one pin every two tracks (0.96 um) on Metal2 and Metal4 take about 23 um of the 30 um channel, and their wires run 1,100 um north through the channel on about 124 tracks, with buffers in the channel's rows.
+The 208 west pins share the spine's 442.26 um west end, less 10 um at each side. From north to south they are the AHB-Lite slave, ``clk`` and ``rst_n``, the emissivity stream, ``acq_clk`` and ``acq_rst_n``, and the chord stream. Each group takes a stretch in proportion to its pin count (about 2.03 um a pin), and its pins sit on Metal3 and Metal5 within it. The 20 um margin beside the partitions could not carry them to the spine, so every west pin sits at the spine's end. The 47 south pins take the 29.76 um channel less 1 um at each side, on Metal2 and Metal4, and their wires run about 1,340 um north through the channel to the spine on about 124 tracks, with buffers in the channel's rows. The pin positions of the final layout are in :doc:`integration`.
 
 Partition
 ~~~~~~~~~
@@ -185,7 +185,7 @@ tck      50.0 ns  south channel  ``jtag_tap`` and the TAP side of ``mbist_ctrl``
 
 In shift mode every clock comes from its own port at 40 ns, every clock gate is held open by its test enable, and ``scan_en`` is distributed as a buffer tree from the south pins.
 
-Each partition's clock tree starts at a root ``clock_gate`` placed at its ``clk`` pin. Its enable ``seq_clk_en`` comes straight from a top flop, because a registered enable inside the partition would sit behind the closed gate. We build the tree with a fanout of 8. The 8,126 flops and the SRAM wrappers' gates are more than 8^4 = 4,096 sinks and fewer than 8^5, so the tree is five levels deep below the root gate. The partition's insertion delay is part of its timing view, and the top tree, which runs from the west end along the spine to the centre, balances the four partition pins against the top's own flops.
+Each partition's clock tree starts at a root ``clock_gate`` placed at its ``clk`` pin. Its enable ``seq_clk_en`` comes straight from a top flop, because a registered enable inside the partition would sit behind the closed gate. We build the tree with a fanout of 8. The 8,097 flops and the SRAM wrappers' gates are more than 8^4 = 4,096 sinks and fewer than 8^5, so the tree is five levels deep below the root gate. The partition's insertion delay is part of its timing view, and the top tree, which runs from the west end along the spine to the centre, balances the four partition pins against the top's own flops.
 
 Paths across the hierarchy
 --------------------------
