@@ -1,7 +1,7 @@
 Titanite-BTI integration notes
 ==============================
 
-Titanite-BTI is delivered as one hard macro, ``titanite_bti``, which contains four placed copies of the hardened partition ``bti_partition``. These notes give what the chip needs to place it, feed it, clock it, constrain it and test it. Ports and registers are specified in :doc:`interface`, and the layout is derived in :doc:`floorplan`.
+Titanite-BTI is delivered as one hard macro, ``titanite_bti``, which contains four placed copies of the hardened partition ``bti_partition`` around a spine with the top logic and two SRAMs. The chip places it as drawn, feeds it at twelve TopMetal2 taps and drives three clocks and three resets. Ports and registers are specified in :doc:`interface`, and the layout is derived in :doc:`floorplan`.
 
 The block is not signed off yet. The open items are listed in the README and in ``signoff/pending``, and the last section below repeats the ones that concern the chip.
 
@@ -51,90 +51,166 @@ Every view is read back in a session of its own, and any view that fails fails `
 
 The read-back treats every warning as a fault but one. The reader's notice that an ``assign`` joins a rail's pins is expected at the top, and the check then holds those pins to one net instead. ``make handoff-bad`` spoils one view of the partition's set at a time (a SPEF net, a LEF pin, the LEF size, the Liberty corner, a cell, a supply pin, an SDC port, the clock period, the GDS top cell and a pin label) and passes only when each fails its read-back with the fault it names.
 
-Outline and placement
----------------------
+Outline and pins
+----------------
 
-============================  ============================================================
+============================  ==================================================================
 item                          value
-============================  ============================================================
-outline                       3,502.08 x 3,485.16 um, 12.2 mm2
-orientation                   as drawn (R0); the floorplan's pin sides assume it
-interfaces, ``clk``, resets   west edge, at the spine's end
-TAP and scan                  south edge, in the channel between the two south partitions
-keep-out                      160 um square at the north-east corner, empty on every layer
-TopMetal2                     only the twelve supply taps below
-routing inside the block      up to TopMetal1
-============================  ============================================================
+============================  ==================================================================
+outline                       4,057.92 x 3,126.06 um, 12.69 mm2, 1.298:1
+orientation                   as drawn (R0), since the pin edges below assume it
+keep-out                      160 um square at the north-east corner (see below)
+routing inside the block      signals up to TopMetal1
+TopMetal2                     only the twelve supply taps
+============================  ==================================================================
 
-The north-east keep-out holds the chip's process and temperature monitor. Nothing of ours lies in it, neither cells nor signal or supply wires, and the abstract blocks it, so the chip can route to the monitor over it.
+Every signal pin lies on the west edge at the spine's end or on the south edge in the channel between ``u_part1`` and ``u_part2``. The pin script gives each west group its own stretch of the spine's end, in proportion to its pin count, and the placer sets the pins within it. The positions below are the pin centres in the top's final DEF, the layout of top-signoff-2. West pins are at x = 0 and south pins at y = 0.
+
+=====================================================  ====  ===============  ==============  ====================
+group                                                  pins  edge             layers          position, um
+=====================================================  ====  ===============  ==============  ====================
+``ahb_*``                                              102   west             Metal3, Metal5  y 1,567.9 to 1,772.0
+``rst_n``                                              1     west             Metal3          y 1,567.0
+``clk``                                                1     west             Metal3          y 1,563.7
+``em_*``                                               67    west             Metal3, Metal5  y 1,456.1 to 1,562.8
+``acq_clk``, ``acq_rst_n``                             2     west             Metal5, Metal3  y 1,426.7
+``chord_*``                                            35    west             Metal3, Metal5  y 1,368.8 to 1,422.5
+``jtag_*``                                             5     south            Metal2, Metal4  x 2,015.5 to 2,017.4
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  42    south            Metal2, Metal4  x 2,017.4 to 2,042.4
+``VDD_*``, ``VSS_*``                                   12    north and south  TopMetal2       see Supplies
+=====================================================  ====  ===============  ==============  ====================
+
+Keep-out
+~~~~~~~~
+
+The square from (3,897.92, 2,966.06) to the die's north-east corner belongs to the chip's process and temperature monitor. The block has no cell, macro, pin, signal wire or supply wire in it, and the top's floorplan check found none of these there on the final DEF. ``u_part3`` sits 2.54 um below it and the north taps end 111.32 um west of it.
+
+The abstract covers the square with an obstruction on every layer, so the chip's place and route must be told that the monitor may sit inside the block's outline there. The square touches the die's north and east edges, so the monitor's own wires reach it from outside the block without crossing it.
 
 Supplies
 --------
 
-The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each enters at six TopMetal2 taps, 200 x 10 um, three on the north edge and three on the south edge. The chip's TopMetal2 grid lands on them and on nothing else of the block.
+The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each rail enters at six TopMetal2 taps, 400 x 10 um, three on the north edge and three on the south edge, and all taps of a rail are one net inside the block. The chip's TopMetal2 grid lands on them and on nothing else of the block.
 
-=====  ===========================================  =====================
-rail   tap centres, x in um                         y in um
-=====  ===========================================  =====================
-VDD    478.68, 1,646.04, 2,813.40                   5.00 and 3,480.16
-VSS    688.68, 1,856.04, 3,023.40                   5.00 and 3,480.16
-=====  ===========================================  =====================
+The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap. They come from a sign-off run of the ir check alone on the present outline, on the top's layout before the last build of the partition, and will be replaced by those of top-signoff-2. Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 224.5 mA a rail.
 
-The static drop inside the block is analysed from these taps. The block uses all of the 2% budget at 1.25 times full load (1.6% at full load): 1.0% from the taps to the partitions' pins and the top's cells, and 0.6% inside a partition. The chip's grid must therefore hold each tap within its own budget, which is outside this block's.
+=================  ======================  ======================  ============
+tap                x, um                   y, um                   current, mA
+=================  ======================  ======================  ============
+``VDD_north_0``    271.32 to 671.32        3,116.06 to 3,126.06    28.6
+``VDD_north_1``    1,623.96 to 2,023.96    3,116.06 to 3,126.06    32.9
+``VDD_north_2``    2,976.60 to 3,376.60    3,116.06 to 3,126.06    29.5
+``VDD_south_0``    271.32 to 671.32        0 to 10                 28.5
+``VDD_south_1``    1,623.96 to 2,023.96    0 to 10                 32.9
+``VDD_south_2``    2,976.60 to 3,376.60    0 to 10                 72.1
+``VSS_north_0``    681.32 to 1,081.32      3,116.06 to 3,126.06    56.5
+``VSS_north_1``    2,033.96 to 2,433.96    3,116.06 to 3,126.06    16.6
+``VSS_north_2``    3,386.60 to 3,786.60    3,116.06 to 3,126.06    18.9
+``VSS_south_0``    681.32 to 1,081.32      0 to 10                 55.8
+``VSS_south_1``    2,033.96 to 2,433.96    0 to 10                 35.9
+``VSS_south_2``    3,386.60 to 3,786.60    0 to 10                 41.0
+=================  ======================  ======================  ============
 
-Clocks and resets
------------------
+The static drop limit is 2% of the supply at 1.25 times full load, which the floorplan shares out as 1.0% of full load to the top and 0.6% to the partition. Sign-off analyses each level at full load with ideal supplies at its own pins. Static drop is linear in current, so the column at 1.25 times full load is the sign-off figure scaled by 1.25 and was not run.
+
+===================  ====  =====================  =====================  ==========================
+level                rail  full load              1.25 times full load   run
+===================  ====  =====================  =====================  ==========================
+``titanite_bti``     VDD   0.518% (6.21 mV)       0.647% (7.76 mV)       ir check alone, as above
+``titanite_bti``     VSS   0.368% (4.42 mV)       0.460% (5.52 mV)       ir check alone, as above
+``bti_partition``    VDD   see the README         see the README         part-signoff-2
+``bti_partition``    VSS   see the README         see the README         part-signoff-2
+===================  ====  =====================  =====================  ==========================
+
+The two levels' drops add along the path from a tap to a cell. The block takes all of the 2% at 1.25 times full load, so the chip's grid must hold each tap within a budget of its own, outside the block's.
+
+Clocks
+------
 
 =============  ========  ====================  ==========================================================
-port           period    relation              note
+port           period    relation              domain
 =============  ========  ====================  ==========================================================
-``clk``        8.0 ns    shared with fabric    AHB-Lite, emissivity stream and core
-``acq_clk``    25.0 ns   asynchronous to clk   chord stream
-``jtag_tck``   50.0 ns   asynchronous to clk   TAP; ``jtag_tdo`` changes on the falling edge
+``clk``        8.0 ns    shared with fabric    core, AHB-Lite and emissivity stream
+``acq_clk``    25.0 ns   asynchronous to clk   write side of the chord stream
+``jtag_tck``   50.0 ns   asynchronous to clk   TAP, with ``jtag_tdo`` changing on the falling edge
 =============  ========  ====================  ==========================================================
 
-The clock trees start at the ports. Their insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. All three clocks run at 40 ns in scan shift.
+All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives the insertion delay from each clock port to the top's registers, earliest to latest, at an input transition of 0.1 ns. The figures are the clock tree paths of the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``) written from the final top layout. For ``jtag_tck`` they include the falling-edge flop that drives ``jtag_tdo``.
 
-Resets are asserted asynchronously and released inside the block through its own synchronizers. ``rst_n`` must be released synchronously to ``clk``, as AHB-Lite's HRESETn is. The minimum lengths are 4 clk cycles and 2 acq_clk cycles for ``rst_n``, 4 acq_clk cycles and 4 clk cycles for ``acq_rst_n``, and 1 tck cycle for ``jtag_trst_n``. What each reset clears is given in the specification's section on resets.
+=============  ==================  ==================  ==================
+clock          slow_1p08V_125C     typ_1p20V_25C       fast_1p32V_m40C
+=============  ==================  ==================  ==================
+``clk``        3.57 to 3.90 ns     2.27 to 2.47 ns     1.53 to 1.67 ns
+``acq_clk``    0.84 to 0.86 ns     0.55 to 0.56 ns     0.38 to 0.39 ns
+``jtag_tck``   0.64 to 0.68 ns     0.43 to 0.45 ns     0.29 to 0.31 ns
+=============  ==================  ==================  ==================
+
+The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. The top flow's latency report after the clock tree gives 0.74 ns to the nearest partition pin at the slow corner, and the partition's timing views give 1.77 to 1.98 ns (slow), 1.15 to 1.29 ns (typical) and 0.76 to 0.86 ns (fast) from its pin to its registers, at the same input transition.
+
+Resets and modes
+----------------
+
+Every reset is asserted asynchronously and released inside the block through its own synchronizer. ``rst_n`` must be released synchronously to ``clk``, as AHB-Lite's HRESETn is. The minimum lengths and what each reset clears are the specification's (section Resets), and a reset of one domain alone does the following:
+
+===============  ==================================  =================================================================
+reset            minimum length                      alone, it
+===============  ==================================  =================================================================
+``rst_n``        4 clk cycles and 2 acq_clk cycles   clears the clk domain and the partitions and loses any frame
+                                                     output in progress, and clears the chord FIFO on both sides.
+                                                     After release, bus transfers are held with wait states until
+                                                     the rest of the clk domain is out of reset.
+``acq_rst_n``    4 acq_clk cycles and 4 clk cycles   clears the chord FIFO on both sides. ``chord_ready`` stays low
+                                                     until both sides are out of reset, and chords are then
+                                                     discarded up to the next ``chord_last``. The frame in progress
+                                                     and the bus are not disturbed.
+``jtag_trst_n``  1 tck cycle                         takes the TAP to Test-Logic-Reset and aborts a BIST run.
+===============  ==================================  =================================================================
+
+The block has three modes. Shift and BIST are entered and left as follows:
+
+- Shift. The chip sets ``test_mode`` and ``scan_en`` to 1 and runs every clock at 40 ns. ``test_mode`` takes each reset straight from its port, so ``rst_n``, ``acq_rst_n`` and ``jtag_trst_n`` must stay high while the chains shift. Shift leaves every flop with scan data, so the chip returns ``test_mode`` and ``scan_en`` to 0 and then holds all three resets for their minimum lengths before operation.
+- BIST. Loading ``MBIST_RUN`` into the TAP requests a run, which starts once no frame runs, the frame output has finished and no host access is in flight. From the request on, no frame starts and the memory windows answer ERROR. Any chord frame that is partly stored or waiting is discarded on entry, and chords that arrive during and after the run are discarded up to the next ``chord_last``. The run ends by itself after one March, or is aborted by another instruction, ``jtag_trst_n`` or ``rst_n``. Either way the first frame after it starts cold and ``CTRL.GEO_VALID`` is cleared, so the host must load the geometry again.
 
 Port timing
 -----------
 
-The block's constraints give the fabric these shares of each period. They are the budgets the block was closed to, so the chip must meet them outside.
+The block was closed with these external delays, and the chip must meet them outside. The constraints drive every input with a ``sg13g2_buf_2`` and load every output with 15 fF. Each delay is counted from the clock as it reaches the block's own registers, at the register whose arrival is nearest the mean (the sign-off helper's reference pin), so the chip's share excludes the insertion delay above. The minimum delay is 0 ns in every case.
 
-=====================================  ===============  ==============================
-ports                                  clock            external delay, in and out
-=====================================  ===============  ==============================
-``ahb_*``                              clk              3.6 ns
-``em_*``                               clk              3.2 ns
-``chord_*``                            acq_clk          10 ns
-``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``  tck           25 ns, TDO from the falling edge
-=====================================  ===============  ==============================
+==========================================  ========  ========  ========  ========================
+ports                                       clock     func      bist      shift (40 ns clocks)
+==========================================  ========  ========  ========  ========================
+``ahb_*``, ``rst_n``                        clk       3.6 ns    3.6 ns    3.6 ns
+``em_*``                                    clk       3.2 ns    3.2 ns    3.2 ns
+``chord_*``                                 acq_clk   10 ns     10 ns     10 ns
+``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``    tck       25 ns     25 ns     25 ns
+``scan_in``, ``scan_out`` 0 to 17           clk       2.0 ns    2.0 ns    10 ns
+``scan_in``, ``scan_out`` 18                acq_clk   6.25 ns   6.25 ns   10 ns
+``scan_in``, ``scan_out`` 19                tck       12.5 ns   12.5 ns   10 ns
+==========================================  ========  ========  ========  ========================
 
-Every output comes straight from a flop, and every input goes to a flop or a synchronizer.
+``jtag_tdo`` is timed from the falling edge of TCK. ``acq_rst_n`` and ``jtag_trst_n`` can change at any time, since each is asserted asynchronously and released through a synchronizer. ``test_mode`` and ``scan_en`` are static within a mode. The delays are those of the committed constraints, and sign-off holds each mode to at least the figures that the specification's limits give (AHB-Lite 3.6 ns, emissivity 3.2 ns, chord 10 ns, TAP 25 ns, and 2.0 ns for every other port). Every output comes straight from a flop, and every input goes to a flop or a synchronizer.
 
-Test
+Scan
 ----
 
-Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. Shift runs at 40 ns on all three clocks.
+Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the final netlists of both levels (part-signoff-2 and top-signoff-2 layouts), which put all 35,189 flops on a chain.
 
-==============  =========================  ======  =========================================
-chains          clock                      flops   note
-==============  =========================  ======  =========================================
-0 to 15         clk, in the partitions     2,031   four a partition; odd chains have 2,032
-16, 17          clk, top                   1,192
-18              acq_clk                    290
-19              tck                        127     the last flop captures on the falling edge
-==============  =========================  ======  =========================================
+==============  ===============================  ==================================  ============================================
+chains          clock                            flops                               note
+==============  ===============================  ==================================  ============================================
+0 to 15         clk, in the partitions           2,024, 2,024, 2,024 and 2,025       chains ``4k`` to ``4k + 3`` run through
+                                                                                     ``u_partk``
+16, 17          clk, top                         1,192 each
+18              acq_clk                          290
+19              tck                              127                                 the last flop captures on the falling edge
+==============  ===============================  ==================================  ============================================
 
-Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode. No chain ends on a synchronizer's first stage. There is no compression and no ATPG pattern set yet.
-
-Memory BIST runs under the TAP: load ``MBIST_RUN`` (1000) to start, then ``MBIST_STATUS`` (1001) to read DONE, PASS, the fail flags and the selected macro's signature. The status crosses from clk without a synchronizer, so it is captured again once DONE or ABORTED has been seen. The expected signatures of a good run are in ``tests/cases/mbist_signatures.hex``. A BIST run invalidates the geometry, which the host must load again. The IDCODE is 0x1B710001.
+A full load or unload takes 2,025 shift cycles, 81.0 us at 40 ns. Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode, and no chain ends on a synchronizer's first stage. There is no ATPG pattern set yet.
 
 BIST through the TAP
 --------------------
 
-A tester can run the memory BIST from the TAP alone, with no bus access. One ``MBIST_RUN`` tests all 30 macros at once. Every engine runs its macros in parallel, so the run lasts one March C- over the deepest macro, 512 words at ten accesses a word.
+A tester can run the memory BIST from the TAP alone, with no bus access. ``MBIST_RUN`` (1000) starts a run and ``MBIST_STATUS`` (1001) reads DONE, PASS, ABORTED, the fail flags and the selected macro's signature, with the fields given in the TAP section of :doc:`interface`. One ``MBIST_RUN`` tests all 30 macros at once. Every engine runs its macros in parallel, so the run lasts one March C- over the deepest macro, 512 words at ten accesses a word.
 
 #. Release ``rst_n`` and keep ``test_mode`` and ``scan_en`` low. A frame that is running, or output that is still going out, delays the start.
 #. Reset the TAP and go to Run-Test/Idle.
@@ -152,7 +228,7 @@ select codes      macros                                     signature
 28 and 29         chord and projection memories, 64x64       0x0000000000077070
 ================  =========================================  ==================
 
-The figures below were measured by ``make -f ci.mk dft-bist`` on the final netlists of both levels with the kit's cell and SRAM models. The same run on the RTL (``dft-bist-rtl``) gave the same counts.
+The figures below were measured by ``make -f ci.mk dft-bist`` with the kit's cell and SRAM models on the final netlists of the layouts before the present ones, whose partitions still held the 29 registers that never change (8,126 flops). The same run on the RTL (``dft-bist-rtl``) gave the same counts. Neither has run on the present netlists yet.
 
 ======================================================  ===================================
 step                                                    time
@@ -164,9 +240,37 @@ status and 30 signatures read back                      120.4 us
 
 A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) showed ABORTED set and DONE clear. With one read data bit of partition 2's geo1 held at 0 (``dft-bad-bist``, on the netlists and on the RTL), PASS was clear, only partition 2's fail flag was set and only the signature of macro 15 differed.
 
+Power
+-----
+
+The README gives the power figures of the present layouts with their runs. ``make -f ci.mk dft-power`` gives the three loads from the final netlists with their parasitics, and sign-off's ``power_mw`` gives the full load over the bench's full-load frames.
+
+=================  ===============  ===============  ==========================================  =================================
+load               block            standard cells   limit                                       run
+=================  ===============  ===============  ==========================================  =================================
+full load          see the README   see the README                                               sign-off ``power_mw``, dft-power
+partial load       see the README   see the README   block at most 40% of full load              dft-power
+idle               see the README   see the README   standard cells at most 15% of full load     dft-power
+=================  ===============  ===============  ==========================================  =================================
+
+Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
+
+What the chip must provide
+--------------------------
+
+- TopMetal2 and above. The block uses TopMetal2 only for its twelve taps. The chip's supply grid on TopMetal2 must land on every tap and can run over the rest of the block, outside the keep-out.
+- The supply at the taps. Each tap must carry the current in the table above, and 1.25 times that at the 1.25 times full load that the drop limit names. The block's drop budget starts at its taps.
+- Density fill. The block holds filler cells but no metal fill, and the kit's density rules were not checked on it. The chip's fill must cover the block on every layer, and DRC of the merged chip must include the density rules.
+- The monitor in the keep-out, with its wires entering from the north or east edge.
+- ``clk`` from the fabric's tree, balanced to the block's insertion delay, and ``acq_clk`` and ``jtag_tck`` from their sources. ``rst_n`` released synchronously to ``clk``.
+- ``test_mode`` and ``scan_en`` tied or driven low in operation, and the scan and TAP ports reached from the chip's test access. The boundary register belongs to the chip, as does the manufacturer field of the IDCODE (see the TAP section of :doc:`interface`).
+
 Open items that concern the chip
 --------------------------------
 
-- The die is 1.005:1 against the 1.3:1 asked for, because the partition synthesizes to about 59,600 cells against the 25,000 planned. The outline above is the one the block is built to.
-- Global routing at the spine's centre and at the partition's lower crossing channel ends over the adjusted capacity, though detailed routing closes with no violations.
+- The block is not signed off. Every miss stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
+- The abstract obstructs the keep-out on every layer, although nothing of the block lies in it, so the chip's tools need the overlap there allowed (see Keep-out).
 - The power figures rest on the SRAMs' typical tables and a zero-delay simulation, so they are estimates.
+- The scan shift simulation through every chain and the BIST run through the TAP last ran on the netlists before the present ones. Neither has run on the present netlists.
+- The return from shift to operation, with the three resets after ``test_mode`` falls, has not been simulated.
+- There is no ATPG pattern set.
