@@ -176,7 +176,7 @@ full-load frame (3 restarts, 18 iterations, output)          about 56,000
 LANES
 ~~~~~
 
-``LANES`` (2, 4 or 8) is the number of multiply-accumulate lanes per partition. A pair word holds the 8 coefficients of one chord group for one pixel. With fewer than 8 lanes, each chord group of the forward projection takes ``8 / LANES`` passes over the pixels (lane ``k`` of pass ``s`` accumulating chord ``8g + s * LANES + k``), and each pixel and group of the back projection takes ``8 / LANES`` cycles. Results are the same for every value.
+``LANES`` (2, 4 or 8) is the number of multiply-accumulate lanes per partition. A pair word holds the 8 coefficients of one chord group for one pixel. With fewer than 8 lanes, each chord group of the forward projection takes ``8 / LANES`` passes over the pixels (lane ``k`` of pass ``s`` accumulating chord ``8g + s * LANES + k``), and each pixel and group of the back projection takes ``8 / LANES`` cycles. Results are the same for every value. The block is built with ``LANES`` = 8, the only value at which 18 iterations fit in a frame.
 
 Partition memories
 ------------------
