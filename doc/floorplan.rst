@@ -68,7 +68,7 @@ core margin                              11.34
 partition, rounded to whole cell rows    1,323.00
 =======================================  ==========
 
-The routed partition is at 62.1% by our definition, against 63% +/- 2, and its cells fill 64.0% of the rows (the floorplan check on the final DEF, part-signoff-2).
+The routed partition is at 61.8% by our definition, against 63% +/- 2, and its cells fill 63.7% of the rows (the floorplan check on the final DEF, part-signoff-2).
 
 Die
 ---

@@ -69,12 +69,12 @@ Every signal pin lies on the west edge at the spine's end or on the south edge i
 =====================================================  ====  ===============  ==============  ====================
 group                                                  pins  edge             layers          position, um
 =====================================================  ====  ===============  ==============  ====================
-``ahb_*``                                              102   west             Metal3, Metal5  y 1,567.9 to 1,772.0
+``ahb_*``                                              102   west             Metal3, Metal5  y 1,567.9 to 1,773.7
 ``rst_n``                                              1     west             Metal3          y 1,567.0
 ``clk``                                                1     west             Metal3          y 1,563.7
-``em_*``                                               67    west             Metal3, Metal5  y 1,456.1 to 1,562.8
-``acq_clk``, ``acq_rst_n``                             2     west             Metal5, Metal3  y 1,426.7
-``chord_*``                                            35    west             Metal3, Metal5  y 1,368.8 to 1,422.5
+``em_*``                                               67    west             Metal3, Metal5  y 1,467.9 to 1,562.8
+``acq_clk``, ``acq_rst_n``                             2     west             Metal3          y 1,423.4 and 1,426.7
+``chord_*``                                            35    west             Metal3, Metal5  y 1,363.7 to 1,422.5
 ``jtag_*``                                             5     south            Metal2, Metal4  x 2,015.5 to 2,017.4
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  42    south            Metal2, Metal4  x 2,017.4 to 2,042.4
 ``VDD_*``, ``VSS_*``                                   12    north and south  TopMetal2       see Supplies
@@ -140,12 +140,12 @@ All three clocks run at 40 ns in scan shift. Each tree starts at its port, and i
 =============  ==================  ==================  ==================
 clock          slow_1p08V_125C     typ_1p20V_25C       fast_1p32V_m40C
 =============  ==================  ==================  ==================
-``clk``        3.57 to 3.90 ns     2.27 to 2.47 ns     1.53 to 1.67 ns
-``acq_clk``    0.84 to 0.86 ns     0.55 to 0.56 ns     0.38 to 0.39 ns
-``jtag_tck``   0.64 to 0.68 ns     0.43 to 0.45 ns     0.29 to 0.31 ns
+``clk``        3.24 to 3.58 ns     2.08 to 2.26 ns     1.41 to 1.53 ns
+``acq_clk``    0.84 to 0.88 ns     0.55 to 0.57 ns     0.38 to 0.39 ns
+``jtag_tck``   0.65 to 0.70 ns     0.43 to 0.46 ns     0.29 to 0.32 ns
 =============  ==================  ==================  ==================
 
-The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. The top flow's latency report after the clock tree gives 0.74 ns to the nearest partition pin at the slow corner, and the partition's timing views give 1.77 to 1.98 ns (slow), 1.15 to 1.29 ns (typical) and 0.76 to 0.86 ns (fast) from its pin to its registers, at the same input transition.
+The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. The top flow's latency report after the clock tree gives 0.71 ns to the nearest partition pin at the slow corner, and the partition's timing views give 1.58 to 1.82 ns (slow), 1.03 to 1.18 ns (typical) and 0.70 to 0.80 ns (fast) from its pin to its registers, at the same input transition.
 
 Resets and modes
 ----------------
