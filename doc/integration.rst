@@ -118,8 +118,8 @@ level                rail  full load              1.25 times full load   run
 ===================  ====  =====================  =====================  ==========================
 ``titanite_bti``     VDD   0.518% (6.21 mV)       0.647% (7.76 mV)       ir check alone, as above
 ``titanite_bti``     VSS   0.368% (4.42 mV)       0.460% (5.52 mV)       ir check alone, as above
-``bti_partition``    VDD   see the README         see the README         part-signoff-2
-``bti_partition``    VSS   see the README         see the README         part-signoff-2
+``bti_partition``    VDD   0.082% (0.99 mV)       0.103% (1.23 mV)       part-signoff-2
+``bti_partition``    VSS   0.082% (0.98 mV)       0.102% (1.23 mV)       part-signoff-2
 ===================  ====  =====================  =====================  ==========================
 
 The two levels' drops add along the path from a tap to a cell. The block takes all of the 2% at 1.25 times full load, so the chip's grid must hold each tap within a budget of its own, outside the block's.
