@@ -170,7 +170,7 @@ total                                                              1.6%     19.2
 
 The top gets the larger share because a whole partition's current crosses its wires from taps that can be more than 1 mm away. Full load means a frame that uses its whole iteration budget, and the power window covers full-load frames only.
 
-Sign-off analyses the top with each partition's current drawn at one node, so the top's drop is set by the path from the taps over the margins and up the TopMetal1 straps to each partition. With 200 um taps and 6 um margin straps it was 0.901% (10.81 mV), highest at the east partitions, which are fed over the margins from one tap each. Taps of 400 um and margin straps of 7 um bring it to 0.518% (6.21 mV). The current each tap carries at full load is in the integration notes.
+Sign-off analyses the top with each partition's current drawn at one node, so the top's drop is set by the path from the taps over the margins and up the TopMetal1 straps to each partition. With 200 um taps and 6 um margin straps it was 0.901% (10.81 mV), highest at the east partitions, which are fed over the margins from one tap each. Taps of 400 um and margin straps of 7 um bring it to 0.518% (6.21 mV) in the ir check alone (top-floorplan-2), and to 0.516% (6.20 mV) on the final layout (top-signoff-2). The current each tap carries at full load is in the integration notes.
 
 Clocks
 ------

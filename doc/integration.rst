@@ -92,23 +92,23 @@ Supplies
 
 The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each rail enters at six TopMetal2 taps, 400 x 10 um, three on the north edge and three on the south edge, and all taps of a rail are one net inside the block. The chip's TopMetal2 grid lands on them and on nothing else of the block.
 
-The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap. They come from a sign-off run of the ir check alone on the present outline, on the top's layout before the last build of the partition, and will be replaced by those of top-signoff-2. Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 224.5 mA a rail.
+The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-2). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 268.4 mW or 223.7 mA a rail.
 
 =================  ======================  ======================  ============
 tap                x, um                   y, um                   current, mA
 =================  ======================  ======================  ============
 ``VDD_north_0``    271.32 to 671.32        3,116.06 to 3,126.06    28.6
-``VDD_north_1``    1,623.96 to 2,023.96    3,116.06 to 3,126.06    32.9
-``VDD_north_2``    2,976.60 to 3,376.60    3,116.06 to 3,126.06    29.5
-``VDD_south_0``    271.32 to 671.32        0 to 10                 28.5
-``VDD_south_1``    1,623.96 to 2,023.96    0 to 10                 32.9
-``VDD_south_2``    2,976.60 to 3,376.60    0 to 10                 72.1
-``VSS_north_0``    681.32 to 1,081.32      3,116.06 to 3,126.06    56.5
-``VSS_north_1``    2,033.96 to 2,433.96    3,116.06 to 3,126.06    16.6
-``VSS_north_2``    3,386.60 to 3,786.60    3,116.06 to 3,126.06    18.9
-``VSS_south_0``    681.32 to 1,081.32      0 to 10                 55.8
-``VSS_south_1``    2,033.96 to 2,433.96    0 to 10                 35.9
-``VSS_south_2``    3,386.60 to 3,786.60    0 to 10                 41.0
+``VDD_north_1``    1,623.96 to 2,023.96    3,116.06 to 3,126.06    32.8
+``VDD_north_2``    2,976.60 to 3,376.60    3,116.06 to 3,126.06    29.4
+``VDD_south_0``    271.32 to 671.32        0 to 10                 28.4
+``VDD_south_1``    1,623.96 to 2,023.96    0 to 10                 32.7
+``VDD_south_2``    2,976.60 to 3,376.60    0 to 10                 71.8
+``VSS_north_0``    681.32 to 1,081.32      3,116.06 to 3,126.06    56.4
+``VSS_north_1``    2,033.96 to 2,433.96    3,116.06 to 3,126.06    16.5
+``VSS_north_2``    3,386.60 to 3,786.60    3,116.06 to 3,126.06    18.8
+``VSS_south_0``    681.32 to 1,081.32      0 to 10                 55.5
+``VSS_south_1``    2,033.96 to 2,433.96    0 to 10                 35.7
+``VSS_south_2``    3,386.60 to 3,786.60    0 to 10                 40.8
 =================  ======================  ======================  ============
 
 The static drop limit is 2% of the supply at 1.25 times full load, which the floorplan shares out as 1.0% of full load to the top and 0.6% to the partition. Sign-off analyses each level at full load with ideal supplies at its own pins. Static drop is linear in current, so the column at 1.25 times full load is the sign-off figure scaled by 1.25 and was not run.
@@ -116,8 +116,8 @@ The static drop limit is 2% of the supply at 1.25 times full load, which the flo
 ===================  ====  =====================  =====================  ==========================
 level                rail  full load              1.25 times full load   run
 ===================  ====  =====================  =====================  ==========================
-``titanite_bti``     VDD   0.518% (6.21 mV)       0.647% (7.76 mV)       ir check alone, as above
-``titanite_bti``     VSS   0.368% (4.42 mV)       0.460% (5.52 mV)       ir check alone, as above
+``titanite_bti``     VDD   0.516% (6.20 mV)       0.645% (7.75 mV)       top-signoff-2
+``titanite_bti``     VSS   0.368% (4.42 mV)       0.460% (5.52 mV)       top-signoff-2
 ``bti_partition``    VDD   0.082% (0.99 mV)       0.103% (1.23 mV)       part-signoff-2
 ``bti_partition``    VSS   0.082% (0.98 mV)       0.102% (1.23 mV)       part-signoff-2
 ===================  ====  =====================  =====================  ==========================
@@ -135,17 +135,22 @@ port           period    relation              domain
 ``jtag_tck``   50.0 ns   asynchronous to clk   TAP, with ``jtag_tdo`` changing on the falling edge
 =============  ========  ====================  ==========================================================
 
-All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives the insertion delay from each clock port to the top's registers, earliest to latest, at an input transition of 0.1 ns. The figures are the clock tree paths of the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``) written from the final top layout. For ``jtag_tck`` they include the falling-edge flop that drives ``jtag_tdo``.
+All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-2, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
 
-=============  ==================  ==================  ==================
-clock          slow_1p08V_125C     typ_1p20V_25C       fast_1p32V_m40C
-=============  ==================  ==================  ==================
-``clk``        3.24 to 3.58 ns     2.08 to 2.26 ns     1.41 to 1.53 ns
-``acq_clk``    0.84 to 0.88 ns     0.55 to 0.57 ns     0.38 to 0.39 ns
-``jtag_tck``   0.65 to 0.70 ns     0.43 to 0.46 ns     0.29 to 0.32 ns
-=============  ==================  ==================  ==================
+=============  ============================  ===============  ===============  ===============
+clock          figure                        slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+=============  ============================  ===============  ===============  ===============
+``clk``        timing views, range           3.24 to 3.58 ns  2.08 to 2.26 ns  1.41 to 1.53 ns
+``clk``        sign-off, mean at port flops  3.65 ns          2.26 ns          1.50 ns
+``acq_clk``    timing views, range           0.84 to 0.88 ns  0.55 to 0.57 ns  0.38 to 0.39 ns
+``acq_clk``    sign-off, mean at port flops  0.91 ns          0.57 ns          0.38 ns
+``jtag_tck``   timing views, range           0.65 to 0.70 ns  0.43 to 0.46 ns  0.29 to 0.32 ns
+``jtag_tck``   sign-off, mean at port flops  1.12 ns          0.67 ns          0.41 ns
+=============  ============================  ===============  ===============  ===============
 
-The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. The top flow's latency report after the clock tree gives 0.71 ns to the nearest partition pin at the slow corner, and the partition's timing views give 1.58 to 1.82 ns (slow), 1.03 to 1.18 ns (typical) and 0.70 to 0.80 ns (fast) from its pin to its registers, at the same input transition.
+The port registers of each clock lie within 0.08 ns of their mean at every corner and in every mode (the same check).
+
+The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. The top flow's latency report after the clock tree gives 0.71 ns to the nearest partition pin at the slow corner, and the partition's timing views give 1.58 to 1.82 ns (slow), 1.03 to 1.18 ns (typical) and 0.70 to 0.80 ns (fast) from its pin to its registers, at the same input transition. The mean at the partition's port registers is 1.74, 1.09 and 0.71 ns in part-signoff-2.
 
 Resets and modes
 ----------------
@@ -174,7 +179,7 @@ The block has three modes. Shift and BIST are entered and left as follows:
 Port timing
 -----------
 
-The block was closed with these external delays, and the chip must meet them outside. The constraints drive every input with a ``sg13g2_buf_2`` and load every output with 15 fF. Each delay is counted from the clock as it reaches the block's own registers, at the register whose arrival is nearest the mean (the sign-off helper's reference pin), so the chip's share excludes the insertion delay above. The minimum delay is 0 ns in every case.
+The block was closed with these external delays, and the chip must meet them outside. The constraints drive every input with a ``sg13g2_buf_2`` and load every output with 15 fF. Each delay is counted from the clock as it reaches the block's port registers, at the register whose arrival is nearest the mean in the table above (the sign-off helper's reference pin), so the chip's share excludes the block's insertion delay. The minimum delay is 0 ns in every case.
 
 ==========================================  ========  ========  ========  ========================
 ports                                       clock     func      bist      shift (40 ns clocks)
@@ -243,15 +248,17 @@ A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) 
 Power
 -----
 
-The README gives the power figures of the present layouts with their runs. ``make -f ci.mk dft-power`` gives the three loads from the final netlists with their parasitics, and sign-off's ``power_mw`` gives the full load over the bench's full-load frames.
+Sign-off measures the full load over the bench's full-load frames on the final netlists with their parasitics, at the typical corner (``power_mw``). The partial and idle loads come from ``make -f ci.mk dft-power``, which runs the bench's partial and idle cases on the same netlists, and the README gives them with their run.
 
-=================  ===============  ===============  ==========================================  =================================
-load               block            standard cells   limit                                       run
-=================  ===============  ===============  ==========================================  =================================
-full load          see the README   see the README                                               sign-off ``power_mw``, dft-power
-partial load       see the README   see the README   block at most 40% of full load              dft-power
-idle               see the README   see the README   standard cells at most 15% of full load     dft-power
-=================  ===============  ===============  ==========================================  =================================
+=================  ===============  ================  ==========================================  ==========================================
+load               block            standard cells    limit                                       run
+=================  ===============  ================  ==========================================  ==========================================
+full load          268.4 mW         239.2 mW                                                      top-signoff-2 and part-signoff-2
+partial load       see the README   see the README    block at most 40% of full load              dft-power
+idle               see the README   see the README    standard cells at most 15% of full load     dft-power
+=================  ===============  ================  ==========================================  ==========================================
+
+The block figure is the top's ``power_mw``, which counts each partition with the 65.69 mW of its own run. The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 58.41 mW a partition and 5.62 mW in the top, and the SRAMs take the other 29.2 mW. Glitch power is left out, since the activity comes from a simulation without cell delays.
 
 Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
 
