@@ -187,8 +187,10 @@ signoff:
 	status=0; $(MAKE) handoff || status=1; \
 	$(MAKE) -k -j 2 signoff-levels signoff-dft || status=1; exit $$status
 
+# One target a make, since the jobs of the make above would otherwise run them side by side
 signoff-levels:
-	$(MAKE) -k signoff-bti_partition signoff-titanite_bti signoff-scripts
+	status=0; $(MAKE) signoff-bti_partition || status=1; $(MAKE) signoff-titanite_bti || status=1; \
+	$(MAKE) signoff-scripts || status=1; exit $$status
 
 signoff-bti_partition:
 	signoff run signoff/bti_partition.toml $(SIGNOFF_FLAGS)
