@@ -35,7 +35,7 @@ First review
      - serious
      - TopMetal2 carries only the six tap shapes of each rail. The top's TopMetal1 grid is laid on the partitions' TopMetal1 pin straps and continues through the spine, channels and margins, with Metal5 spreading the current along the north and south margins.
      - top IR drop check fed at the six taps, and the floorplan check script for TopMetal2 shapes
-     - passes: 0.947% at full load from the six taps of each rail, against the top's 1.0% (runs/top-signoff-1.rst); no TopMetal2 shape but the taps (top floorplan check)
+     - passes: 0.516% at full load from the six taps of each rail, against the top's 1.0% (runs/top-signoff-2.rst); no TopMetal2 shape but the taps (top floorplan check)
    * - R4
      - Pixel-major back projection needs eight chord values a cycle and the single-port 64x64 gives one, so a projection took 8,192 cycles and the frame overran.
      - serious
@@ -113,7 +113,7 @@ First review
      - minor
      - No design change. The delay cells are carried in the area estimate.
      - hold timing at every corner in the sign-off of ``bti_partition``
-     - passes: fast-corner hold +0.110 ns (runs/part-signoff-1.rst)
+     - passes: fast-corner hold +0.102 ns (runs/part-signoff-2.rst)
 
 Second review
 -------------

@@ -11,3 +11,4 @@ Titanite-BTI is the bolometer tomography inverter in a tokamak's radiated-power 
    floorplan
    design_review
    integration
+   release_notes

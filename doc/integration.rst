@@ -10,25 +10,25 @@ Hand-off views
 
 ``make handoff`` builds both levels from the repository and writes the views of each into ``build/handoff/LEVEL``. The chip needs only the ``titanite_bti`` set. The partition set is for flat timing and debug, and the top's own read-back takes the partition's abstract and timing views from it. The partition's files carry the same suffixes.
 
-=================================  ================================================================  ==================================
-file                               contents                                                          written by
-=================================  ================================================================  ==================================
-``titanite_bti.gds``               full layout, with the partitions and SRAMs merged                 GDS merge of the final DEF
-``titanite_bti.def``               routed layout                                                     finish stage
-``titanite_bti.lef``               abstract: outline, pins and obstructions                          views stage
-``titanite_bti_slow.lib``          timing view at the kit's slow_1p08V_125C                          views stage
-``titanite_bti_typ.lib``           timing view at the kit's typ_1p20V_25C                            views stage
-``titanite_bti_fast.lib``          timing view at the kit's fast_1p32V_m40C                          views stage
-``titanite_bti.v``                 routed netlist, partitions as instances of ``bti_partition``      ``scripts/handoff_netlist.tcl``
-``titanite_bti_pg.v``              the same netlist with every supply pin connected                  ``scripts/handoff_netlist.tcl``
-``titanite_bti_slow.spef``         parasitics, capacitance 1.12 times nominal                        ``scripts/handoff_spef.tcl``
-``titanite_bti_typ.spef``          parasitics, nominal                                               ``scripts/handoff_spef.tcl``
-``titanite_bti_fast.spef``         parasitics, capacitance 0.88 times nominal                        ``scripts/handoff_spef.tcl``
-``titanite_bti_func.sdc``          constraints of the functional mode                                ``scripts/handoff_sdc.tcl``
-``titanite_bti_shift.sdc``         constraints of scan shift                                         ``scripts/handoff_sdc.tcl``
-``titanite_bti_bist.sdc``          constraints of memory BIST                                        ``scripts/handoff_sdc.tcl``
-``MANIFEST.json``                  every file of both sets, with the read-back results               ``scripts/handoff_manifest.py``
-=================================  ================================================================  ==================================
+==========================  ============================================================  ===============================
+file                        contents                                                      written by
+==========================  ============================================================  ===============================
+``titanite_bti.gds``        full layout, with the partitions and SRAMs merged             GDS merge of the final DEF
+``titanite_bti.def``        routed layout                                                 finish stage
+``titanite_bti.lef``        abstract: outline, pins and obstructions                      views stage
+``titanite_bti_slow.lib``   timing view at the kit's slow_1p08V_125C                      views stage
+``titanite_bti_typ.lib``    timing view at the kit's typ_1p20V_25C                        views stage
+``titanite_bti_fast.lib``   timing view at the kit's fast_1p32V_m40C                      views stage
+``titanite_bti.v``          routed netlist, partitions as instances of ``bti_partition``  ``scripts/handoff_netlist.tcl``
+``titanite_bti_pg.v``       the same netlist with every supply pin connected              ``scripts/handoff_netlist.tcl``
+``titanite_bti_slow.spef``  parasitics, capacitance 1.12 times nominal                    ``scripts/handoff_spef.tcl``
+``titanite_bti_typ.spef``   parasitics, nominal                                           ``scripts/handoff_spef.tcl``
+``titanite_bti_fast.spef``  parasitics, capacitance 0.88 times nominal                    ``scripts/handoff_spef.tcl``
+``titanite_bti_func.sdc``   constraints of the functional mode                            ``scripts/handoff_sdc.tcl``
+``titanite_bti_shift.sdc``  constraints of scan shift                                     ``scripts/handoff_sdc.tcl``
+``titanite_bti_bist.sdc``   constraints of memory BIST                                    ``scripts/handoff_sdc.tcl``
+``MANIFEST.json``           every file of both sets, with the read-back results           ``scripts/handoff_manifest.py``
+==========================  ============================================================  ===============================
 
 The manifest gives each file's stage, script, source database, size and SHA-256, and the commit it was built from. A commit is marked ``-dirty`` when the checkout had changes.
 
@@ -54,21 +54,21 @@ The read-back treats every warning as a fault but one. The reader's notice that 
 Outline and pins
 ----------------
 
-============================  ==================================================================
-item                          value
-============================  ==================================================================
-outline                       4,057.92 x 3,126.06 um, 12.69 mm2, 1.298:1
-orientation                   as drawn (R0), since the pin edges below assume it
-keep-out                      160 um square at the north-east corner (see below)
-routing inside the block      signals up to TopMetal1
-TopMetal2                     only the twelve supply taps
-============================  ==================================================================
+========================  ==================================================
+item                      value
+========================  ==================================================
+outline                   4,057.92 x 3,126.06 um, 12.69 mm2, 1.298:1
+orientation               as drawn (R0), since the pin edges below assume it
+keep-out                  160 um square at the north-east corner (see below)
+routing inside the block  signals up to TopMetal1
+TopMetal2                 only the twelve supply taps
+========================  ==================================================
 
 Every signal pin lies on the west edge at the spine's end or on the south edge in the channel between ``u_part1`` and ``u_part2``. The pin script gives each west group its own stretch of the spine's end, in proportion to its pin count, and the placer sets the pins within it. The positions below are the pin centres in the top's final DEF, the layout of top-signoff-2. West pins are at x = 0 and south pins at y = 0.
 
-=====================================================  ====  ===============  ==============  ====================
+=====================================================  ====  ===============  ==============  =====================
 group                                                  pins  edge             layers          position, um
-=====================================================  ====  ===============  ==============  ====================
+=====================================================  ====  ===============  ==============  =====================
 ``ahb_*``                                              102   west             Metal3, Metal5  y 1,567.9 to 1,773.7
 ``rst_n``                                              1     west             Metal3          y 1,567.0
 ``clk``                                                1     west             Metal3          y 1,563.7
@@ -78,7 +78,7 @@ group                                                  pins  edge             la
 ``jtag_*``                                             5     south            Metal2, Metal4  x 2,015.5 to 2,017.4
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  42    south            Metal2, Metal4  x 2,017.4 to 2,042.4
 ``VDD_*``, ``VSS_*``                                   12    north and south  TopMetal2       see Supplies
-=====================================================  ====  ===============  ==============  ====================
+=====================================================  ====  ===============  ==============  =====================
 
 Keep-out
 ~~~~~~~~
@@ -94,59 +94,59 @@ The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each rail enters at six
 
 The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-2). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 268.4 mW or 223.7 mA a rail.
 
-=================  ======================  ======================  ============
-tap                x, um                   y, um                   current, mA
-=================  ======================  ======================  ============
-``VDD_north_0``    271.32 to 671.32        3,116.06 to 3,126.06    28.6
-``VDD_north_1``    1,623.96 to 2,023.96    3,116.06 to 3,126.06    32.8
-``VDD_north_2``    2,976.60 to 3,376.60    3,116.06 to 3,126.06    29.4
-``VDD_south_0``    271.32 to 671.32        0 to 10                 28.4
-``VDD_south_1``    1,623.96 to 2,023.96    0 to 10                 32.7
-``VDD_south_2``    2,976.60 to 3,376.60    0 to 10                 71.8
-``VSS_north_0``    681.32 to 1,081.32      3,116.06 to 3,126.06    56.4
-``VSS_north_1``    2,033.96 to 2,433.96    3,116.06 to 3,126.06    16.5
-``VSS_north_2``    3,386.60 to 3,786.60    3,116.06 to 3,126.06    18.8
-``VSS_south_0``    681.32 to 1,081.32      0 to 10                 55.5
-``VSS_south_1``    2,033.96 to 2,433.96    0 to 10                 35.7
-``VSS_south_2``    3,386.60 to 3,786.60    0 to 10                 40.8
-=================  ======================  ======================  ============
+===============  ====================  ====================  ===========
+tap              x, um                 y, um                 current, mA
+===============  ====================  ====================  ===========
+``VDD_north_0``  271.32 to 671.32      3,116.06 to 3,126.06  28.6
+``VDD_north_1``  1,623.96 to 2,023.96  3,116.06 to 3,126.06  32.8
+``VDD_north_2``  2,976.60 to 3,376.60  3,116.06 to 3,126.06  29.4
+``VDD_south_0``  271.32 to 671.32      0 to 10               28.4
+``VDD_south_1``  1,623.96 to 2,023.96  0 to 10               32.7
+``VDD_south_2``  2,976.60 to 3,376.60  0 to 10               71.8
+``VSS_north_0``  681.32 to 1,081.32    3,116.06 to 3,126.06  56.4
+``VSS_north_1``  2,033.96 to 2,433.96  3,116.06 to 3,126.06  16.5
+``VSS_north_2``  3,386.60 to 3,786.60  3,116.06 to 3,126.06  18.8
+``VSS_south_0``  681.32 to 1,081.32    0 to 10               55.5
+``VSS_south_1``  2,033.96 to 2,433.96  0 to 10               35.7
+``VSS_south_2``  3,386.60 to 3,786.60  0 to 10               40.8
+===============  ====================  ====================  ===========
 
 The static drop limit is 2% of the supply at 1.25 times full load, which the floorplan shares out as 1.0% of full load to the top and 0.6% to the partition. Sign-off analyses each level at full load with ideal supplies at its own pins. Static drop is linear in current, so the column at 1.25 times full load is the sign-off figure scaled by 1.25 and was not run.
 
-===================  ====  =====================  =====================  ==========================
-level                rail  full load              1.25 times full load   run
-===================  ====  =====================  =====================  ==========================
-``titanite_bti``     VDD   0.516% (6.20 mV)       0.645% (7.75 mV)       top-signoff-2
-``titanite_bti``     VSS   0.368% (4.42 mV)       0.460% (5.52 mV)       top-signoff-2
-``bti_partition``    VDD   0.082% (0.99 mV)       0.103% (1.23 mV)       part-signoff-2
-``bti_partition``    VSS   0.082% (0.98 mV)       0.102% (1.23 mV)       part-signoff-2
-===================  ====  =====================  =====================  ==========================
+=================  ====  ================  ====================  ==============
+level              rail  full load         1.25 times full load  run
+=================  ====  ================  ====================  ==============
+``titanite_bti``   VDD   0.516% (6.20 mV)  0.645% (7.75 mV)      top-signoff-2
+``titanite_bti``   VSS   0.368% (4.42 mV)  0.460% (5.52 mV)      top-signoff-2
+``bti_partition``  VDD   0.082% (0.99 mV)  0.103% (1.23 mV)      part-signoff-2
+``bti_partition``  VSS   0.082% (0.98 mV)  0.102% (1.23 mV)      part-signoff-2
+=================  ====  ================  ====================  ==============
 
 The two levels' drops add along the path from a tap to a cell. The block takes all of the 2% at 1.25 times full load, so the chip's grid must hold each tap within a budget of its own, outside the block's.
 
 Clocks
 ------
 
-=============  ========  ====================  ==========================================================
-port           period    relation              domain
-=============  ========  ====================  ==========================================================
-``clk``        8.0 ns    shared with fabric    core, AHB-Lite and emissivity stream
-``acq_clk``    25.0 ns   asynchronous to clk   write side of the chord stream
-``jtag_tck``   50.0 ns   asynchronous to clk   TAP, with ``jtag_tdo`` changing on the falling edge
-=============  ========  ====================  ==========================================================
+============  =======  ===================  ===================================================
+port          period   relation             domain
+============  =======  ===================  ===================================================
+``clk``       8.0 ns   shared with fabric   core, AHB-Lite and emissivity stream
+``acq_clk``   25.0 ns  asynchronous to clk  write side of the chord stream
+``jtag_tck``  50.0 ns  asynchronous to clk  TAP, with ``jtag_tdo`` changing on the falling edge
+============  =======  ===================  ===================================================
 
 All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-2, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
 
-=============  ============================  ===============  ===============  ===============
-clock          figure                        slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
-=============  ============================  ===============  ===============  ===============
-``clk``        timing views, range           3.24 to 3.58 ns  2.08 to 2.26 ns  1.41 to 1.53 ns
-``clk``        sign-off, mean at port flops  3.65 ns          2.26 ns          1.50 ns
-``acq_clk``    timing views, range           0.84 to 0.88 ns  0.55 to 0.57 ns  0.38 to 0.39 ns
-``acq_clk``    sign-off, mean at port flops  0.91 ns          0.57 ns          0.38 ns
-``jtag_tck``   timing views, range           0.65 to 0.70 ns  0.43 to 0.46 ns  0.29 to 0.32 ns
-``jtag_tck``   sign-off, mean at port flops  1.12 ns          0.67 ns          0.41 ns
-=============  ============================  ===============  ===============  ===============
+============  ============================  ===============  ===============  ===============
+clock         figure                        slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+============  ============================  ===============  ===============  ===============
+``clk``       timing views, range           3.24 to 3.58 ns  2.08 to 2.26 ns  1.41 to 1.53 ns
+``clk``       sign-off, mean at port flops  3.65 ns          2.26 ns          1.50 ns
+``acq_clk``   timing views, range           0.84 to 0.88 ns  0.55 to 0.57 ns  0.38 to 0.39 ns
+``acq_clk``   sign-off, mean at port flops  0.91 ns          0.57 ns          0.38 ns
+``jtag_tck``  timing views, range           0.65 to 0.70 ns  0.43 to 0.46 ns  0.29 to 0.32 ns
+``jtag_tck``  sign-off, mean at port flops  1.12 ns          0.67 ns          0.41 ns
+============  ============================  ===============  ===============  ===============
 
 The port registers of each clock lie within 0.08 ns of their mean at every corner and in every mode (the same check).
 
@@ -157,19 +157,19 @@ Resets and modes
 
 Every reset is asserted asynchronously and released inside the block through its own synchronizer. ``rst_n`` must be released synchronously to ``clk``, as AHB-Lite's HRESETn is. The minimum lengths and what each reset clears are the specification's (section Resets), and a reset of one domain alone does the following:
 
-===============  ==================================  =================================================================
-reset            minimum length                      alone, it
-===============  ==================================  =================================================================
-``rst_n``        4 clk cycles and 2 acq_clk cycles   clears the clk domain and the partitions and loses any frame
-                                                     output in progress, and clears the chord FIFO on both sides.
-                                                     After release, bus transfers are held with wait states until
-                                                     the rest of the clk domain is out of reset.
-``acq_rst_n``    4 acq_clk cycles and 4 clk cycles   clears the chord FIFO on both sides. ``chord_ready`` stays low
-                                                     until both sides are out of reset, and chords are then
-                                                     discarded up to the next ``chord_last``. The frame in progress
-                                                     and the bus are not disturbed.
-``jtag_trst_n``  1 tck cycle                         takes the TAP to Test-Logic-Reset and aborts a BIST run.
-===============  ==================================  =================================================================
+===============  ==============================================================  ==============================================================
+reset            minimum length                                                  alone, it
+===============  ==============================================================  ==============================================================
+``rst_n``        4 clk cycles and 2 acq_clk cycles                               clears the clk domain and the partitions and loses any frame
+                 output in progress, and clears the chord FIFO on both sides.
+                 After release, bus transfers are held with wait states until
+                 the rest of the clk domain is out of reset.
+``acq_rst_n``    4 acq_clk cycles and 4 clk cycles                               clears the chord FIFO on both sides. ``chord_ready`` stays low
+                 until both sides are out of reset, and chords are then
+                 discarded up to the next ``chord_last``. The frame in progress
+                 and the bus are not disturbed.
+``jtag_trst_n``  1 tck cycle                                                     takes the TAP to Test-Logic-Reset and aborts a BIST run.
+===============  ==============================================================  ==============================================================
 
 The block has three modes. Shift and BIST are entered and left as follows:
 
@@ -181,17 +181,17 @@ Port timing
 
 The block was closed with these external delays, and the chip must meet them outside. The constraints drive every input with a ``sg13g2_buf_2`` and load every output with 15 fF. Each delay is counted from the clock as it reaches the block's port registers, at the register whose arrival is nearest the mean in the table above (the sign-off helper's reference pin), so the chip's share excludes the block's insertion delay. The minimum delay is 0 ns in every case.
 
-==========================================  ========  ========  ========  ========================
-ports                                       clock     func      bist      shift (40 ns clocks)
-==========================================  ========  ========  ========  ========================
-``ahb_*``, ``rst_n``                        clk       3.6 ns    3.6 ns    3.6 ns
-``em_*``                                    clk       3.2 ns    3.2 ns    3.2 ns
-``chord_*``                                 acq_clk   10 ns     10 ns     10 ns
-``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``    tck       25 ns     25 ns     25 ns
-``scan_in``, ``scan_out`` 0 to 17           clk       2.0 ns    2.0 ns    10 ns
-``scan_in``, ``scan_out`` 18                acq_clk   6.25 ns   6.25 ns   10 ns
-``scan_in``, ``scan_out`` 19                tck       12.5 ns   12.5 ns   10 ns
-==========================================  ========  ========  ========  ========================
+========================================  =======  =======  =======  ====================
+ports                                     clock    func     bist     shift (40 ns clocks)
+========================================  =======  =======  =======  ====================
+``ahb_*``, ``rst_n``                      clk      3.6 ns   3.6 ns   3.6 ns
+``em_*``                                  clk      3.2 ns   3.2 ns   3.2 ns
+``chord_*``                               acq_clk  10 ns    10 ns    10 ns
+``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``  tck      25 ns    25 ns    25 ns
+``scan_in``, ``scan_out`` 0 to 17         clk      2.0 ns   2.0 ns   10 ns
+``scan_in``, ``scan_out`` 18              acq_clk  6.25 ns  6.25 ns  10 ns
+``scan_in``, ``scan_out`` 19              tck      12.5 ns  12.5 ns  10 ns
+========================================  =======  =======  =======  ====================
 
 ``jtag_tdo`` is timed from the falling edge of TCK. ``acq_rst_n`` and ``jtag_trst_n`` can change at any time, since each is asserted asynchronously and released through a synchronizer. ``test_mode`` and ``scan_en`` are static within a mode. The delays are those of the committed constraints, and sign-off holds each mode to at least the figures that the specification's limits give (AHB-Lite 3.6 ns, emissivity 3.2 ns, chord 10 ns, TAP 25 ns, and 2.0 ns for every other port). Every output comes straight from a flop, and every input goes to a flop or a synchronizer.
 
@@ -200,15 +200,15 @@ Scan
 
 Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the final netlists of both levels (part-signoff-2 and top-signoff-2 layouts), which put all 35,189 flops on a chain.
 
-==============  ===============================  ==================================  ============================================
-chains          clock                            flops                               note
-==============  ===============================  ==================================  ============================================
-0 to 15         clk, in the partitions           2,024, 2,024, 2,024 and 2,025       chains ``4k`` to ``4k + 3`` run through
-                                                                                     ``u_partk``
-16, 17          clk, top                         1,192 each
-18              acq_clk                          290
-19              tck                              127                                 the last flop captures on the falling edge
-==============  ===============================  ==================================  ============================================
+=======  ======================  =============================  ==========================================
+chains   clock                   flops                          note
+=======  ======================  =============================  ==========================================
+0 to 15  clk, in the partitions  2,024, 2,024, 2,024 and 2,025  chains ``4k`` to ``4k + 3`` run through
+         ``u_partk``
+16, 17   clk, top                1,192 each
+18       acq_clk                 290
+19       tck                     127                            the last flop captures on the falling edge
+=======  ======================  =============================  ==========================================
 
 A full load or unload takes 2,025 shift cycles, 81.0 us at 40 ns. Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode, and no chain ends on a synchronizer's first stage. There is no ATPG pattern set yet.
 
@@ -233,15 +233,15 @@ select codes      macros                                     signature
 28 and 29         chord and projection memories, 64x64       0x0000000000077070
 ================  =========================================  ==================
 
-The figures below were measured by ``make -f ci.mk dft-bist`` with the kit's cell and SRAM models on the final netlists of the layouts before the present ones, whose partitions still held the 29 registers that never change (8,126 flops). The same run on the RTL (``dft-bist-rtl``) gave the same counts. Neither has run on the present netlists yet.
+The figures below were measured by ``make -f ci.mk dft-bist`` with the kit's cell and SRAM models on the final netlists of the present layouts, in the release run (runs/release-1.rst). The same run on the RTL (``dft-bist-rtl``) gave the same counts.
 
-======================================================  ===================================
-step                                                    time
-======================================================  ===================================
-end of the ``MBIST_RUN`` load to the run's end          5,136 clk cycles (41.1 us)
-wait in Run-Test/Idle used by the testbench             860 TCK cycles (43.0 us)
-status and 30 signatures read back                      120.4 us
-======================================================  ===================================
+==============================================  ==========================
+step                                            time
+==============================================  ==========================
+end of the ``MBIST_RUN`` load to the run's end  5,136 clk cycles (41.1 us)
+wait in Run-Test/Idle used by the testbench     860 TCK cycles (43.0 us)
+status and 30 signatures read back              120.4 us
+==============================================  ==========================
 
 A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) showed ABORTED set and DONE clear. With one read data bit of partition 2's geo1 held at 0 (``dft-bad-bist``, on the netlists and on the RTL), PASS was clear, only partition 2's fail flag was set and only the signature of macro 15 differed.
 
@@ -250,15 +250,17 @@ Power
 
 Sign-off measures the full load over the bench's full-load frames on the final netlists with their parasitics, at the typical corner (``power_mw``). The partial and idle loads come from ``make -f ci.mk dft-power``, which runs the bench's partial and idle cases on the same netlists, and the README gives them with their run.
 
-=================  ===============  ================  ==========================================  ==========================================
-load               block            standard cells    limit                                       run
-=================  ===============  ================  ==========================================  ==========================================
-full load          268.4 mW         239.2 mW                                                      top-signoff-2 and part-signoff-2
-partial load       see the README   see the README    block at most 40% of full load              dft-power
-idle               see the README   see the README    standard cells at most 15% of full load     dft-power
-=================  ===============  ================  ==========================================  ==========================================
+============  ==============  ==============  =======================================  ====================
+load          block           standard cells  limit                                    run
+============  ==============  ==============  =======================================  ====================
+full load     268.4 mW        239.2 mW        top-signoff-2 and part-signoff-2
+partial load  35.9 mW (est.)  34.9 mW (est.)  block at most 40% of full load           dft-power, release-1
+idle          4.1 mW (est.)   4.1 mW (est.)   standard cells at most 15% of full load  dft-power, release-1
+============  ==============  ==============  =======================================  ====================
 
 The block figure is the top's ``power_mw``, which counts each partition with the 65.69 mW of its own run. The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 58.41 mW a partition and 5.62 mW in the top, and the SRAMs take the other 29.2 mW. Glitch power is left out, since the activity comes from a simulation without cell delays.
+
+The project's script puts the full load at 207.7 mW (178.5 mW of standard cells) over the same window, against sign-off's 268.4 mW, so its partial load is 17.3% and its idle standard-cell power 2.3% of its own full load (windows 134.26 to 1,134.26 us, 125,000 cycles, and 245.46 to 405.46 us, 20,000 cycles). Its figures rest on zero-delay activity and the SRAMs' Liberty tables, so they are estimates.
 
 Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
 
