@@ -28,8 +28,8 @@ top cells placed                    18,167                           18,283
 
 Worst paths:
 
-- setup, slow corner, func and bist: ``ahb_haddr[18]`` to ``u_ahb.ahb_hreadyout``, +0.752 ns, then the same input to ``u_ahb.state[0]``, +0.820 ns. The 3.6 ns AHB-Lite input budget and the address decode limit them.
-- hold, fast corner, every mode: ``chord_data[29]`` to ``u_chord_fifo.g_entry[3].value[29]``, +0.083 ns, and ``chord_data[2]`` to entry 3, +0.088 ns. The chord stream's input has a zero minimum external delay and lands on the FIFO's entry flops near the west pins.
+- setup, slow corner, func and bist: ``ahb_haddr[18]`` to ``u_ahb.ahb_hreadyout``, +0.752 ns, then the same input to ``u_ahb.state[0]``, +0.820 ns. The 3.6 ns AHB-Lite input budget and the address decode limit them. Third, ``u_step_div.remainder[0]`` to ``u_step_div.remainder[32]``, +0.842 ns, one radix-4 step's carry chain.
+- hold, fast corner, every mode: ``chord_data[29]`` to ``u_chord_fifo.g_entry[3].value[29]``, +0.083 ns, ``chord_data[2]`` to entry 3, +0.088 ns, and ``chord_data[29]`` to entry 6, +0.089 ns. The chord stream's input has a zero minimum external delay and lands on the FIFO's entry flops near the west pins.
 
 Flat timing on sign-off's corner parasitics of both levels (make titanite_bti-flat, release-1), func mode: slow setup +0.349 ns (``coef[106]`` to ``lane[6]`` ``product[30]`` inside every partition), fast hold +0.083 ns (the chord input above), ``reduce4`` +4.920 / +0.271 ns, broadcasts +3.282 ns setup. bist gives the same figures, and shift gives slow setup +4.732 ns with the same hold. Eight unread AHB-Lite inputs drive no load and carry no parasitics, and the script lists them.
 
