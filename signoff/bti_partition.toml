@@ -1,6 +1,13 @@
-include = "signoff/bti_partition.limits.toml"
+include = ["signoff/bti_partition.limits.toml", "signoff/decks-$decks.toml"]
 design = "designs/bti_partition.json"
 patience = 2
+
+# Variants: the bench run whose activity gives power, with its window, and the DRC rule set
+[vars]
+workload = "test=workload"
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+decks = "main"
 
 [files]
 synth = "build/bti_partition/synth/bti_partition.v"
@@ -51,13 +58,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Power is read over the workload's full-load frames only, from the start of the first frame
-# to the end of the last one.
+# Power is read over the bench's run of the chosen workload, between the two figures that it
+# prints: for full load, from the start of the first frame to the end of the last one.
 [power]
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-
-# The extra rules run on one core and take over an hour on a die this size, as the release
-# bar leaves them out above 10,000 cells.
-[decks]
-extra_rules = false
+workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"

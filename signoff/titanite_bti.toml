@@ -1,6 +1,14 @@
-include = "signoff/titanite_bti.limits.toml"
+include = ["signoff/titanite_bti.limits.toml", "signoff/decks-$decks.toml"]
 design = "design.json"
 patience = 4
+
+# Variants: the bench run whose activity gives power, with its window, and the DRC rule set
+[vars]
+workload = "test=workload"
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+decks = "main"
+part_run = "build/signoff/bti_partition"
 
 [files]
 synth = "build/titanite_bti/synth/titanite_bti.v"
@@ -21,6 +29,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x6
 
 [[macro]]
 name = "bti_partition"
+report = "$part_run/report.json"
 lef = "build/bti_partition/views/bti_partition.lef"
 gds = "build/bti_partition/final/bti_partition.gds"
 lib = { slow = "build/bti_partition/views/bti_partition_slow.lib", typical = "build/bti_partition/views/bti_partition_typ.lib", fast = "build/bti_partition/views/bti_partition_fast.lib" }
@@ -129,13 +138,9 @@ from = ["u_mbist.status_flags", "u_mbist.status_sig"]
 to = ["u_tap.status_shift"]
 reason = "BIST flags and signatures change only while a March runs; the interface specification has the TAP read them again once DONE or ABORTED is seen"
 
-# Power is read over the workload's full-load frames only, from the start of the first frame
-# to the end of the last one.
+# Power is read over the bench's run of the chosen workload, between the two figures that it
+# prints: for full load, from the start of the first frame to the end of the last one.
 [power]
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-
-# The extra rules run on one core and take over an hour on a die this size, as the release
-# bar leaves them out above 10,000 cells.
-[decks]
-extra_rules = false
+workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
