@@ -2,7 +2,7 @@ source flow/partition/settings.tcl
 source flow/partition/libraries.tcl
 read_db $build/8_place.odb
 read_sdc $sdc_file
-source $rc_script
+source flow/parasitics.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # CLOCK TREE

@@ -3,7 +3,7 @@ source flow/partition/libraries.tcl
 read_db $build/10_global_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $rc_script
+source flow/parasitics.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
@@ -35,9 +35,7 @@ write_db $build/11_route.odb
 write_def $build/11_route.def
 
 # REPORTS
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/11_route.spef
-read_spef $build/11_route.spef
+extract_corners $build/11_route {slow fast}
 foreach {delay name} {max setup min hold} {
     report_checks -path_delay $delay -group_path_count 20 -fields {slew cap fanout} \
         -format full_clock_expanded > $reports/11_route_$name.txt

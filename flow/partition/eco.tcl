@@ -3,7 +3,7 @@ source flow/partition/libraries.tcl
 read_db $build/11_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $rc_script
+source flow/parasitics.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_dont_use sg13g2_dlygate*
 
@@ -17,12 +17,10 @@ foreach script [lsort [glob -nocomplain eco/partition/*.tcl]] {
 
 # TIMING
 # What the extracted wires still miss (setup, hold into the SRAMs, slew and load) is repaired on
-# the routed database, and the changed nets are routed again. Slew and load keep their margin
-# here too, since sign-off reads the wires 12% heavier.
+# the routed database, and the changed nets are routed again. The extracted wires are read at
+# each corner as sign-off reads them, and slew and load keep the placement's margin.
 set reports $build/reports
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/12_eco_before.spef
-read_spef $build/12_eco_before.spef
+extract_corners $build/12_eco_before {slow fast}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_eco_before.txt
@@ -40,9 +38,7 @@ write_db $build/12_eco.odb
 write_def $build/12_eco.def
 
 # REPORTS
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/12_eco.spef
-read_spef $build/12_eco.spef
+extract_corners $build/12_eco {slow fast}
 foreach {delay name} {max setup min hold} {
     report_checks -path_delay $delay -group_path_count 20 -fields {slew cap fanout} \
         -format full_clock_expanded > $reports/12_eco_$name.txt

@@ -3,7 +3,7 @@ source flow/partition/libraries.tcl
 read_db $build/12_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $rc_script
+source flow/parasitics.tcl
 
 # FILL
 # Fill cells only; decap cells placed here would break Metal1 spacing rules against the wires.

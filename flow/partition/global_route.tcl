@@ -3,7 +3,7 @@ source flow/partition/libraries.tcl
 read_db $build/9_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $rc_script
+source flow/parasitics.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_dont_use sg13g2_dlygate*
 

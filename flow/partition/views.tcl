@@ -25,10 +25,8 @@ foreach line [split $text \n] {
 close $filtered
 set ::clock_tree_built 1
 read_sdc $views/${design}_views.sdc
-source $rc_script
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/views_$corner.spef
-read_spef $build/views_$corner.spef
+source flow/parasitics.tcl
+extract_corners $build/views [list $corner]
 
 # TIMING VIEW
 # The view is named after the kit's cell library of its corner and takes that library's operating

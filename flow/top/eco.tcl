@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # EXTRACTION
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_corners $build/10_eco_before {slow fast}
 report_worst_slack -max -digits 3 > $reports/10_eco_before.txt
 report_worst_slack -min -digits 3 >> $reports/10_eco_before.txt
 report_tns -max -digits 3 >> $reports/10_eco_before.txt
@@ -24,9 +24,8 @@ puts [format "extracted: setup %.3f ns, hold %.3f ns, %d slew and %d load misses
     $slew_misses $load_misses]
 
 # ECO ROUND
-# Repair on the extracted wires, then route what changed. The flow's extraction reads below
-# sign-off's slow corner, which takes 1.12 times its capacitance, so the round runs even when
-# the counts above are clean, with slew and load kept 15% inside their limits.
+# Repair on the extracted wires, read at each corner as sign-off reads them, then route what
+# changed. Slew and load keep the placement's margin of 15%.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
@@ -37,7 +36,7 @@ set_thread_count $route_threads
 detailed_route -output_drc $reports/10_eco_drc.rpt
 set_thread_count $threads
 check_antennas -report_file $reports/10_eco_antennas.txt
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_corners $build/10_eco {slow fast}
 puts [format "after the round: %d slew and %d load misses" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 

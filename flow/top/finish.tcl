@@ -19,9 +19,7 @@ write_def $final/$design.def
 write_verilog $final/$design.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final/$design.spef
-read_spef $final/$design.spef
+extract_corners $final/$design {slow fast}
 
 # REPORTS
 set reports $build/reports

@@ -16,5 +16,5 @@ set_dont_use $dont_use
 proc read_constraints {} {
     read_sdc $::sdc_file
     unset_case_analysis [get_ports scan_en]
-    source $::rc_script
+    source flow/parasitics.tcl
 }
