@@ -30,7 +30,8 @@ HANDOFF_VIEWS_bti_partition := $(PART_VIEWS)
 HANDOFF_ENV_bti_partition :=
 HANDOFF_BLOCKS_bti_partition :=
 
-# The top is read back against the partition views of this set, not those of its build
+# The top is read back against the partition views of this set, not those of its build, and its
+# abstract leaves the keep-out square open
 HANDOFF_BUILD_titanite_bti := $(TOP_BUILD)
 HANDOFF_FLOW_titanite_bti := $(TOP_FLOW)
 HANDOFF_DB_titanite_bti := $(TOP_BUILD)/11_finish.odb
@@ -38,7 +39,7 @@ HANDOFF_DEF_titanite_bti := $(TOP_BUILD)/final/$(TOP).def
 HANDOFF_GDS_titanite_bti := $(TOP_BUILD)/final/$(TOP).gds
 HANDOFF_GDS_SCRIPT_titanite_bti := $(TOP_FLOW)/merge_gds.py
 HANDOFF_VIEWS_titanite_bti := $(TOP_VIEW_DIR)
-HANDOFF_ENV_titanite_bti := TOP_PART_VIEWS=$(HANDOFF)/bti_partition
+HANDOFF_ENV_titanite_bti := TOP_PART_VIEWS=$(HANDOFF)/bti_partition HANDOFF_KEEPOUT=1
 HANDOFF_BLOCKS_titanite_bti := --block bti_partition=$(HANDOFF)/bti_partition/bti_partition.lef
 
 # $(call handoff_write,LEVEL): copy the built views and write the rest from the final database
@@ -109,8 +110,8 @@ handoff-manifest:
 	$(handoff_manifest)
 
 # BAD INPUTS
-# Each case spoils one view of the partition's set, and passes only when its read-back check
-# fails with the fault named here.
+# Each case spoils one view of the partition's set, or of the top's for the keep-out, and passes
+# only when its read-back check fails with the fault named here.
 HANDOFF_BAD := build/handoff_bad
 
 # case:check:corner or mode:fault
@@ -124,16 +125,25 @@ HANDOFF_BAD_CASES := \
     sdc_port:mode:func:constraints.*not.found \
     sdc_clock:mode:func:slack.differs
 
+HANDOFF_BAD_TOP_CASES := \
+    lef_keepout:physical::shapes.in.the.keep-out.square \
+    lef_outline:physical::outline.*is.not.the.die.less.the.keep-out.square
+
 HANDOFF_BAD_GDS_CASES := \
     gds_top:top.cell \
     gds_label:without.their.label
 
+# $(call handoff_bad_case,CASE,CHECK,CORNER_OR_MODE,FAULT,LEVEL)
 define handoff_bad_case
-$(HANDOFF_BAD)/$(1).txt: handoff-bti_partition scripts/handoff_bad.py scripts/handoff_readback.tcl
-	$(PYTHON) scripts/handoff_bad.py --case $(1) --good $(HANDOFF)/bti_partition --design $(PART) --out $(HANDOFF_BAD)/$(1)
-	$$(call handoff_check,bti_partition,$(HANDOFF_BAD)/$(1),$(2),$(3),$(HANDOFF_BAD)/$(1).txt,$(4))
+$(HANDOFF_BAD)/$(1).txt: handoff-$(5) scripts/handoff_bad.py scripts/handoff_readback.tcl
+	$(PYTHON) scripts/handoff_bad.py --case $(1) --good $(HANDOFF)/$(5) --design $(5) --out $(HANDOFF_BAD)/$(1)
+	$$(call handoff_check,$(5),$(HANDOFF_BAD)/$(1),$(2),$(3),$(HANDOFF_BAD)/$(1).txt,$(4))
 endef
-$(foreach case,$(HANDOFF_BAD_CASES),$(eval $(call handoff_bad_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(if $(filter physical supplies,$(word 2,$(subst :, ,$(case)))),,$(word 3,$(subst :, ,$(case)))),$(lastword $(subst :, ,$(case))))))
+
+# $(call handoff_bad_cases,CASES,LEVEL)
+handoff_bad_cases = $(foreach case,$(1),$(eval $(call handoff_bad_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(if $(filter physical supplies,$(word 2,$(subst :, ,$(case)))),,$(word 3,$(subst :, ,$(case)))),$(lastword $(subst :, ,$(case))),$(2))))
+$(call handoff_bad_cases,$(HANDOFF_BAD_CASES),bti_partition)
+$(call handoff_bad_cases,$(HANDOFF_BAD_TOP_CASES),titanite_bti)
 
 define handoff_bad_gds_case
 $(HANDOFF_BAD)/$(1).txt: handoff-bti_partition scripts/handoff_bad.py scripts/handoff_gds.py
@@ -142,7 +152,7 @@ $(HANDOFF_BAD)/$(1).txt: handoff-bti_partition scripts/handoff_bad.py scripts/ha
 endef
 $(foreach case,$(HANDOFF_BAD_GDS_CASES),$(eval $(call handoff_bad_gds_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))))))
 
-handoff-bad: $(foreach case,$(HANDOFF_BAD_CASES) $(HANDOFF_BAD_GDS_CASES),$(HANDOFF_BAD)/$(firstword $(subst :, ,$(case))).txt)
+handoff-bad: $(foreach case,$(HANDOFF_BAD_CASES) $(HANDOFF_BAD_TOP_CASES) $(HANDOFF_BAD_GDS_CASES),$(HANDOFF_BAD)/$(firstword $(subst :, ,$(case))).txt)
 	@grep -H -E '^(CAUGHT|MISSED)' $^
 
 .PHONY: handoff handoff-bti_partition handoff-titanite_bti handoff-manifest handoff-bad

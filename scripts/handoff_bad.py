@@ -43,6 +43,33 @@ def grow_size(text):
     return re.sub(r"SIZE (\S+) BY", lambda match: f"SIZE {float(match.group(1)) + 1.0:g} BY", text, count=1)
 
 
+def overlap_outline(text):
+    """The OVERLAP outline's statement, and the square that its notch leaves at the corner of SIZE."""
+    match = re.search(r"\n(\s*LAYER OVERLAP ;\s*POLYGON([^;]*);)", text)
+    if match is None:
+        sys.exit("the abstract has no outline polygon on OVERLAP")
+    width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())
+    values = [float(value) for value in match.group(2).split()]
+    x = [value for value in values[0::2] if value not in (0.0, width)]
+    y = [value for value in values[1::2] if value not in (0.0, height)]
+    return match, (min(x), min(y), width, height)
+
+
+def obstruct_keepout(text):
+    _, square = overlap_outline(text)
+    rect = " ".join(f"{value:g}" for value in square)
+    start = text.index("\n  OBS\n")
+    end = text.index("\n  END\n", start)
+    obstructions = re.sub(r"(\n\s*LAYER (?!OVERLAP )\S+ ;)", rf"\1\n     RECT  {rect} ;", text[start:end])
+    return text[:start] + obstructions + text[end:]
+
+
+def full_outline(text):
+    match, square = overlap_outline(text)
+    outline = f"    LAYER OVERLAP ;\n     RECT  0 0 {square[2]:g} {square[3]:g} ;"
+    return text[:match.start(1)] + outline + text[match.end(1):]
+
+
 def old_corner(text):
     text = re.sub(r"\n\s*operating_conditions\s*\([^)]*\)\s*\{[^}]*\}", "", text, count=1)
     text = re.sub(r"\n\s*default_operating_conditions[^\n]*", "", text, count=1)
@@ -98,6 +125,8 @@ def main():
         "spef_net": (f"{design}_slow.spef", drop_first_net),
         "lef_pin": (f"{design}.lef", drop_first_pin),
         "lef_size": (f"{design}.lef", grow_size),
+        "lef_keepout": (f"{design}.lef", obstruct_keepout),
+        "lef_outline": (f"{design}.lef", full_outline),
         "liberty_corner": (f"{design}_typ.lib", old_corner),
         "netlist_cell": (f"{design}.v", unknown_cell),
         "netlist_supply": (f"{design}_pg.v", open_supply),

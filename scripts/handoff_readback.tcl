@@ -168,6 +168,82 @@ switch $check {
             set abstract_terms [terms_of [$master getMTerms]]
             pass "abstract: $design [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um, [dict size $abstract_terms] pins"
 
+            # KEEP-OUT
+            # The reader splits the outline into rectangles. Together they must cover the die less
+            # the square exactly: each inside it, none overlapping another, and their areas adding
+            # up to its area.
+            if {[info exists ::env(HANDOFF_KEEPOUT)] && $::env(HANDOFF_KEEPOUT)} {
+                set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+                set size [expr {round($keepout_size * $dbu)}]
+                lassign [list [expr {$width - $size}] [expr {$height - $size}] $width $height] kx0 ky0 kx1 ky1
+                set square "([expr {$kx0 / double($dbu)}], [expr {$ky0 / double($dbu)}]) to the north-east corner"
+                set overlap_layers {}
+                foreach layer [[ord::get_db_tech] getLayers] {
+                    if {[$layer getType] eq "OVERLAP"} {
+                        lappend overlap_layers [$layer getName]
+                    }
+                }
+                set outline {}
+                set inside {}
+                foreach box [$master getObstructions] {
+                    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    set layer [$box getTechLayer]
+                    set name [expr {$layer eq "NULL" ? "via [[$box getTechVia] getName]" : [$layer getName]}]
+                    if {$name in $overlap_layers} {
+                        lappend outline $rect
+                    } elseif {[$box xMin] < $kx1 && [$box xMax] > $kx0 && [$box yMin] < $ky1 && [$box yMax] > $ky0} {
+                        lappend inside "obstruction on $name ([lmap value $rect { expr {$value / double($dbu)} }])"
+                    }
+                }
+                foreach term [$master getMTerms] {
+                    foreach pin [$term getMPins] {
+                        foreach box [$pin getGeometry] {
+                            if {[$box xMin] < $kx1 && [$box xMax] > $kx0 && [$box yMin] < $ky1 && [$box yMax] > $ky0} {
+                                lappend inside "pin [$term getName]"
+                            }
+                        }
+                    }
+                }
+
+                set faults {}
+                set area 0
+                foreach rect $outline {
+                    lassign $rect x0 y0 x1 y1
+                    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+                    if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height
+                        || ($x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0)} {
+                        lappend faults "([lmap value $rect { expr {$value / double($dbu)} }]) outside the die or in the square"
+                    }
+                }
+                for {set first 0} {$first < [llength $outline]} {incr first} {
+                    lassign [lindex $outline $first] ax0 ay0 ax1 ay1
+                    for {set second [expr {$first + 1}]} {$second < [llength $outline]} {incr second} {
+                        lassign [lindex $outline $second] bx0 by0 bx1 by1
+                        if {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0} {
+                            lappend faults "rectangles $first and $second overlap"
+                        }
+                    }
+                }
+                set expected [expr {$width * $height - $size * $size}]
+                if {$area != $expected} {
+                    lappend faults "area [expr {$area / double($dbu * $dbu)}] um2 against [expr {$expected / double($dbu * $dbu)}] um2"
+                }
+                if {[llength $overlap_layers] != 1} {
+                    fail "abstract: the technology has [llength $overlap_layers] overlap layers ($overlap_layers), not one"
+                } elseif {![llength $outline]} {
+                    fail "abstract: no outline on $overlap_layers"
+                } elseif {[llength $faults]} {
+                    fail "abstract: the outline on $overlap_layers is not the die less the keep-out square: [join [lrange $faults 0 4] {, }]"
+                } else {
+                    pass "abstract: the outline on $overlap_layers is the die less the $keepout_size um keep-out square ([llength $outline] rectangles)"
+                }
+                if {[llength $inside]} {
+                    fail "abstract: [llength $inside] shapes in the keep-out square from $square, first [join [lrange $inside 0 4] {, }]"
+                } else {
+                    pass "abstract: no obstruction or pin on any other layer in the keep-out square from $square"
+                }
+            }
+
             # LAYOUT
             set def [view_file $design.def]
             if {$def ne "" && [read_view "layout" [list read_def $def]]} {
