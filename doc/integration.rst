@@ -15,7 +15,7 @@ file                        contents                                            
 ==========================  ============================================================  ===============================
 ``titanite_bti.gds``        full layout, with the partitions and SRAMs merged             GDS merge of the final DEF
 ``titanite_bti.def``        routed layout                                                 finish stage
-``titanite_bti.lef``        abstract: outline, pins and obstructions                      views stage
+``titanite_bti.lef``        abstract: L-shaped outline, pins and obstructions             views stage
 ``titanite_bti_slow.lib``   timing view at the kit's slow_1p08V_125C                      views stage
 ``titanite_bti_typ.lib``    timing view at the kit's typ_1p20V_25C                        views stage
 ``titanite_bti_fast.lib``   timing view at the kit's fast_1p32V_m40C                      views stage
@@ -42,14 +42,14 @@ The top's supplies enter at six pins a rail (``VDD_north_0`` to ``VDD_south_2`` 
 
 Every view is read back in a session of its own, and any view that fails fails ``make handoff``:
 
-- the abstract with the technology LEF, against the DEF's die area and pins,
+- the abstract with the technology LEF, against the DEF's die area and pins, and for the top against the keep-out (see Keep-out),
 - the netlist with supply pins against the abstract's pins, with every supply pin of every cell on a net and each rail's pins on one net,
 - each timing view against the kit corner it rests on and against the netlist's ports, with every instance of the netlist linked to a Liberty cell,
 - each SPEF against the netlist, with every driver annotated,
 - each mode's SDC on the netlist and parasitics without a warning, giving the worst setup and hold slack at both corners that the committed SDC gave,
 - the GDS's top cell, outline, pin shapes and labels against the abstract, with no empty cell but the SRAMs' own, and for the top each merged partition at its abstract's size.
 
-The read-back treats every warning as a fault but one. The reader's notice that an ``assign`` joins a rail's pins is expected at the top, and the check then holds those pins to one net instead. ``make handoff-bad`` spoils one view of the partition's set at a time (a SPEF net, a LEF pin, the LEF size, the Liberty corner, a cell, a supply pin, an SDC port, the clock period, the GDS top cell and a pin label) and passes only when each fails its read-back with the fault it names.
+The read-back treats every warning as a fault but one. The reader's notice that an ``assign`` joins a rail's pins is expected at the top, and the check then holds those pins to one net instead. ``make handoff-bad`` spoils one view of the partition's set at a time (a SPEF net, a LEF pin, the LEF size, the Liberty corner, a cell, a supply pin, an SDC port, the clock period, the GDS top cell and a pin label), and the top's abstract twice (the keep-out obstructed on every layer, and an outline of the whole die). It passes only when each fails its read-back with the fault it names.
 
 Outline and pins
 ----------------
@@ -85,7 +85,11 @@ Keep-out
 
 The square from (3,897.92, 2,966.06) to the die's north-east corner belongs to the chip's process and temperature monitor. The block has no cell, macro, pin, signal wire or supply wire in it, and the top's floorplan check found none of these there on the final DEF. ``u_part3`` sits 2.54 um below it and the north taps end 111.32 um west of it.
 
-The abstract covers the square with an obstruction on every layer, so the chip's place and route must be told that the monitor may sit inside the block's outline there. The square touches the die's north and east edges, so the monitor's own wires reach it from outside the block without crossing it.
+The abstract leaves the square open on every layer. Its outline is the L-shape that remains, given as one polygon on the technology's ``OVERLAP`` layer, while ``SIZE`` stays the bounding box of 4,057.92 x 3,126.06 um. No obstruction or pin on any other layer reaches into the square. The top's floorplan obstructs the square on every routing and cut layer to keep its own router out, and the abstract writer carries that over, so the views stage cuts each obstruction back to the square's edges and keeps the rest of it. The chip can place the monitor in the square without an overlap waiver, as long as its tools take the outline from ``OVERLAP`` and not from ``SIZE``.
+
+The obstructions south and west of the square end at its edges, and the monitor must keep each layer's spacing from them. The square touches the die's north and east edges, and the monitor's own wires reach it from outside the block without crossing it.
+
+The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the set written from the layout of top-signoff-2, the reader gives two rectangles and finds no shape in the square. We also read this abstract in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
 
 Supplies
 --------
@@ -270,7 +274,7 @@ What the chip must provide
 - TopMetal2 and above. The block uses TopMetal2 only for its twelve taps. The chip's supply grid on TopMetal2 must land on every tap and can run over the rest of the block, outside the keep-out.
 - The supply at the taps. Each tap must carry the current in the table above, and 1.25 times that at the 1.25 times full load that the drop limit names. The block's drop budget starts at its taps.
 - Density fill. The block holds filler cells but no metal fill, and the kit's density rules were not checked on it. The chip's fill must cover the block on every layer, and DRC of the merged chip must include the density rules.
-- The monitor in the keep-out, with its wires entering from the north or east edge.
+- The monitor in the keep-out, with its wires entering from the north or east edge, and a place and route that takes the block's outline from its ``OVERLAP`` layer.
 - ``clk`` from the fabric's tree, balanced to the block's insertion delay, and ``acq_clk`` and ``jtag_tck`` from their sources. ``rst_n`` released synchronously to ``clk``.
 - ``test_mode`` and ``scan_en`` tied or driven low in operation, and the scan and TAP ports reached from the chip's test access. The boundary register belongs to the chip, as does the manufacturer field of the IDCODE (see the TAP section of :doc:`interface`).
 
@@ -278,7 +282,6 @@ Open items that concern the chip
 --------------------------------
 
 - The block is not signed off. Every miss stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
-- The abstract obstructs the keep-out on every layer, although nothing of the block lies in it, so the chip's tools need the overlap there allowed (see Keep-out).
 - The power figures rest on the SRAMs' typical tables and a zero-delay simulation, so they are estimates.
 - The scan shift simulation through every chain and the BIST run through the TAP last ran on the netlists before the present ones. Neither has run on the present netlists.
 - The return from shift to operation, with the three resets after ``test_mode`` falls, has not been simulated.
