@@ -25,7 +25,7 @@ PART_FLOW := flow/partition
 PART_SETTINGS := $(PART_FLOW)/settings.tcl
 PART_SDC := constraints/bti_partition.sdc
 PART_RTL ?= $(if $(wildcard designs/bti_partition.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/bti_partition.json'))['files']))"),$(wildcard rtl/*.sv))
-PART_COMMON := $(PART_SETTINGS) flow/die.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC)
+PART_COMMON := $(PART_SETTINGS) flow/die.tcl flow/parasitics.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC)
 
 # stage: number_name, script, previous checkpoint
 PART_STAGES := \
@@ -56,6 +56,7 @@ $(PART_BUILD)/synth/$(PART).v: $(PART_BUILD)/1_synth.v
 bti_partition-synth: $(PART_BUILD)/1_synth.v $(PART_BUILD)/synth/$(PART).v
 
 # Scripts that a stage sources beside its own.
+PART_SOURCED_global_place := flow/spares.tcl
 PART_SOURCED_global_route := $(PART_FLOW)/adjustments.tcl
 PART_SOURCED_eco := $(PART_FLOW)/adjustments.tcl
 

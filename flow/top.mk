@@ -11,7 +11,7 @@ TOP_RTL ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print
 # The partition enters as its abstract, whose Liberty cell takes the place of its RTL in synthesis
 export TOP_PART_VIEWS ?= build/bti_partition/views
 TOP_VIEWS := $(TOP_PART_VIEWS)/bti_partition.lef $(foreach corner,slow fast,$(TOP_PART_VIEWS)/bti_partition_$(corner).lib)
-TOP_COMMON := $(TOP_SETTINGS) flow/die.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS)
+TOP_COMMON := $(TOP_SETTINGS) flow/die.tcl flow/parasitics.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS)
 
 $(TOP_BUILD)/stamps/1_synth.sha: tools/synth.tcl $(TOP_COMMON) $(TOP_RTL) FORCE
 	$(content_stamp)
@@ -34,8 +34,11 @@ TOP_STAGES := \
     10_eco:eco:9_route.odb \
     11_finish:finish:10_eco.odb
 
+# Scripts that a stage sources beside its own
+TOP_SOURCED_global_place := flow/spares.tcl
+
 define top_stage
-$(TOP_BUILD)/stamps/$(1).sha: $(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(TOP_BUILD)/$(3) FORCE
+$(TOP_BUILD)/stamps/$(1).sha: $(TOP_FLOW)/$(2).tcl $(TOP_SOURCED_$(2)) $(TOP_COMMON) $(TOP_BUILD)/$(3) FORCE
 	$$(content_stamp)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha

@@ -2,7 +2,7 @@ source flow/partition/settings.tcl
 source flow/partition/libraries.tcl
 read_db $build/6_scan.odb
 read_sdc $sdc_file
-source $rc_script
+source flow/parasitics.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -263,8 +263,14 @@ foreach iterm [[$clock_pin getNet] getITerms] {
     if {[[$gate getMaster] getName] in $clock_gate_cells} {
         $gate setLocation $x [[$block getCoreArea] yMin]
         puts "root clock gate [$gate getName] at the clk pin"
+        set root_clock [[$gate findITerm GCLK] getNet]
     }
 }
+
+# SPARES
+# The spare flops hang below the root gate, like every other register of the partition.
+source flow/spares.tcl
+add_spare_banks $root_clock [[$block findBTerm scan_en] getNet]
 
 # READ CAPTURE
 # The macros give read data late in the cycle, so each bit's capture flop, and the few gates

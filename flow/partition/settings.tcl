@@ -28,7 +28,6 @@ foreach {corner cells sram} {
         $sram_kit/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib]
 }
 set rc_script $platform/setRC.tcl
-set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -124,6 +123,18 @@ set strap_pitch 50.4
 set macro_strap_layer Metal5
 set macro_strap_width 2.2
 set macro_strap_pitch 10.0
+
+# SPARE CELLS
+# Banks for metal-only changes, about 2% of the cells at global placement, which comes to about
+# 1.7% of the routed cells once the clock tree and repair have added theirs. A bank can make a few
+# gates and two registers. Banks keep 50 um from the channels and their mouths, where a bank's
+# wires added to the overflow at the lower channel's upper mouth.
+set spare_share 2.0
+set spare_clearance 50.0
+set spare_bank {
+    sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_mux2_2 sg13g2_a21oi_2
+    sg13g2_buf_4 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+}
 
 # SCAN
 # Chains are stitched band by band, from the port edge up, along upright columns of this width,

@@ -10,6 +10,12 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers
 global_placement -timing_driven -density $place_density
 
+# SPARES
+# The spare flops take clk straight from its port, so that a register built from one runs
+# whenever the core clock does.
+source flow/spares.tcl
+add_spare_banks [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
+
 # SCAN CHAINS
 # Scan flops of each clock in serpentine order over columns from west to east, rising-edge
 # flops first and falling-edge ones at the end, cut into as many chains as the clock has.

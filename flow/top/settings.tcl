@@ -29,7 +29,6 @@ foreach {corner cells sram} {
         $part_views/bti_partition_$corner.lib]
 }
 set rc_script $platform/setRC.tcl
-set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite
 
 # CELLS
@@ -85,6 +84,17 @@ set tap_gap 10.0
 set tap_height 10.0
 set memory_strap_width 4.0
 set memory_strap_pitch 16.0
+
+# SPARE CELLS
+# Banks for metal-only changes, about 2% of the cells at global placement, which comes to about
+# 1.7% of the routed cells once the clock tree and repair have added theirs. A bank can make a few
+# gates and two registers.
+set spare_share 2.0
+set spare_clearance 0.0
+set spare_bank {
+    sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_mux2_2 sg13g2_a21oi_2
+    sg13g2_buf_4 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+}
 
 # SCAN
 # The top's own chains, each on the registers of one clock. A chain never ends on the first
