@@ -8,8 +8,8 @@
 # Gates and ties are kept out of every repair. Flops stay free, since the tree builder must
 # drive them.
 
-# The row under a point, if a bank centred there fits on it clear of every macro, and of every
-# blockage by the clearance
+# The row under a point, if a bank centred there fits on it clear of every blockage and macro by
+# their clearances
 proc spare_row_at {rows blocked x y length} {
     set left [expr {$x - $length / 2}]
     set right [expr {$x + $length / 2}]
@@ -38,9 +38,12 @@ proc spare_sites {block count length} {
         lappend blocked [odb::Rect [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
             [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
     }
+    set clearance [expr {round($::spare_macro_clearance * [$block getDbUnitsPerMicron])}]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            lappend blocked [$inst getBBox]
+            set box [$inst getBBox]
+            lappend blocked [odb::Rect [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
         }
     }
     set rows [$block getRows]

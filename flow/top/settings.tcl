@@ -91,6 +91,7 @@ set memory_strap_pitch 16.0
 # gates and two registers.
 set spare_share 2.0
 set spare_clearance 0.0
+set spare_macro_clearance 50.0
 set spare_bank {
     sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_mux2_2 sg13g2_a21oi_2
     sg13g2_buf_4 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
