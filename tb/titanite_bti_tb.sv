@@ -844,7 +844,8 @@ module titanite_bti_tb;
     // The resets are asserted before the first clock edge, so a random start state never
     // runs. They are asserted a second time because a zero start gives the reset
     // synchronizers no falling edge in two-state simulation. With start=core, rst_n acts
-    // alone and the chord side is cleared only through its synchronized clear.
+    // alone and the chord side is cleared only through its synchronized clear. The scan
+    // starts load the chains first (see SCAN START).
     task automatic power_up();
         bit with_acq;
         u_ahb.set_period(clk_period_ns);
@@ -853,29 +854,124 @@ module titanite_bti_tb;
         u_source.set_period(acq_period_ns);
         with_acq = start_mode != "core";
 
-        #(1.0);
-        checking           = 1'b1;
-        u_monitor.checking = 1'b1;
-        u_sink.checking    = 1'b1;
-        u_source.checking  = 1'b1;
-        for (int pass = 0; pass < 2; pass++) begin
-            if (pass == 1) begin
-                wait_clk(4);
-                #(1.5);
+        if (start_mode == "scan" || start_mode == "scan_without_reset" || start_mode == "scan_in_test_mode") begin
+            scan_start();
+        end else begin
+            if (start_mode != "both" && start_mode != "core") begin
+                abort_run($sformatf("unknown start %s", start_mode));
             end
-            assert_core_reset();
-            if (with_acq) begin
-                assert_acq_reset();
+            #(1.0);
+            start_checking();
+            for (int pass = 0; pass < 2; pass++) begin
+                if (pass == 1) begin
+                    wait_clk(4);
+                    #(1.5);
+                end
+                assert_core_reset();
+                if (with_acq) begin
+                    assert_acq_reset();
+                end
+                fork
+                    release_core_reset();
+                    if (with_acq) release_acq_reset();
+                    if (pass == 0) u_tap.power_up_trst();
+                join
             end
-            fork
-                release_core_reset();
-                if (with_acq) release_acq_reset();
-                if (pass == 0) u_tap.power_up_trst();
-            join
         end
         u_tap.checking = 1'b1;
         u_tap.reset_by_tms();
         wait_clk(8);
+    endtask
+
+    task automatic start_checking();
+        checking           = 1'b1;
+        u_monitor.checking = 1'b1;
+        u_sink.checking    = 1'b1;
+        u_source.checking  = 1'b1;
+    endtask
+
+    // SCAN START
+    // Every clock runs at the shift period with test_mode and scan_en high and the resets high,
+    // until the longest chain (+shift_cycles) holds a random pattern, or all ones with
+    // +scan_pattern=ones. With start=scan the block then leaves shift as the integration notes
+    // prescribe: test_mode and scan_en fall, the clocks return to their own periods, and all
+    // three resets are held for their minimum lengths. start=scan_without_reset leaves the
+    // resets out, so every flop keeps its scan data, and start=scan_in_test_mode keeps
+    // test_mode high through the run.
+    localparam real SHIFT_PERIOD_NS = 40.0;
+
+    int    shift_cycles = 0;
+    string scan_pattern = "random";
+
+    task automatic scan_start();
+        real clk_ns;
+        real acq_ns;
+        real tck_ns;
+        bit  ones;
+
+        if (shift_cycles < 1) begin
+            abort_run("a scan start needs +shift_cycles, the length of the longest chain");
+        end
+        if (scan_pattern != "random" && scan_pattern != "ones") begin
+            abort_run($sformatf("unknown scan pattern %s", scan_pattern));
+        end
+        ones = scan_pattern == "ones";
+        clk_ns        = clk_period_ns;
+        acq_ns        = acq_period_ns;
+        tck_ns        = tck_period_ns;
+        clk_period_ns = SHIFT_PERIOD_NS;
+        acq_period_ns = SHIFT_PERIOD_NS;
+        tck_period_ns = SHIFT_PERIOD_NS;
+        test_mode     = 1'b1;
+        scan_en       = 1'b1;
+
+        // load
+        scan_in = ones ? '1 : 20'($urandom);
+        fork
+            repeat (shift_cycles) begin
+                @(posedge clk);
+                #(SHIFT_PERIOD_NS / 4.0);
+                scan_in[17:0] = ones ? '1 : 18'($urandom);
+            end
+            repeat (shift_cycles) begin
+                @(posedge acq_clk);
+                #(SHIFT_PERIOD_NS / 4.0);
+                scan_in[18] = ones | 1'($urandom);
+            end
+            repeat (shift_cycles) begin
+                @(posedge jtag_tck);
+                #(SHIFT_PERIOD_NS / 4.0);
+                scan_in[19] = ones | 1'($urandom);
+            end
+        join
+        $display("scan: %0d shift cycles of a %s pattern at %0.1f ns, scan_out %05h", shift_cycles, scan_pattern,
+                 SHIFT_PERIOD_NS, scan_out);
+        if ($isunknown(scan_out)) begin
+            fail($sformatf("scan_out %05h holds unknown bits after %0d shift cycles", scan_out, shift_cycles));
+        end
+
+        // leave shift
+        test_mode     = start_mode == "scan_in_test_mode";
+        scan_en       = 1'b0;
+        clk_period_ns = clk_ns;
+        acq_period_ns = acq_ns;
+        tck_period_ns = tck_ns;
+        #(SHIFT_PERIOD_NS);
+        @(posedge clk);
+        #(1.5);
+        start_checking();
+        if (start_mode == "scan_without_reset") begin
+            $display("scan: test_mode %b and scan_en %b at %0.1f ns, no reset", test_mode, scan_en, $realtime);
+            return;
+        end
+        $display("scan: test_mode %b and scan_en %b, all three resets at %0.1f ns", test_mode, scan_en, $realtime);
+        assert_core_reset();
+        assert_acq_reset();
+        fork
+            release_core_reset();
+            release_acq_reset();
+            u_tap.power_up_trst();
+        join
     endtask
 
     // PROJECTION OF A FLAT x
@@ -2060,6 +2156,13 @@ module titanite_bti_tb;
         run_frame(0, 1'b0, "frame after BIST cut by rst_n");
     endtask
 
+    // SCAN EXIT
+    // One frame of the idle case, for a start through scan shift
+    task automatic test_scan_exit();
+        start_case("idle", 3'b001);
+        run_frame(0, 1'b0, "frame after scan shift");
+    endtask
+
     // ZERO AND FULL-SCALE
     task automatic test_zero();
         int base;
@@ -2090,6 +2193,8 @@ module titanite_bti_tb;
             start_mode = "both";
         end
         void'($value$plusargs("period_ns=%f", clk_period_ns));
+        void'($value$plusargs("shift_cycles=%d", shift_cycles));
+        void'($value$plusargs("scan_pattern=%s", scan_pattern));
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
@@ -2103,6 +2208,7 @@ module titanite_bti_tb;
             "stall":      watchdog_us = 3000;
             "reset_all":  watchdog_us = 4000;
             "bist":       watchdog_us = 3000;
+            "scan_exit":  watchdog_us = 1000;
             default:      watchdog_us = 2000;
         endcase
         void'($value$plusargs("watchdog_us=%d", watchdog_us));
@@ -2123,6 +2229,7 @@ module titanite_bti_tb;
             "ahb":        test_ahb();
             "bist":       test_bist();
             "zero":       test_zero();
+            "scan_exit":  test_scan_exit();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
 
