@@ -132,6 +132,36 @@ dft-bad-capture: $(DFT)/bad/capture/files.f
 	grep -E "^capture:|^chain [0-9]*:|SCAN CAPTURE" $(DFT)/bad/capture/capture.log
 	grep -q "SCAN CAPTURE FAIL" $(DFT)/bad/capture/capture.log
 
+# SCAN EXIT
+# The bench on the final netlists of both levels, started by a load of every chain at the shift
+# period and the exit from shift, then one frame of the idle case. The load is a random pattern,
+# and again all ones, which leaves every reset synchronizer released when test_mode falls. The
+# bench prints its verdict and ends with $finish whatever it found, so the log is read for the
+# verdict. It is written aside and moved into place only when the check passes.
+DFT_EXIT_CHAINS := $(DFT)/scan/titanite_bti/chains.txt
+DFT_EXIT_PATTERNS := random ones
+
+$(DFT)/scan_exit/files.f: $(DFT_NETLISTS)
+	$(call file_list,$@,$(DFT_BENCH) $(DFT_NETLISTS) $(DFT_MODELS))
+
+# $(call scan_exit,FOLDER,START,PATTERN,LOG): the shift length is that of the longest traced chain
+define scan_exit
+mkdir -p $(1)
+cycles=$$(awk '/^scan_out/ && $$4 > n {n = $$4} END {print n + 0}' $(DFT_EXIT_CHAINS)); \
+test "$$cycles" -gt 0 || { echo "no chain lengths in $(DFT_EXIT_CHAINS)"; exit 1; }; \
+$(call simulate,$(1),$(DFT)/scan_exit/files.f,titanite_bti_tb,$(4),+test=scan_exit +start=$(2) \
+    +scan_pattern=$(3) +shift_cycles=$$cycles +cases=$(abspath tests/cases)) || { tail -30 $(abspath $(4)); exit 1; }
+endef
+
+$(DFT)/scan_exit/%/run.log: $(DFT)/scan_exit/files.f $(DFT_EXIT_CHAINS) $(DFT_BENCH)
+	$(call scan_exit,$(@D),scan,$*,$@.new)
+	grep -E "^scan:|^CHECK|^BENCH" $@.new
+	grep -q "^CHECKED 257 output beats in 1 frames" $@.new
+	grep -q "^BENCH PASS" $@.new
+	mv $@.new $@
+
+dft-scan-exit: $(foreach pattern,$(DFT_EXIT_PATTERNS),$(DFT)/scan_exit/$(pattern)/run.log)
+
 # FOUR-STATE RUN AFTER RESET
 # The RTL with the kit's SRAM models, which start unknown, and the final netlists likewise.
 $(DFT)/xprop/rtl/files.f: design.json
@@ -212,7 +242,7 @@ $(DFT)/power/netlist.f: $(DFT_NETLISTS)
 	$(call file_list,$@,tb/power_tb.sv $(DFT_BENCH) $(DFT_NETLISTS) $(DFT_MODELS))
 
 .PRECIOUS: $(DFT)/power/%/window.log $(DFT)/scan/%/files.f $(DFT)/xprop/%/files.f $(DFT)/capture/%/files.f \
-    $(DFT)/capture/%/chains.txt $(DFT)/bist/%/files.f
+    $(DFT)/capture/%/chains.txt $(DFT)/bist/%/files.f $(DFT)/scan_exit/files.f
 
 $(DFT)/power/%/window.log: $(DFT)/power/rtl.f tb/power_tb.sv $(DFT_BENCH) $(DFT_RTL)
 	mkdir -p $(@D)
@@ -278,6 +308,16 @@ dft-bad-reset: $(DFT)/scan/titanite_bti/chains.txt $(DFT)/scan/titanite_bti/file
 	! ( $(call simulate,$(DFT)/bad/reset,$(DFT)/scan/titanite_bti/files.f,scan_shift_tb,$(DFT)/bad/reset/shift.log,+test_mode=0) )
 	grep -E "reset net|reset events|SCAN SHIFT" $(DFT)/bad/reset/shift.log | tail -4
 
+# The exit from shift without its resets, after the all-ones load, so that every flop keeps its
+# scan data. A random load can hide the fault, since a reset synchronizer left at 0 resets its
+# domain when test_mode falls. The run must reach the bench's verdict with the emissivity stream
+# driven from scan data.
+dft-bad-scan-exit: $(DFT)/scan_exit/files.f $(DFT_EXIT_CHAINS)
+	$(call scan_exit,$(DFT)/bad/scan_exit,scan_without_reset,ones,$(DFT)/bad/scan_exit/run.log)
+	grep -E "^scan:|^CHECK|^BENCH" $(DFT)/bad/scan_exit/run.log
+	grep -q "^BENCH FAIL" $(DFT)/bad/scan_exit/run.log
+	grep -q "^CHECK FAILED .* emissivity stream: em_valid high with no frame owed" $(DFT)/bad/scan_exit/run.log
+
 $(DFT)/bad/xprop/files.f: design.json rtl/chord_fifo.sv
 	mkdir -p $(@D)
 	sed "/wr_bin  *<= '0;/d" rtl/chord_fifo.sv > $(@D)/chord_fifo.sv
@@ -301,10 +341,12 @@ dft-bad-power: $(DFT_POWER_REPORTS)
 	    --idle $(DFT)/power/workload --levels top $(DFT_PARTS) > $(DFT)/power/bad.txt
 	grep -E "ERROR|of full load" $(DFT)/power/bad.txt | head -6
 
-dft-bad-inputs: dft-bad-scan dft-bad-gate dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power
+dft-bad-inputs: dft-bad-scan dft-bad-gate dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power \
+    dft-bad-scan-exit
 
-dft-checks: dft-scan dft-bad-gate dft-xprop dft-xprop-netlist dft-gating dft-power dft-bist dft-bad-bist dft-capture dft-bad-capture
+dft-checks: dft-scan dft-bad-gate dft-xprop dft-xprop-netlist dft-gating dft-power dft-bist dft-bad-bist dft-capture dft-bad-capture \
+    dft-scan-exit dft-bad-scan-exit
 
 .PHONY: dft-scan dft-xprop dft-xprop-netlist dft-gating dft-power dft-checks dft-bad-inputs dft-bad-gate \
     dft-bist dft-bist-rtl dft-bad-bist dft-bad-bist-rtl dft-capture dft-bad-capture \
-    dft-bad-scan dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power
+    dft-bad-scan dft-bad-reset dft-bad-xprop dft-bad-gating dft-bad-power dft-scan-exit dft-bad-scan-exit
