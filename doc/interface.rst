@@ -37,8 +37,8 @@ port               dir  width  clock    function
 ``jtag_tdi``       in   1      tck
 ``jtag_tdo``       out  1      tck      changes on the falling edge
 ``jtag_trst_n``    in   1      tck      TAP reset, low active
-``scan_en``        in   1               scan shift enable
-``test_mode``      in   1               test mode: clock gates open, resets from ports
+``scan_en``        in   1               scan shift enable, clock gates open
+``test_mode``      in   1               test mode: resets from ports
 ``scan_in``        in   20              scan chain inputs
 ``scan_out``       out  20              scan chain outputs
 =================  ===  =====  =======  =====================================================
