@@ -216,6 +216,24 @@ chains   clock                   flops                          note
 
 A full load or unload takes 2,025 shift cycles, 81.0 us at 40 ns. Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode, and no chain ends on a synchronizer's first stage. There is no ATPG pattern set yet.
 
+Spare cells
+-----------
+
+Both levels carry banks of spare cells for metal-only changes. Each bank holds a two-input NAND and NOR (``sg13g2_nand2_2``, ``sg13g2_nor2_2``), two inverters (``sg13g2_inv_2``), a 2:1 mux (``sg13g2_mux2_2``), an AOI21 (``sg13g2_a21oi_2``), two buffers (``sg13g2_buf_4``, ``sg13g2_buf_2``) and two scan flops (``sg13g2_sdfrbpq_1``), with a low and a high tie cell. Every gate input is tied low, and every gate output is open. The banks are placed after global placement on an even grid over the rows, and the partition keeps them 50 um from its crossing channels and their mouths, the top 50 um from the partitions and the spine memories. Instances are named ``spare_<bank>_<index>``, with the ties at index 0 and 1 and the flops at 10 and 11.
+
+=================  =====  ===========  ====  ===================  =============================================
+level              banks  spare cells  ties  share of placed      where
+=================  =====  ===========  ====  ===================  =============================================
+``bti_partition``  118    1,180        236   1.55% (1.86% with    lane band, vector band and inner strip, on a
+                                             ties)                grid of about 115 um
+``titanite_bti``   29     290          58    1.50% (1.79% with    the spine, on a grid of about 171 um
+                                             ties)
+=================  =====  ===========  ====  ===================  =============================================
+
+The spare flops are not left idle. Each takes the level's clock (the partition's root-gated clock, and ``clk`` from its port at the top), so the clock tree balances it with its neighbours, and each sits on a scan chain with ``D`` tied low, ``RESET_B`` tied high and ``SCE`` on ``scan_en``. A register made from one later is therefore clocked and scanned without a change to the tree or the chains, and only its ``D`` and ``Q`` are rewired. The spare flops count in the scan chain lengths and in the gated-flop figure, behind the root gate in a partition and on the free clock at the top. Spare gates and ties are marked don't-touch, so repair, fill and routing keep them, and they count in the utilization.
+
+A metal-only change connects a bank's cells to the nets it needs, reroutes only the touched nets and leaves the cells, their places and the fill unchanged.
+
 BIST through the TAP
 --------------------
 

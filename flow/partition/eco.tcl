@@ -28,6 +28,12 @@ source flow/partition/adjustments.tcl
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Hold repair buffers after the slew and load repair has run, and one of its buffers drove an
+# SRAM input 310 um away with 0.68 ns of slew. Its buffers get the same repair, and hold is
+# repaired again for what that sped up.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/12_eco_drc.rpt -verbose 1

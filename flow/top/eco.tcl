@@ -29,6 +29,11 @@ puts [format "extracted: setup %.3f ns, hold %.3f ns, %d slew and %d load misses
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+
+# Hold repair buffers after the slew and load repair has run, so its buffers get the same
+# repair, and hold is repaired again for what that sped up.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 puts "partition antenna diodes: [protect_partition_nets]"
 detailed_placement
 global_route -end_incremental
