@@ -94,18 +94,28 @@ PART_LEFS = $(call part_query,$$tech_lef $$cell_lef $$macro_lefs)
 PART_GDS = $(call part_query,$$cell_gds $$macro_gds)
 PART_FINAL := $(PART_BUILD)/final
 
+# $(call part_technology,FINAL)
+define part_technology
+mkdir -p $(1)
+$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PART_PLATFORM)/sg13g2.lyt \
+    --output $(1)/$(PART).lyt --reference-dir $(1) --lef-files $(PART_LEFS) \
+    --map-files $(PART_PLATFORM)/sg13g2.map
+endef
+
+# $(call part_stream,FINAL,LOG)
+define part_stream
+GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(PART) \
+    -rd in_def=$(1)/$(PART).def -rd in_files="$(PART_GDS)" -rd seal_file= \
+    -rd out_file=$(1)/$(PART).gds -rd tech_file=$(1)/$(PART).lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py > $(2) 2>&1 \
+    || { tail -30 $(2); rm -f $(1)/$(PART).gds; exit 1; }
+endef
+
 $(PART_FINAL)/$(PART).lyt: $(PART_SETTINGS)
-	mkdir -p $(@D)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PART_PLATFORM)/sg13g2.lyt \
-	    --output $@ --reference-dir $(PART_FINAL) --lef-files $(PART_LEFS) \
-	    --map-files $(PART_PLATFORM)/sg13g2.map
+	$(call part_technology,$(PART_FINAL))
 
 $(PART_FINAL)/$(PART).gds: $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(PART) \
-	    -rd in_def=$(PART_FINAL)/$(PART).def -rd in_files="$(PART_GDS)" -rd seal_file= \
-	    -rd out_file=$@ -rd tech_file=$(PART_FINAL)/$(PART).lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(PART_BUILD)/logs/13_gds.log 2>&1 \
-	    || { tail -30 $(PART_BUILD)/logs/13_gds.log; rm -f $@; exit 1; }
+	$(call part_stream,$(PART_FINAL),$(PART_BUILD)/logs/13_gds.log)
 
 bti_partition-gds: $(PART_FINAL)/$(PART).gds $(PART_BUILD)/synth/$(PART).v
 
