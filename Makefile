@@ -180,6 +180,49 @@ bti_partition-early: $(PART_BUILD)/8_place.def
 .PHONY: bti_partition-synth bti_partition-final bti_partition-gds bti_partition-views bti_partition-check \
     bti_partition-picture bti_partition-early
 
+# METAL-ONLY ECO
+# A change file under eco/metal rewires spares on a copy of the routed, filled partition in a
+# build folder of its own, and only the nets that it touches are routed again. The released
+# layouts never carry it. Sign-off judges the result against the released DEF.
+PART_ECO ?= eco/metal/rehearsal.tcl
+PART_ECO_BUILD ?= build/bti_partition-eco
+PART_ECO_FINAL := $(PART_ECO_BUILD)/final
+PART_ECO_SIGNOFF ?= build/signoff-eco
+
+$(PART_ECO_BUILD)/13_finish.odb: $(PART_BUILD)/13_finish.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(PART_ECO_BUILD)/stamps/14_metal_eco.sha: $(PART_FLOW)/metal_eco.tcl $(PART_ECO) $(PART_COMMON) \
+    $(PART_ECO_BUILD)/13_finish.odb FORCE
+	$(content_stamp)
+
+$(PART_ECO_BUILD)/14_metal_eco.odb: $(PART_ECO_BUILD)/stamps/14_metal_eco.sha
+	$(call layout,$(PART_FLOW)/metal_eco.tcl,$(PART_ECO_BUILD),14_metal_eco,ECO_CHANGE=$(PART_ECO))
+
+$(PART_ECO_FINAL)/$(PART).def: $(PART_ECO_BUILD)/14_metal_eco.odb
+	@test -f $@
+
+$(PART_ECO_FINAL)/$(PART).lyt: $(PART_SETTINGS)
+	$(call part_technology,$(PART_ECO_FINAL))
+
+$(PART_ECO_FINAL)/$(PART).gds: $(PART_ECO_FINAL)/$(PART).def $(PART_ECO_FINAL)/$(PART).lyt
+	$(call part_stream,$(PART_ECO_FINAL),$(PART_ECO_BUILD)/logs/14_gds.log)
+
+# The routing pieces that the change moved, by layer
+$(PART_ECO_BUILD)/reports/14_metal_eco_wires.txt: $(PART_ECO_FINAL)/$(PART).def $(PART_FINAL)/$(PART).def scripts/def_wires.py
+	$(PYTHON) scripts/def_wires.py --start $(PART_FINAL)/$(PART).def --changed $(PART_ECO_FINAL)/$(PART).def > $@.new
+	mv $@.new $@
+
+bti_partition-metal-eco: $(PART_ECO_FINAL)/$(PART).gds $(PART_ECO_BUILD)/reports/14_metal_eco_wires.txt
+	cat $(PART_ECO_BUILD)/reports/14_metal_eco_summary.txt
+	head -4 $(PART_ECO_BUILD)/reports/14_metal_eco_wires.txt
+
+bti_partition-metal-eco-signoff: bti_partition-metal-eco
+	signoff run signoff/bti_partition-eco.toml -D eco_build=$(PART_ECO_BUILD) $(SIGNOFF_FLAGS)
+
+.PHONY: bti_partition-metal-eco bti_partition-metal-eco-signoff
+
 # TOP
 -include flow/top.mk
 
