@@ -221,7 +221,21 @@ bti_partition-metal-eco: $(PART_ECO_FINAL)/$(PART).gds $(PART_ECO_BUILD)/reports
 bti_partition-metal-eco-signoff: bti_partition-metal-eco
 	signoff run signoff/bti_partition-eco.toml -D eco_build=$(PART_ECO_BUILD) $(SIGNOFF_FLAGS)
 
-.PHONY: bti_partition-metal-eco bti_partition-metal-eco-signoff
+# BAD INPUT
+# The change's layout with one free spare moved, which the frozen check must fail on the base
+# layers or the placement.
+PART_ECO_BAD := build/bti_partition-eco-bad
+
+$(PART_ECO_BAD)/final/$(PART).def: $(PART_ECO_BUILD)/14_metal_eco.odb scripts/move_spare.tcl
+	$(call layout,scripts/move_spare.tcl,$(PART_ECO_BAD),move_spare,MOVE_SOURCE=$<)
+
+bti_partition-metal-eco-bad: $(PART_ECO_BAD)/final/$(PART).def
+	signoff run signoff/bti_partition-eco.toml -D eco_build=$(PART_ECO_BAD) --only frozen \
+	    --out $(PART_ECO_SIGNOFF)/bad -j 4 || true
+	$(PYTHON) scripts/signoff_fails.py --report $(PART_ECO_SIGNOFF)/bad/report.json --check frozen \
+	    --items base_layers placement
+
+.PHONY: bti_partition-metal-eco bti_partition-metal-eco-signoff bti_partition-metal-eco-bad
 
 # TOP
 -include flow/top.mk
