@@ -94,6 +94,15 @@ proc eco_connect {instance pin net_name} {
     puts "ECO: $instance/$pin from $old_name to $net_name"
 }
 
+# A net whose pins stay but whose wires are routed again, such as one that the router names in
+# DRT-1231 (a pin without access) after the change
+proc eco_reroute {net_name} {
+    if {[[ord::get_db_block] findNet $net_name] eq "NULL"} {
+        error "ECO: no net $net_name"
+    }
+    dict set ::eco_nets $net_name 1
+}
+
 # Manhattan distance in database units from the centre of an instance to a point
 proc eco_distance {instance x y} {
     set box [[[ord::get_db_block] findInst $instance] getBBox]
