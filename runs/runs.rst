@@ -20,9 +20,10 @@ top-floorplan-2        f56d1ba  GDS              +0.602      0    +0.102      0 
 part-signoff-2         c707ef9  SIGNOFF PASS     +0.132      0    +0.102      9            0    1,993.92 x 1,323.00
 top-signoff-2          c707ef9  SIGNOFF PASS     +0.752      0    +0.083      0            0    4,057.92 x 3,126.06
 release-1              a189d8f  SIGNOFF PASS x2  see record  0    see record  9 / 0        0    both levels
+part-eco-rehearsal     028f1f8  metal ECO, FAIL  +0.517      0    +0.107      n/a          0    1,993.92 x 1,323.00
 =====================  =======  ===============  ==========  ===  ==========  ===========  ===  ===================
 
-(a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's.
+(a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. part-eco-rehearsal fails only the electrical check, on a slew miss that the released layout of 414481a has too.
 
 The overflow column is the global route's tracks over the adjusted capacity before detailed routing. The DRC column is the detailed router's markers; the kit's DRC deck ran in the sign-off runs (main rules, no markers in the passing runs).
 

@@ -1,0 +1,117 @@
+part-eco-rehearsal: a metal-only change on the partition
+========================================================
+
+We rehearsed the metal-only ECO stage once on a copy of the partition's routed and filled database, the layout of commit 414481a with its 118 spare banks. The stage of commit 028f1f8 (``make bti_partition-metal-eco``, 4 threads) read ``build/bti_partition-eco/13_finish.odb``, applied ``eco/metal/rehearsal.tcl`` and took 48 s. The released layouts do not carry the change, because the partition's own ECO stage only sources ``eco/partition``.
+
+The change file times the extracted copy, takes the worst setup path, picks the net on it with the longest half-perimeter and makes the free ``sg13g2_buf_4`` nearest the middle of that net a repeater. Every sink moves behind the buffer, so the logic is that of the released netlist.
+
+=================  ================================================================================
+item               value
+=================  ================================================================================
+path               ``u_lanes.g_lane[3].u_mac.operand[11]`` to ``u_lanes.g_lane[3].u_mac.product[31]``,
+                   +0.472 ns in the stage
+net                ``net49129``, driven by ``load_slew49133`` (``sg13g2_buf_2``), 553.0 um
+                   half-perimeter, 6 sinks
+spare              ``spare_80_8`` (``sg13g2_buf_4``), 53.7 um from the net's middle at (1171.6, 887.9)
+``spare_80_8/A``   from ``spare_80_low`` to ``net49129``
+``spare_80_8/X``   from open to the new net ``spare_80_8_out``
+sinks              ``u_lanes._20840_/B``, ``_31020_/B``, ``_31028_/A``, ``_31029_/A``, ``_31043_/A2``
+                   and ``_33976_/A1``, from ``net49129`` to ``spare_80_8_out``
+=================  ================================================================================
+
+The stage took the wires off the three touched nets (``net49129``, ``spare_80_8_out``, ``spare_80_low``) and routed them again by incremental global route and detailed route. The router left one Metal2 marker (NS Metal) after its first pass and none after the second, and found no antenna violation, so it needed no bridge. The router did not stop on an unreachable pin (DRT-1231). After the edit and again after routing, the stage found the same 142,414 instances in the same places.
+
+Wires
+-----
+
+``scripts/def_wires.py`` compares the routing pieces of the released DEF and the variant's (``reports/14_metal_eco_wires.txt``). Only the three touched nets differ, so the router moved no neighbour, and no special net changed.
+
+===============  =======  =====
+pieces           removed  added
+===============  =======  =====
+Metal2 wires     11       7
+Metal2 patches   1        4
+Via1             7        8
+Metal3 wires     8        10
+Metal3 patches   0        1
+Via2             7        8
+Metal4 wires     3        12
+Metal4 patches   1        0
+Via3             2        7
+Metal5 wires     5        21
+Via4             6        16
+===============  =======  =====
+
+Metal1, TopMetal1, TopMetal2 and their vias are unchanged. The total wire length grew by 43 um to 3,622,215 um.
+
+Timing
+------
+
+=================================  ================  ============
+figure                             released layout   this run
+=================================  ================  ============
+setup, flow                        +0.472 ns         +0.445 ns
+hold, flow                         +0.108 ns         +0.108 ns
+setup, sign-off                    +0.543 ns         +0.517 ns
+hold, sign-off                     +0.107 ns         +0.107 ns
+worst setup path                   the path above    the same path
+=================================  ================  ============
+
+The sign-off figures come from ``signoff run signoff/bti_partition.toml --only timing`` on the released layout (build/signoff-eco/before) and from the variant's run below. The repeater costs the path 27 ps in the flow and 26 ps in sign-off. The buffer before it now drives 0.09 pF in place of 0.17 pF, and its output slew falls from 0.53 to 0.29 ns. The repeater's own delay of 0.35 ns is more than that saves, as the slow-corner path of the stage shows:
+
+::
+
+  before  6  0.17  0.53  0.61  3.15 ^ load_slew49133/X (sg13g2_buf_2)
+          2  0.01  0.11  0.39  3.55 ^ u_lanes._20840_/X (sg13g2_and2_1)
+  after   1  0.09  0.29  0.45  3.00 ^ load_slew49133/X (sg13g2_buf_2)
+          6  0.06  0.13  0.35  3.34 ^ spare_80_8/X (sg13g2_buf_4)
+          2  0.01  0.11  0.24  3.58 ^ u_lanes._20840_/X (sg13g2_and2_1)
+
+The rehearsal exercises the stage, and the path keeps +0.517 ns at sign-off.
+
+Sign-off
+--------
+
+``signoff run signoff/bti_partition-eco.toml --only frozen,timing,routing --out build/signoff-eco/rehearsal -j 4`` judged the variant against the released DEF:
+
+::
+
+  PASS  frozen       12 of 12 items passed, 223 s
+  FAIL  electrical   25 of 28 items passed, 712 s
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst u_vec0.u_macro/A_BIST_ADDR[4] 0.6791 ns (at most 0.5952)
+  PASS  parasitics   3 of 3 items passed, 712 s
+  PASS  slack        63 of 63 items passed, 716 s
+  PASS  corners      15 of 15 items passed, 717 s
+  PASS  routing      6 of 6 items passed, 840 s
+  PASS  exceptions   3 of 3 items passed, 1301 s
+  PASS  clocks       15 of 15 items passed, 1302 s
+  PASS  constrained  26 of 26 items passed, 1302 s
+  PASS  sdc          29 of 29 items passed, 1303 s
+  figures: wire_length_um=3.6222e+06 period_ns=8 setup_slack_ns=0.51701 hold_slack_ns=0.10749
+
+The frozen check kept the base layers, placement, pins, pin order, outline, ports, clock tree, logic and the TopVia1 to TopMetal2 layers, with cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 3. The electrical failure is the same slew miss, in all three modes, that the released layout shows in the main configuration's run and in the flow's own ECO report (0.67 against 0.60 ns), so it comes with the layout of commit 414481a and not with the change. It is not listed in signoff/pending and stays a miss of the released partition.
+
+A second run, ``signoff run signoff/bti_partition-eco.toml --only antenna,drc,lvs --out build/signoff-eco/decks -j 4``, passed the variant's GDS:
+
+::
+
+  PASS  antenna      1 of 1 items passed, 111 s
+  PASS  drc          3 of 3 items passed, 1206 s
+        note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+        note: density was not checked
+  PASS  lvs          11 of 11 items passed, 1745 s
+
+``make bti_partition-metal-eco-bad`` moved the free ``spare_0_9`` ten sites east in a copy of the variant's layout, and the frozen check caught it:
+
+::
+
+  fail base_layers: 2 changes: spare_0_9 (sg13g2_buf_2 gone from 1326.24 68.04 MX), spare_0_9 (sg13g2_buf_2 new at 1331.04 68.04 MX)
+  fail placement: 1 changes: spare_0_9 (was 1326.24 68.04 MX, is 1331.04 68.04 MX)
+  CAUGHT frozen:base_layers placement
+
+Not checked
+-----------
+
+- The lock check was not run on the variant. In the main configuration's lock and design run it was not applicable, since this working copy has no lock folder beside it.
+- The function and logic groups beyond frozen (bench, gate simulation, equivalence, rtl, structure, crossings), placement, grid, power and drop were not run on the variant. The kit's extra DRC rules and density were not run, as in the main configuration, and the SRAMs are black boxes to DRC and LVS.
+- The stage does not retry after DRT-1231. It stops on the router's error, and the nets that the error names would then go to ``eco_reroute`` in the change file for a second run. That remedy was not needed here and is untried.
