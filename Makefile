@@ -94,18 +94,28 @@ PART_LEFS = $(call part_query,$$tech_lef $$cell_lef $$macro_lefs)
 PART_GDS = $(call part_query,$$cell_gds $$macro_gds)
 PART_FINAL := $(PART_BUILD)/final
 
+# $(call part_technology,FINAL)
+define part_technology
+mkdir -p $(1)
+$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PART_PLATFORM)/sg13g2.lyt \
+    --output $(1)/$(PART).lyt --reference-dir $(1) --lef-files $(PART_LEFS) \
+    --map-files $(PART_PLATFORM)/sg13g2.map
+endef
+
+# $(call part_stream,FINAL,LOG)
+define part_stream
+GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(PART) \
+    -rd in_def=$(1)/$(PART).def -rd in_files="$(PART_GDS)" -rd seal_file= \
+    -rd out_file=$(1)/$(PART).gds -rd tech_file=$(1)/$(PART).lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py > $(2) 2>&1 \
+    || { tail -30 $(2); rm -f $(1)/$(PART).gds; exit 1; }
+endef
+
 $(PART_FINAL)/$(PART).lyt: $(PART_SETTINGS)
-	mkdir -p $(@D)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PART_PLATFORM)/sg13g2.lyt \
-	    --output $@ --reference-dir $(PART_FINAL) --lef-files $(PART_LEFS) \
-	    --map-files $(PART_PLATFORM)/sg13g2.map
+	$(call part_technology,$(PART_FINAL))
 
 $(PART_FINAL)/$(PART).gds: $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(PART) \
-	    -rd in_def=$(PART_FINAL)/$(PART).def -rd in_files="$(PART_GDS)" -rd seal_file= \
-	    -rd out_file=$@ -rd tech_file=$(PART_FINAL)/$(PART).lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(PART_BUILD)/logs/13_gds.log 2>&1 \
-	    || { tail -30 $(PART_BUILD)/logs/13_gds.log; rm -f $@; exit 1; }
+	$(call part_stream,$(PART_FINAL),$(PART_BUILD)/logs/13_gds.log)
 
 bti_partition-gds: $(PART_FINAL)/$(PART).gds $(PART_BUILD)/synth/$(PART).v
 
@@ -169,6 +179,63 @@ bti_partition-early: $(PART_BUILD)/8_place.def
 
 .PHONY: bti_partition-synth bti_partition-final bti_partition-gds bti_partition-views bti_partition-check \
     bti_partition-picture bti_partition-early
+
+# METAL-ONLY ECO
+# A change file under eco/metal rewires spares on a copy of the routed, filled partition in a
+# build folder of its own, and only the nets that it touches are routed again. The released
+# layouts never carry it. Sign-off judges the result against the released DEF.
+PART_ECO ?= eco/metal/rehearsal.tcl
+PART_ECO_BUILD ?= build/bti_partition-eco
+PART_ECO_FINAL := $(PART_ECO_BUILD)/final
+PART_ECO_SIGNOFF ?= build/signoff-eco
+
+$(PART_ECO_BUILD)/13_finish.odb: $(PART_BUILD)/13_finish.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(PART_ECO_BUILD)/stamps/14_metal_eco.sha: $(PART_FLOW)/metal_eco.tcl $(PART_ECO) $(PART_COMMON) \
+    $(PART_ECO_BUILD)/13_finish.odb FORCE
+	$(content_stamp)
+
+$(PART_ECO_BUILD)/14_metal_eco.odb: $(PART_ECO_BUILD)/stamps/14_metal_eco.sha
+	$(call layout,$(PART_FLOW)/metal_eco.tcl,$(PART_ECO_BUILD),14_metal_eco,ECO_CHANGE=$(PART_ECO))
+
+$(PART_ECO_FINAL)/$(PART).def: $(PART_ECO_BUILD)/14_metal_eco.odb
+	@test -f $@
+
+$(PART_ECO_FINAL)/$(PART).lyt: $(PART_SETTINGS)
+	$(call part_technology,$(PART_ECO_FINAL))
+
+$(PART_ECO_FINAL)/$(PART).gds: $(PART_ECO_FINAL)/$(PART).def $(PART_ECO_FINAL)/$(PART).lyt
+	$(call part_stream,$(PART_ECO_FINAL),$(PART_ECO_BUILD)/logs/14_gds.log)
+
+# The routing pieces that the change moved, by layer
+$(PART_ECO_BUILD)/reports/14_metal_eco_wires.txt: $(PART_ECO_FINAL)/$(PART).def $(PART_FINAL)/$(PART).def scripts/def_wires.py
+	$(PYTHON) scripts/def_wires.py --start $(PART_FINAL)/$(PART).def --changed $(PART_ECO_FINAL)/$(PART).def > $@.new
+	mv $@.new $@
+
+bti_partition-metal-eco: $(PART_ECO_FINAL)/$(PART).gds $(PART_ECO_BUILD)/reports/14_metal_eco_wires.txt
+	cat $(PART_ECO_BUILD)/reports/14_metal_eco_summary.txt
+	head -4 $(PART_ECO_BUILD)/reports/14_metal_eco_wires.txt
+
+bti_partition-metal-eco-signoff: bti_partition-metal-eco
+	signoff run signoff/bti_partition-eco.toml -D eco_build=$(PART_ECO_BUILD) $(SIGNOFF_FLAGS)
+
+# BAD INPUT
+# The change's layout with one free spare moved, which the frozen check must fail on the base
+# layers or the placement.
+PART_ECO_BAD := build/bti_partition-eco-bad
+
+$(PART_ECO_BAD)/final/$(PART).def: $(PART_ECO_BUILD)/14_metal_eco.odb scripts/move_spare.tcl
+	$(call layout,scripts/move_spare.tcl,$(PART_ECO_BAD),move_spare,MOVE_SOURCE=$<)
+
+bti_partition-metal-eco-bad: $(PART_ECO_BAD)/final/$(PART).def
+	signoff run signoff/bti_partition-eco.toml -D eco_build=$(PART_ECO_BAD) --only frozen \
+	    --out $(PART_ECO_SIGNOFF)/bad -j 4 || true
+	$(PYTHON) scripts/signoff_fails.py --report $(PART_ECO_SIGNOFF)/bad/report.json --check frozen \
+	    --items base_layers placement
+
+.PHONY: bti_partition-metal-eco bti_partition-metal-eco-signoff bti_partition-metal-eco-bad
 
 # TOP
 -include flow/top.mk
