@@ -6,6 +6,11 @@ foreach lib $::env(POWER_LIBS) {
 read_db $::env(POWER_DB)
 read_sdc $::env(POWER_SDC)
 
+# CLOCKS
+# The constraints leave clocks ideal before the tree is built, which gives every clock pin a zero
+# slew. The database holds its tree, so the clocks are propagated.
+set_propagated_clock [all_clocks]
+
 # PARASITICS
 # Extracted from the routed database with the kit's nominal rules.
 read_spef $::env(POWER_SPEF)
