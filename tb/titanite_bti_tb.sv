@@ -1202,13 +1202,64 @@ module titanite_bti_tb;
         end
     endtask
 
+    // POWER WINDOWS
+    // Each load's run prints the two figures between which power is read: full load from the
+    // start of the first frame to the end of the last, partial load over two whole frame periods
+    // from the first frame's start, and idle over 20,000 clk cycles from the 100th after the
+    // frame's last beat. power_tb follows window_start_ps and window_end_ps, so that the power
+    // script reads the same window.
+    localparam int IDLE_SETTLE = 100;
+    localparam int IDLE_CYCLES = 20000;
+
+    longint window_start_ps = -1;
+    longint window_end_ps   = -1;
+    int     idle_edges      = -1;   // clk edges since the idle run's last beat
+
+    task automatic window_start(input string figure);
+        window_start_ps = longint'($realtime * 1000.0);
+        $display("FIGURE %s %0d", figure, longint'($realtime / 1ns));
+    endtask
+
+    task automatic window_end(input string figure);
+        window_end_ps = longint'($realtime * 1000.0);
+        $display("FIGURE %s %0d", figure, longint'($realtime / 1ns));
+    endtask
+
+    always @(posedge clk) begin
+        if (idle_edges >= 0) begin
+            idle_edges++;
+        end
+        case (test_name)
+            "partial": begin
+                if (window_start_ps < 0 && u_source.used_frames >= 1) begin
+                    window_start("partial_start_ns");
+                end
+                if (window_start_ps >= 0 && window_end_ps < 0 && u_source.used_frames >= 3) begin
+                    window_end("partial_end_ns");
+                end
+            end
+            "idle": begin
+                if (idle_edges < 0 && u_sink.frames_done >= 1) begin
+                    idle_edges = 0;
+                end
+                if (idle_edges == IDLE_SETTLE) begin
+                    window_start("idle_start_ns");
+                end
+                if (idle_edges == IDLE_SETTLE + IDLE_CYCLES) begin
+                    window_end("idle_end_ns");
+                end
+            end
+            default: ;
+        endcase
+    end
+
     // =====================================================================
     // WORKLOAD
     task automatic test_workload();
         int figure_frame;
         start_case("workload", 3'b001);
         figure_frame = case_frames > 1 ? 1 : 0;
-        $display("FIGURE load_start_ns %0d", longint'($realtime / 1ns));
+        window_start("load_start_ns");
         for (int f = 0; f < case_frames; f++) begin
             run_frame(f, 1'b0, "workload");
             if (f == figure_frame) begin
@@ -1219,7 +1270,7 @@ module titanite_bti_tb;
             end
             clear_status(32'h1 << FRAME_DONE_BIT);
         end
-        $display("FIGURE load_end_ns %0d", longint'($realtime / 1ns));
+        window_end("load_end_ns");
     endtask
 
     // IDLE
