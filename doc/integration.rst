@@ -180,6 +180,8 @@ The block has three modes. Shift and BIST are entered and left as follows:
 - Shift. The chip sets ``test_mode`` and ``scan_en`` to 1 and runs every clock at 40 ns. ``test_mode`` takes each reset straight from its port, so ``rst_n``, ``acq_rst_n`` and ``jtag_trst_n`` must stay high while the chains shift. Shift leaves every flop with scan data, so the chip returns ``test_mode`` and ``scan_en`` to 0 and then holds all three resets for their minimum lengths before operation.
 - BIST. Loading ``MBIST_RUN`` into the TAP requests a run, which starts once no frame runs, the frame output has finished and no host access is in flight. From the request on, no frame starts and the memory windows answer ERROR. Any chord frame that is partly stored or waiting is discarded on entry, and chords that arrive during and after the run are discarded up to the next ``chord_last``. The run ends by itself after one March, or is aborted by another instruction, ``jtag_trst_n`` or ``rst_n``. Either way the first frame after it starts cold and ``CTRL.GEO_VALID`` is cleared, so the host must load the geometry again.
 
+We simulated the return from shift on the final netlists of both levels (``make -f ci.mk dft-scan-exit``). The testbench loads all 20 chains at 40 ns with a random pattern, and in a second run with all ones, then sets ``test_mode`` and ``scan_en`` to 0, returns each clock to its own period and holds all three resets for their minimum lengths. One whole frame of the idle case follows, from the geometry load to the last beat, and all 257 beats match the reference model in both runs. Without the resets (``dft-bad-scan-exit``) the flops keep their scan data: ``em_valid`` then rises with no frame owed, the geometry writes answer ERROR and no frame comes out. Note that a random load can hide a missing reset, because a reset synchronizer that holds a 0 resets its domain when ``test_mode`` falls, so the bad input loads all ones. Keeping ``test_mode`` high through the frame changed nothing in this simulation, which has no cell delays, so the chip must still return ``test_mode`` to 0 as described above.
+
 Port timing
 -----------
 
@@ -202,19 +204,19 @@ ports                                     clock    func     bist     shift (40 n
 Scan
 ----
 
-Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the final netlists of both levels (part-signoff-2 and top-signoff-2 layouts), which put all 35,189 flops on a chain.
+Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the final netlists of both levels (part-signoff-3 and top-signoff-3 layouts, in the release run), which put all 36,191 flops on a chain, the 1,002 spare flops among them.
 
 =======  ======================  =============================  ==========================================
 chains   clock                   flops                          note
 =======  ======================  =============================  ==========================================
-0 to 15  clk, in the partitions  2,024, 2,024, 2,024 and 2,025  chains ``4k`` to ``4k + 3`` run through
+0 to 15  clk, in the partitions  2,083, 2,083, 2,083 and 2,084  chains ``4k`` to ``4k + 3`` run through
          ``u_partk``
-16, 17   clk, top                1,192 each
+16, 17   clk, top                1,221 each
 18       acq_clk                 290
 19       tck                     127                            the last flop captures on the falling edge
 =======  ======================  =============================  ==========================================
 
-A full load or unload takes 2,025 shift cycles, 81.0 us at 40 ns. Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode, and no chain ends on a synchronizer's first stage. There is no ATPG pattern set yet.
+A full load or unload takes 2,084 shift cycles, 83.4 us at 40 ns. Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode, and no chain ends on a synchronizer's first stage. There is no ATPG pattern set yet.
 
 Spare cells
 -----------
@@ -301,6 +303,4 @@ Open items that concern the chip
 
 - The block is not signed off. Every miss stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
 - The power figures rest on the SRAMs' typical tables and a zero-delay simulation, so they are estimates.
-- The scan shift simulation through every chain and the BIST run through the TAP last ran on the netlists before the present ones. Neither has run on the present netlists.
-- The return from shift to operation, with the three resets after ``test_mode`` falls, has not been simulated.
 - There is no ATPG pattern set.

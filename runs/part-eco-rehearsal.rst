@@ -1,7 +1,7 @@
 part-eco-rehearsal: a metal-only change on the partition
 ========================================================
 
-We rehearsed the metal-only ECO stage once on a copy of the partition's routed and filled database, the layout of commit 414481a with its 118 spare banks. The stage of commit 028f1f8 (``make bti_partition-metal-eco``, 4 threads) read ``build/bti_partition-eco/13_finish.odb``, applied ``eco/metal/rehearsal.tcl`` and took 48 s. The released layouts do not carry the change, because the partition's own ECO stage only sources ``eco/partition``.
+We rehearsed the metal-only ECO stage on a copy of the partition's routed and filled database: first on the layout of commit 414481a, and then on the released layout (flow of 8a3cfca, part-signoff-3), which differs from it only by its own ECO stage's second slew repair. Both have the same 118 spare banks, and the change picked the same net and spare in both. The stage (``make bti_partition-metal-eco``, 4 threads) reads ``build/bti_partition-eco/13_finish.odb``, applies ``eco/metal/rehearsal.tcl`` and took 48 s. The figures below are those of the released layout, unless they are marked as the first run's. The released layouts do not carry the change, because the partition's own ECO stage only sources ``eco/partition``.
 
 The change file times the extracted copy, takes the worst setup path, picks the net on it with the longest half-perimeter and makes the free ``sg13g2_buf_4`` nearest the middle of that net a repeater. Every sink moves behind the buffer, so the logic is that of the released netlist.
 
@@ -51,13 +51,13 @@ Timing
 figure                             released layout   this run
 =================================  ================  ============
 setup, flow                        +0.472 ns         +0.445 ns
-hold, flow                         +0.108 ns         +0.108 ns
+hold, flow                         +0.117 ns         +0.117 ns
 setup, sign-off                    +0.543 ns         +0.517 ns
-hold, sign-off                     +0.107 ns         +0.107 ns
+hold, sign-off                     +0.114 ns         +0.114 ns
 worst setup path                   the path above    the same path
 =================================  ================  ============
 
-The sign-off figures come from ``signoff run signoff/bti_partition.toml --only timing`` on the released layout (build/signoff-eco/before) and from the variant's run below. The repeater costs the path 27 ps in the flow and 26 ps in sign-off. The buffer before it now drives 0.09 pF in place of 0.17 pF, and its output slew falls from 0.53 to 0.29 ns. The repeater's own delay of 0.35 ns is more than that saves, as the slow-corner path of the stage shows:
+The sign-off figures come from the whole run part-signoff-3 on the released layout and from the variant's run below. The repeater costs the path 27 ps in the flow and 26 ps in sign-off. The buffer before it now drives 0.09 pF in place of 0.17 pF, and its output slew falls from 0.53 to 0.29 ns. The repeater's own delay of 0.35 ns is more than that saves, as the slow-corner path of the stage shows:
 
 ::
 
@@ -72,26 +72,24 @@ The rehearsal exercises the stage, and the path keeps +0.517 ns at sign-off.
 Sign-off
 --------
 
-``signoff run signoff/bti_partition-eco.toml --only frozen,timing,routing --out build/signoff-eco/rehearsal -j 4`` judged the variant against the released DEF:
+``signoff run signoff/bti_partition-eco.toml --only frozen,timing,routing --out build/signoff-eco/rehearsal -j 3`` judged the variant of the released layout against the released DEF:
 
 ::
 
-  PASS  frozen       12 of 12 items passed, 223 s
-  FAIL  electrical   25 of 28 items passed, 712 s
-        fail slew/func/slow_1p08V_125C: 1 pins over; worst u_vec0.u_macro/A_BIST_ADDR[4] 0.6791 ns (at most 0.5952)
-  PASS  parasitics   3 of 3 items passed, 712 s
-  PASS  slack        63 of 63 items passed, 716 s
-  PASS  corners      15 of 15 items passed, 717 s
-  PASS  routing      6 of 6 items passed, 840 s
-  PASS  exceptions   3 of 3 items passed, 1301 s
-  PASS  clocks       15 of 15 items passed, 1302 s
-  PASS  constrained  26 of 26 items passed, 1302 s
-  PASS  sdc          29 of 29 items passed, 1303 s
-  figures: wire_length_um=3.6222e+06 period_ns=8 setup_slack_ns=0.51701 hold_slack_ns=0.10749
+  PASS  frozen       12 of 12 items passed, 278 s
+  PASS  parasitics   3 of 3 items passed, 934 s
+  PASS  electrical   28 of 28 items passed, 934 s
+  PASS  slack        63 of 63 items passed, 939 s
+  PASS  corners      15 of 15 items passed, 940 s
+  PASS  routing      6 of 6 items passed, 1524 s
+  PASS  exceptions, clocks, constrained, sdc
+  figures: wire_length_um=3.6226e+06 period_ns=8 setup_slack_ns=0.51701 hold_slack_ns=0.11433
+  SIGNOFF PARTIAL bti_partition-eco (not signed off): 10 passed
 
-The frozen check kept the base layers, placement, pins, pin order, outline, ports, clock tree, logic and the TopVia1 to TopMetal2 layers, with cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 3. The electrical failure is the same slew miss, in all three modes, that the released layout shows in the main configuration's run and in the flow's own ECO report (0.67 against 0.60 ns), so it comes with the layout of commit 414481a and not with the change. It is not listed in signoff/pending and stays a miss of the released partition.
+The frozen check kept the base layers, placement, pins, pin order, outline, ports, clock tree, logic and the TopVia1 to TopMetal2 layers, with cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 3. The first run, on the layout of 414481a, had failed electrical on the slew miss at ``u_vec0.u_macro/A_BIST_ADDR[4]`` that its released layout also had (runs/layout-3.rst); on the released layout of this release that check passes too.
 
-A second run, ``signoff run signoff/bti_partition-eco.toml --only antenna,drc,lvs --out build/signoff-eco/decks -j 4``, passed the variant's GDS:
+The first run's variant also passed ``signoff run signoff/bti_partition-eco.toml --only antenna,drc,lvs --out build/signoff-eco/decks -j 4``:
+
 
 ::
 
@@ -101,7 +99,7 @@ A second run, ``signoff run signoff/bti_partition-eco.toml --only antenna,drc,lv
         note: density was not checked
   PASS  lvs          11 of 11 items passed, 1745 s
 
-``make bti_partition-metal-eco-bad`` moved the free ``spare_0_9`` ten sites east in a copy of the variant's layout, and the frozen check caught it:
+``make bti_partition-metal-eco-bad`` moved the free ``spare_0_9`` ten sites east in a copy of the variant's layout, and the frozen check caught it on both layouts:
 
 ::
 
@@ -113,5 +111,5 @@ Not checked
 -----------
 
 - The lock check was not run on the variant. In the main configuration's lock and design run it was not applicable, since this working copy has no lock folder beside it.
-- The function and logic groups beyond frozen (bench, gate simulation, equivalence, rtl, structure, crossings), placement, grid, power and drop were not run on the variant. The kit's extra DRC rules and density were not run, as in the main configuration, and the SRAMs are black boxes to DRC and LVS.
+- On the released layout's variant, antenna, DRC and LVS were not run again (they passed on the first run's variant). The function and logic groups beyond frozen (bench, gate simulation, equivalence, rtl, structure, crossings), placement, grid, power and drop were not run on the variant. The kit's extra DRC rules and density were not run, as in the main configuration, and the SRAMs are black boxes to DRC and LVS.
 - The stage does not retry after DRT-1231. It stops on the router's error, and the nets that the error names would then go to ``eco_reroute`` in the change file for a second run. That remedy was not needed here and is untried.

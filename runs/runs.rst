@@ -20,11 +20,16 @@ top-floorplan-2        f56d1ba  GDS              +0.602      0    +0.102      0 
 part-signoff-2         c707ef9  SIGNOFF PASS     +0.132      0    +0.102      9            0    1,993.92 x 1,323.00
 top-signoff-2          c707ef9  SIGNOFF PASS     +0.752      0    +0.083      0            0    4,057.92 x 3,126.06
 release-1              a189d8f  SIGNOFF PASS x2  see record  0    see record  9 / 0        0    both levels
-part-eco-rehearsal     028f1f8  metal ECO, FAIL  +0.517      0    +0.107      n/a          0    1,993.92 x 1,323.00
+part-eco-rehearsal     b69bb9a  metal ECO        +0.517      0    +0.114      n/a          0    1,993.92 x 1,323.00
+layout-3, partition    8a3cfca  GDS              +0.47       0    +0.12       8            0    1,993.92 x 1,323.00
+layout-3, top          8a3cfca  GDS              +0.912      0    +0.105      3            0    4,057.92 x 3,126.06
+part-signoff-3, first  0fbdaa2  sign-off, FAIL   n/a         0    n/a         8            0    1,993.92 x 1,323.00
+part-signoff-3, pass   b69bb9a  SIGNOFF PASS     +0.543      0    +0.114      8            0    1,993.92 x 1,323.00
+top-signoff-3          9efa9a3  SIGNOFF PASS     +0.929      0    +0.106      3            0    4,057.92 x 3,126.06
 =====================  =======  ===============  ==========  ===  ==========  ===========  ===  ===================
 
-(a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. part-eco-rehearsal fails only the electrical check, on a slew miss that the released layout of 414481a has too.
+(a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. The first run of part-signoff-3 was stopped after its electrical check failed on one slew.
 
-The overflow column is the global route's tracks over the adjusted capacity before detailed routing. The DRC column is the detailed router's markers; the kit's DRC deck ran in the sign-off runs (main rules, no markers in the passing runs).
+The overflow column is the global route's tracks over the adjusted capacity before detailed routing. The DRC column is the detailed router's markers; the kit's DRC deck ran in the sign-off runs (main rules, no markers in the passing runs), and with its extra rules once in drc-full-1.
 
-Flat timing across the hierarchy and the project's own scripts on the passing layouts are in top-signoff-1 and the README.
+Flat timing across the hierarchy and the project's own scripts on the passing layouts are in the release records and the README.
