@@ -1,8 +1,12 @@
 name,figure,value
 bti_partition,bench_frame_cycles,55361
+bti_partition,bench_idle_end_ns,405460
+bti_partition,bench_idle_start_ns,245460
 bti_partition,bench_iterations,18
 bti_partition,bench_load_end_ns,1.02322e+06
 bti_partition,bench_load_start_ns,132644
+bti_partition,bench_partial_end_ns,1.13426e+06
+bti_partition,bench_partial_start_ns,134260
 bti_partition,cell_area_um2,1.13721e+06
 bti_partition,core_area_um2,2.56527e+06
 bti_partition,die_area_um2,2.63796e+06
