@@ -241,6 +241,7 @@ bti_partition-metal-eco-bad: $(PART_ECO_BAD)/final/$(PART).def
 -include flow/top.mk
 
 include handoff.mk
+include power.mk
 
 # SIGN-OFF
 # The hand-off views first, which builds every level to GDS. Then the sign-off command on each
@@ -275,4 +276,13 @@ signoff-scripts:
 signoff-dft:
 	$(MAKE) -f ci.mk -k -j $(DFT_JOBS) dft-checks
 
-.PHONY: signoff signoff-levels signoff-bti_partition signoff-titanite_bti signoff-scripts signoff-dft
+# The kit's main and extra DRC rules, once on each level's final layout before a release. The
+# extra rules run on one core for hours, so this stays out of make signoff. The top needs the
+# partition's whole sign-off run on the same GDS.
+SIGNOFF_DRC ?= build/signoff-drc
+
+signoff-drc-full:
+	signoff run signoff/bti_partition.toml -D decks=full --only drc --out $(SIGNOFF_DRC)/bti_partition -j 1
+	signoff run signoff/titanite_bti.toml -D decks=full --only drc --out $(SIGNOFF_DRC)/titanite_bti -j 1
+
+.PHONY: signoff signoff-levels signoff-bti_partition signoff-titanite_bti signoff-scripts signoff-dft signoff-drc-full

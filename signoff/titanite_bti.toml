@@ -1,4 +1,4 @@
-include = ["signoff/titanite_bti.limits.toml", "signoff/decks-$decks.toml"]
+include = ["signoff/titanite_bti.limits.toml", "signoff/decks-$decks.toml", "$part_power"]
 design = "design.json"
 patience = 4
 
@@ -9,6 +9,7 @@ power_from = "load_start_ns"
 power_to = "load_end_ns"
 decks = "main"
 part_run = "build/signoff/bti_partition"
+part_power = "signoff/power-own.toml"
 
 [files]
 synth = "build/titanite_bti/synth/titanite_bti.v"

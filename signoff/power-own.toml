@@ -1,0 +1,1 @@
+# Each partition counts with the power of its own whole sign-off run, the full-load workload.
