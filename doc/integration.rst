@@ -64,7 +64,7 @@ routing inside the block  signals up to TopMetal1
 TopMetal2                 only the twelve supply taps
 ========================  ==================================================
 
-Every signal pin lies on the west edge at the spine's end or on the south edge in the channel between ``u_part1`` and ``u_part2``. The pin script gives each west group its own stretch of the spine's end, in proportion to its pin count, and the placer sets the pins within it. The positions below are the pin centres in the top's final DEF, the layout of top-signoff-2. West pins are at x = 0 and south pins at y = 0.
+Every signal pin lies on the west edge at the spine's end or on the south edge in the channel between ``u_part1`` and ``u_part2``. The pin script gives each west group its own stretch of the spine's end, in proportion to its pin count, and the placer sets the pins within it. The positions below are the pin centres in the top's final DEF of release 1.0 (top-signoff-2), and were not read again from this release's layout, whose pin script is unchanged. West pins are at x = 0 and south pins at y = 0.
 
 =====================================================  ====  ===============  ==============  =====================
 group                                                  pins  edge             layers          position, um
@@ -89,30 +89,30 @@ The abstract leaves the square open on every layer. Its outline is the L-shape t
 
 The obstructions south and west of the square end at its edges, and the monitor must keep each layer's spacing from them. The square touches the die's north and east edges, and the monitor's own wires reach it from outside the block without crossing it.
 
-The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the set written from the layout of top-signoff-2, the reader gives two rectangles and finds no shape in the square. We also read this abstract in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
+The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the set written in the release run (runs/release-2.rst), the reader gives two rectangles and finds no shape in the square. We also read this abstract in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
 
 Supplies
 --------
 
 The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each rail enters at six TopMetal2 taps, 400 x 10 um, three on the north edge and three on the south edge, and all taps of a rail are one net inside the block. The chip's TopMetal2 grid lands on them and on nothing else of the block.
 
-The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-2). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 268.4 mW or 223.7 mA a rail.
+The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-3). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 275.8 mW or 229.8 mA a rail.
 
 ===============  ====================  ====================  ===========
 tap              x, um                 y, um                 current, mA
 ===============  ====================  ====================  ===========
-``VDD_north_0``  271.32 to 671.32      3,116.06 to 3,126.06  28.6
-``VDD_north_1``  1,623.96 to 2,023.96  3,116.06 to 3,126.06  32.8
-``VDD_north_2``  2,976.60 to 3,376.60  3,116.06 to 3,126.06  29.4
-``VDD_south_0``  271.32 to 671.32      0 to 10               28.4
-``VDD_south_1``  1,623.96 to 2,023.96  0 to 10               32.7
-``VDD_south_2``  2,976.60 to 3,376.60  0 to 10               71.8
-``VSS_north_0``  681.32 to 1,081.32    3,116.06 to 3,126.06  56.4
-``VSS_north_1``  2,033.96 to 2,433.96  3,116.06 to 3,126.06  16.5
-``VSS_north_2``  3,386.60 to 3,786.60  3,116.06 to 3,126.06  18.8
-``VSS_south_0``  681.32 to 1,081.32    0 to 10               55.5
-``VSS_south_1``  2,033.96 to 2,433.96  0 to 10               35.7
-``VSS_south_2``  3,386.60 to 3,786.60  0 to 10               40.8
+``VDD_north_0``  271.32 to 671.32      3,116.06 to 3,126.06  29.3
+``VDD_north_1``  1,623.96 to 2,023.96  3,116.06 to 3,126.06  33.7
+``VDD_north_2``  2,976.60 to 3,376.60  3,116.06 to 3,126.06  30.2
+``VDD_south_0``  271.32 to 671.32      0 to 10               29.2
+``VDD_south_1``  1,623.96 to 2,023.96  0 to 10               33.7
+``VDD_south_2``  2,976.60 to 3,376.60  0 to 10               73.8
+``VSS_north_0``  681.32 to 1,081.32    3,116.06 to 3,126.06  57.8
+``VSS_north_1``  2,033.96 to 2,433.96  3,116.06 to 3,126.06  17.0
+``VSS_north_2``  3,386.60 to 3,786.60  3,116.06 to 3,126.06  19.4
+``VSS_south_0``  681.32 to 1,081.32    0 to 10               57.0
+``VSS_south_1``  2,033.96 to 2,433.96  0 to 10               36.7
+``VSS_south_2``  3,386.60 to 3,786.60  0 to 10               41.9
 ===============  ====================  ====================  ===========
 
 The static drop limit is 2% of the supply at 1.25 times full load, which the floorplan shares out as 1.0% of full load to the top and 0.6% to the partition. Sign-off analyses each level at full load with ideal supplies at its own pins. Static drop is linear in current, so the column at 1.25 times full load is the sign-off figure scaled by 1.25 and was not run.
@@ -120,10 +120,10 @@ The static drop limit is 2% of the supply at 1.25 times full load, which the flo
 =================  ====  ================  ====================  ==============
 level              rail  full load         1.25 times full load  run
 =================  ====  ================  ====================  ==============
-``titanite_bti``   VDD   0.516% (6.20 mV)  0.645% (7.75 mV)      top-signoff-2
-``titanite_bti``   VSS   0.368% (4.42 mV)  0.460% (5.52 mV)      top-signoff-2
-``bti_partition``  VDD   0.082% (0.99 mV)  0.103% (1.23 mV)      part-signoff-2
-``bti_partition``  VSS   0.082% (0.98 mV)  0.102% (1.23 mV)      part-signoff-2
+``titanite_bti``   VDD   0.546% (6.55 mV)  0.682% (8.19 mV)      top-signoff-3
+``titanite_bti``   VSS   0.376% (4.51 mV)  0.470% (5.64 mV)      top-signoff-3
+``bti_partition``  VDD   0.083% (1.00 mV)  0.104% (1.25 mV)      part-signoff-3
+``bti_partition``  VSS   0.106% (1.27 mV)  0.132% (1.59 mV)      part-signoff-3
 =================  ====  ================  ====================  ==============
 
 The two levels' drops add along the path from a tap to a cell. The block takes all of the 2% at 1.25 times full load, so the chip's grid must hold each tap within a budget of its own, outside the block's.
@@ -139,22 +139,22 @@ port          period   relation             domain
 ``jtag_tck``  50.0 ns  asynchronous to clk  TAP, with ``jtag_tdo`` changing on the falling edge
 ============  =======  ===================  ===================================================
 
-All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-2, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
+All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-3, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
 
 ============  ============================  ===============  ===============  ===============
 clock         figure                        slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ============  ============================  ===============  ===============  ===============
 ``clk``       timing views, range           3.24 to 3.58 ns  2.08 to 2.26 ns  1.41 to 1.53 ns
-``clk``       sign-off, mean at port flops  3.65 ns          2.26 ns          1.50 ns
+``clk``       sign-off, mean at port flops  4.73 ns          2.87 ns          1.84 ns
 ``acq_clk``   timing views, range           0.84 to 0.88 ns  0.55 to 0.57 ns  0.38 to 0.39 ns
-``acq_clk``   sign-off, mean at port flops  0.91 ns          0.57 ns          0.38 ns
+``acq_clk``   sign-off, mean at port flops  0.80 ns          0.50 ns          0.33 ns
 ``jtag_tck``  timing views, range           0.65 to 0.70 ns  0.43 to 0.46 ns  0.29 to 0.32 ns
-``jtag_tck``  sign-off, mean at port flops  1.12 ns          0.67 ns          0.41 ns
+``jtag_tck``  sign-off, mean at port flops  1.40 ns          0.85 ns          0.53 ns
 ============  ============================  ===============  ===============  ===============
 
-The port registers of each clock lie within 0.08 ns of their mean at every corner and in every mode (the same check).
+The port registers of each clock lie within 0.07 ns of their mean at every corner and in every mode (the same check). The timing views' ranges in the table were read from the views of release 1.0 and were not read again from this release's views. The mean at the ``clk`` port registers rose from 3.65 ns (release 1.0) to 4.73 ns at the slow corner. The top's spare flops take ``clk`` all over the spine, so its tree now reaches the spine's east end too, which we take to be the cause; it was not traced further.
 
-The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. The top flow's latency report after the clock tree gives 0.71 ns to the nearest partition pin at the slow corner, and the partition's timing views give 1.58 to 1.82 ns (slow), 1.03 to 1.18 ns (typical) and 0.70 to 0.80 ns (fast) from its pin to its registers, at the same input transition. The mean at the partition's port registers is 1.74, 1.09 and 0.71 ns in part-signoff-2.
+The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. The top flow's latency report after the clock tree gives 0.71 ns to the nearest partition pin at the slow corner, and the partition's timing views give 1.58 to 1.82 ns (slow), 1.03 to 1.18 ns (typical) and 0.70 to 0.80 ns (fast) from its pin to its registers, at the same input transition. The mean at the partition's port registers is 1.82, 1.15 and 0.77 ns in part-signoff-3.
 
 Resets and modes
 ----------------
@@ -257,7 +257,7 @@ select codes      macros                                     signature
 28 and 29         chord and projection memories, 64x64       0x0000000000077070
 ================  =========================================  ==================
 
-The figures below were measured by ``make -f ci.mk dft-bist`` with the kit's cell and SRAM models on the final netlists of the present layouts, in the release run (runs/release-1.rst). The same run on the RTL (``dft-bist-rtl``) gave the same counts.
+The figures below were measured by ``make -f ci.mk dft-bist`` with the kit's cell and SRAM models on the final netlists of the present layouts, in the release run (runs/release-2.rst), as in release 1.0. The same run on the RTL (``dft-bist-rtl``) gave the same counts.
 
 ==============================================  ==========================
 step                                            time
@@ -272,19 +272,19 @@ A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) 
 Power
 -----
 
-Sign-off measures the full load over the bench's full-load frames on the final netlists with their parasitics, at the typical corner (``power_mw``). The partial and idle loads come from ``make -f ci.mk dft-power``, which runs the bench's partial and idle cases on the same netlists, and the README gives them with their run.
+Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-3, part-signoff-3), partial and idle load from ``make signoff-power`` at commit a737f2b.
 
-============  ==============  ==============  =======================================  ====================
-load          block           standard cells  limit                                    run
-============  ==============  ==============  =======================================  ====================
-full load     268.4 mW        239.2 mW        top-signoff-2 and part-signoff-2
-partial load  35.9 mW (est.)  34.9 mW (est.)  block at most 40% of full load           dft-power, release-1
-idle          4.1 mW (est.)   4.1 mW (est.)   standard cells at most 15% of full load  dft-power, release-1
-============  ==============  ==============  =======================================  ====================
+============  ========  ==============  =======================================  ======================
+load          block     standard cells  limit                                    ratio to full load
+============  ========  ==============  =======================================  ======================
+full load     275.8 mW  246.6 mW
+partial load  51.2 mW   50.3 mW         block at most 40% of full load           18.58%
+idle          5.88 mW   5.87 mW         standard cells at most 15% of full load  2.13%
+============  ========  ==============  =======================================  ======================
 
-The block figure is the top's ``power_mw``, which counts each partition with the 65.69 mW of its own run. The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 58.41 mW a partition and 5.62 mW in the top, and the SRAMs take the other 29.2 mW. Glitch power is left out, since the activity comes from a simulation without cell delays.
+The block figure is the top's ``power_mw``, which counts each partition at 67.40 mW (full), 11.36 mW (partial) and 0.037 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 60.11 mW a partition and 6.18 mW in the top at full load, and the SRAMs take the other 29.2 mW. In idle the partitions' root gates are off, and almost all that is left is the top's own clock tree and the logic on the free clock (5.73 mW). Glitch power is left out, since the activity comes from a simulation without cell delays.
 
-The project's script puts the full load at 207.7 mW (178.5 mW of standard cells) over the same window, against sign-off's 268.4 mW, so its partial load is 17.3% and its idle standard-cell power 2.3% of its own full load (windows 134.26 to 1,134.26 us, 125,000 cycles, and 245.46 to 405.46 us, 20,000 cycles). Its figures rest on zero-delay activity and the SRAMs' Liberty tables, so they are estimates.
+The project's script (``make -f ci.mk dft-power``) puts the full load at 209.9 mW, partial at 17.4% and idle standard cells at 2.4% of that (release-2). It agrees with sign-off on each level's clock network, combinational cells and SRAMs within 0.3 mW a partition, and differs in the flops' internal power alone (23.0 against 39.4 mW a partition), whose cause was not found. It stands only as a cross-check.
 
 Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
 

@@ -1,6 +1,33 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 prepares the block for production hand-off. The RTL is that of release 1.0. Both levels were laid out again with spare cells and with extraction at the kit's values, and ``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean checkout (runs/release-2.rst). The tag v1.1 marks the commit that records it.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare cells. Both levels carry banks of two-input NAND and NOR, two inverters, a 2:1 mux, an AOI21, two buffers and two scan flops with their ties: 118 banks in the partition (1.55% of its placed cells) and 29 in the spine (1.50%). The spare flops are clocked and scanned like their neighbours (see the integration notes).
+- Metal-only ECO. ``make bti_partition-metal-eco`` applies a change file to a copy of the routed partition, rewires spares and reroutes only the touched nets. It was rehearsed once with a spare buffer on the worst setup path, and sign-off's frozen check passed it with no cell added or moved (runs/part-eco-rehearsal.rst). The released layouts do not carry the rehearsal.
+- Extraction. The flows set each cut layer to the kit's resistance, extract with the kit's rules and read each corner as sign-off does. The flows' last slack now lies within 17 ps of sign-off's, but for the partition's setup, which the flow reads 73 ps pessimistic (runs/layout-3.rst).
+- The ECO stages repair slew and load again after hold repair, after sign-off found one hold buffer driving an SRAM input 310 um away.
+- Keep-out. The top's abstract gives its outline as an L-shape on the ``OVERLAP`` layer and has no shape over the 160 um square, which the hand-off read-back checks.
+- Power. Full, partial and idle power come from sign-off's own power on the bench's runs of each load (``make signoff-power``), and the project's script now propagates the clock tree.
+- Exit from shift. A simulation on the final netlists loads every chain, leaves test mode as the integration notes prescribe and runs a whole frame against the model; without the resets it fails as required.
+- The kit's DRC with its extra rules ran once on each level's final layout (runs/drc-full-1.rst).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+@RELSIGNED@
+
+What is open
+~~~~~~~~~~~~
+
+@RELOPEN@
+
 Release 1.0
 -----------
 

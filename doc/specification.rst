@@ -274,6 +274,25 @@ with background 0 all zeros and 1 all ones. Every read is compared with its expe
 
 A change of instruction away from ``MBIST_RUN``, ``jtag_trst_n`` or ``rst_n`` aborts a run in the same way. A finished or aborted run sets the cold flag and clears ``CTRL.GEO_VALID``, so the host must reload the geometry.
 
+Power
+-----
+
+Three loads are defined on the bench's own runs, each over a window that the run prints as a pair of figures:
+
+=============  ====================  ==============================================================  ==========================================
+load           bench run             window                                                          limit
+=============  ====================  ==============================================================  ==========================================
+full load      ``+test=workload``    ``load_start_ns`` to ``load_end_ns``, frames that use their     reference
+                                     whole iteration budget
+partial load   ``+test=partial``     ``partial_start_ns`` to ``partial_end_ns``, frames that         block power, SRAMs included, at most 40%
+                                     converge within a quarter of their budget, at the frame rate    of full load
+idle           ``+test=idle``        ``idle_start_ns`` to ``idle_end_ns``, the clock running with    standard-cell power at most 15% of full
+                                     no frame, the partitions' root gates off and every SRAM         load
+                                     deselected
+=============  ====================  ==============================================================  ==========================================
+
+Power is sign-off's power at the typical corner on the final netlists with their extracted parasitics, at each level for the same run, and the top counts each partition with the partition's run of that load. Block power is the top's ``power_mw``. Standard-cell power is each level's ``power_mw`` less its ``macro_power_mw``, summed over the top and its four partitions. Both ratios are taken against the block's full-load ``power_mw`` (``make signoff-power``). Glitch power is not counted, since the activity comes from a simulation without cell delays.
+
 Floorplan and clocking
 ----------------------
 
