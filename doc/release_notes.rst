@@ -21,12 +21,17 @@ What changed
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-@RELSIGNED@
+- Both levels give SIGNOFF PASS in whole runs (part-signoff-3, top-signoff-3) and at the release bars from a clean checkout (release-2): partition 30 passed, top 31 passed, lock and record included.
+- Setup and hold: partition +0.543 / +0.114 ns, top +0.929 / +0.106 ns. Static drop 0.106% and 0.546% at full load, 0.815% together at 1.25 times full load against 2%.
+- Power from sign-off: 275.8 mW at full load, partial-load block power 18.58% and idle standard-cell power 2.13% of it.
+- Scan shift and capture, the exit from shift, BIST under the TAP, the four-state run and the gated-flop count (98.2%) pass on the final netlists; the kit's DRC with its extra rules finds no marker at either level (drc-full-1).
 
 What is open
 ~~~~~~~~~~~~
 
-@RELOPEN@
+- Global routing ends 8 tracks over in the partition and 3 in the top before detailed routing closes both clean; these are the flow's own gates from the design review, so the block is not signed off as a whole (signoff/pending).
+- Flat timing stopped on the spare cells' open outputs and gave no figure (signoff/pending).
+- The project's power script reads the flops' internal power lower than sign-off, cause not found. Ten mutants survive, each with its reason in the README. Not run: density, ``LANES`` = 2, ATPG.
 
 Release 1.0
 -----------

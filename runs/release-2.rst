@@ -29,6 +29,15 @@ Second attempt
 
 The clone was then fast-forwarded to 8bf841e, which changes runs/signoff.csv alone, and in the same build both levels ran again at the release bars, followed by the scripts (``signoff run ... --release -j 12`` for each level, then ``make signoff-scripts``):
 
-@SECOND@
+===========================  ============  ==========================================================
+step                         result        figures
+===========================  ============  ==========================================================
+sign-off, bti_partition      SIGNOFF PASS  30 passed (lock and record included), 07:31 to 08:20 UTC
+sign-off, titanite_bti       SIGNOFF PASS  31 passed, 08:20 to 08:42 UTC
+floorplan checks             not reached   the make stopped at flat timing first
+flat timing                  FAIL          STA-0231 at scripts/flat_timing.tcl line 160, no figure
+===========================  ============  ==========================================================
+
+Both release runs repeat the figures of part-signoff-3 and top-signoff-3 within the record's 2%. Flat timing reads sign-off's parasitics of both levels and then stops in its accounting of nets without parasitics: the spare gates' outputs drive no net, which the script does not expect. It stays in signoff/pending. The floorplan checks passed on the same final DEFs in the working build.
 
 Not run in this run: the kit's extra DRC rules and density (drc-full-1), sign-off's power at partial and idle load (``make signoff-power``, in the working build), and CI's command, which is not part of make signoff.

@@ -3,30 +3,32 @@ Runs
 
 Each run that decided something, with its record. Slack is the worst over the modes and corners that the run timed; for sign-off runs it is sign-off's own figure, otherwise the flow's. Area is the outline of the level.
 
-=====================  =======  ===============  ==========  ===  ==========  ===========  ===  ===================
-record                 commit   stage reached    WNS (ns)    TNS  hold (ns)   overflow     DRC  area (um)
-=====================  =======  ===============  ==========  ===  ==========  ===========  ===  ===================
-synth-1-lanes          9397941  synthesis        n/a         n/a  n/a         n/a          n/a  cells only
-part-place-1           53585f6  clock tree       +0.35       0    +0.10       not run      n/a  1,660.32 x 1,546.02
-part-groute-1          53585f6  global route     n/a         n/a  n/a         about 9,400  n/a  1,660.32 x 1,546.02
-part-route-1           60b2e2c  GDS              +0.216      0    +0.098      36           0    1,716.00 x 1,538.46
-top-place-1            df6cc4c  placement        +0.473      0    -0.512 (a)  not run      n/a  3,390.72 x 3,500.28
-part-signoff-1, first  3b49334  sign-off, FAIL   +0.216      0    +0.098      36           0    1,716.00 x 1,538.46
-part-signoff-1, pass   ac9db10  SIGNOFF PASS     +0.301      0    +0.110      24           0    1,716.00 x 1,538.46
-top-signoff-1, first   43b51f2  sign-off, FAIL   +0.683      0    +0.086      197          0    3,502.08 x 3,485.16
-top-signoff-1, pass    8b8cb03  SIGNOFF PASS     +0.608      0    +0.081      466          0    3,502.08 x 3,485.16
-part-floorplan-2       9cbe034  global route     +0.59       0    +0.09       5, then 9    n/a  1,993.92 x 1,323.00
-top-floorplan-2        f56d1ba  GDS              +0.602      0    +0.102      0            0    4,057.92 x 3,126.06
-part-signoff-2         c707ef9  SIGNOFF PASS     +0.132      0    +0.102      9            0    1,993.92 x 1,323.00
-top-signoff-2          c707ef9  SIGNOFF PASS     +0.752      0    +0.083      0            0    4,057.92 x 3,126.06
-release-1              a189d8f  SIGNOFF PASS x2  see record  0    see record  9 / 0        0    both levels
-part-eco-rehearsal     b69bb9a  metal ECO        +0.517      0    +0.114      n/a          0    1,993.92 x 1,323.00
-layout-3, partition    8a3cfca  GDS              +0.47       0    +0.12       8            0    1,993.92 x 1,323.00
-layout-3, top          8a3cfca  GDS              +0.912      0    +0.105      3            0    4,057.92 x 3,126.06
-part-signoff-3, first  0fbdaa2  sign-off, FAIL   n/a         0    n/a         8            0    1,993.92 x 1,323.00
-part-signoff-3, pass   b69bb9a  SIGNOFF PASS     +0.543      0    +0.114      8            0    1,993.92 x 1,323.00
-top-signoff-3          9efa9a3  SIGNOFF PASS     +0.929      0    +0.106      3            0    4,057.92 x 3,126.06
-=====================  =======  ===============  ==========  ===  ==========  ===========  ===  ===================
+=====================  =======  ================  ==========  ===  ==========  ===========  ===  ===================
+record                 commit   stage reached     WNS (ns)    TNS  hold (ns)   overflow     DRC  area (um)
+=====================  =======  ================  ==========  ===  ==========  ===========  ===  ===================
+synth-1-lanes          9397941  synthesis         n/a         n/a  n/a         n/a          n/a  cells only
+part-place-1           53585f6  clock tree        +0.35       0    +0.10       not run      n/a  1,660.32 x 1,546.02
+part-groute-1          53585f6  global route      n/a         n/a  n/a         about 9,400  n/a  1,660.32 x 1,546.02
+part-route-1           60b2e2c  GDS               +0.216      0    +0.098      36           0    1,716.00 x 1,538.46
+top-place-1            df6cc4c  placement         +0.473      0    -0.512 (a)  not run      n/a  3,390.72 x 3,500.28
+part-signoff-1, first  3b49334  sign-off, FAIL    +0.216      0    +0.098      36           0    1,716.00 x 1,538.46
+part-signoff-1, pass   ac9db10  SIGNOFF PASS      +0.301      0    +0.110      24           0    1,716.00 x 1,538.46
+top-signoff-1, first   43b51f2  sign-off, FAIL    +0.683      0    +0.086      197          0    3,502.08 x 3,485.16
+top-signoff-1, pass    8b8cb03  SIGNOFF PASS      +0.608      0    +0.081      466          0    3,502.08 x 3,485.16
+part-floorplan-2       9cbe034  global route      +0.59       0    +0.09       5, then 9    n/a  1,993.92 x 1,323.00
+top-floorplan-2        f56d1ba  GDS               +0.602      0    +0.102      0            0    4,057.92 x 3,126.06
+part-signoff-2         c707ef9  SIGNOFF PASS      +0.132      0    +0.102      9            0    1,993.92 x 1,323.00
+top-signoff-2          c707ef9  SIGNOFF PASS      +0.752      0    +0.083      0            0    4,057.92 x 3,126.06
+release-1              a189d8f  SIGNOFF PASS x2   see record  0    see record  9 / 0        0    both levels
+part-eco-rehearsal     b69bb9a  metal ECO         +0.517      0    +0.114      n/a          0    1,993.92 x 1,323.00
+layout-3, partition    8a3cfca  GDS               +0.47       0    +0.12       8            0    1,993.92 x 1,323.00
+layout-3, top          8a3cfca  GDS               +0.912      0    +0.105      3            0    4,057.92 x 3,126.06
+part-signoff-3, first  0fbdaa2  sign-off, FAIL    n/a         0    n/a         8            0    1,993.92 x 1,323.00
+part-signoff-3, pass   b69bb9a  SIGNOFF PASS      +0.543      0    +0.114      8            0    1,993.92 x 1,323.00
+top-signoff-3          9efa9a3  SIGNOFF PASS      +0.929      0    +0.106      3            0    4,057.92 x 3,126.06
+drc-full-1             8a3cfca  DRC, extra rules  n/a         n/a  n/a         n/a          0    both levels
+release-2              8bf841e  SIGNOFF PASS x2   see record  0    see record  8 / 3        0    both levels
+=====================  =======  ================  ==========  ===  ==========  ===========  ===  ===================
 
 (a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. The first run of part-signoff-3 was stopped after its electrical check failed on one slew.
 
