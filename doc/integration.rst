@@ -284,7 +284,7 @@ idle          5.88 mW   5.87 mW         standard cells at most 15% of full load 
 
 The block figure is the top's ``power_mw``, which counts each partition at 67.40 mW (full), 11.36 mW (partial) and 0.037 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 60.11 mW a partition and 6.18 mW in the top at full load, and the SRAMs take the other 29.2 mW. In idle the partitions' root gates are off, and almost all that is left is the top's own clock tree and the logic on the free clock (5.73 mW). Glitch power is left out, since the activity comes from a simulation without cell delays.
 
-The project's script (``make -f ci.mk dft-power``) puts the full load at 209.9 mW, partial at 17.4% and idle standard cells at 2.4% of that (release-2). It agrees with sign-off on each level's clock network, combinational cells and SRAMs within 0.3 mW a partition, and differs in the flops' internal power alone (23.0 against 39.4 mW a partition), whose cause was not found. It stands only as a cross-check.
+The project's script (``make -f ci.mk dft-power``) puts the full load at 209.9 mW, partial at 17.4% and idle standard cells at 2.4% of that (release-2). It agrees with sign-off on each level's clock network, combinational cells and SRAMs within 0.3 mW a partition, and differs in the flops' internal power alone (23.0 against 39.4 mW a partition): sign-off's engine adds each scan flop's default clock-pin power group on every clock edge, the script's engine only in states that no state-conditioned group covers. It stands only as a cross-check.
 
 Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
 

@@ -31,7 +31,7 @@ What is open
 
 - Global routing ends 8 tracks over in the partition and 3 in the top before detailed routing closes both clean; these are the flow's own gates from the design review, so the block is not signed off as a whole (signoff/pending).
 - Flat timing stopped on the spare cells' open outputs and gave no figure (signoff/pending).
-- The project's power script reads the flops' internal power lower than sign-off, cause not found. Ten mutants survive, each with its reason in the README. Not run: density, ``LANES`` = 2, ATPG.
+- The project's power script reads the flops' internal power lower than sign-off, because its engine applies the scan flops' default clock-pin power group differently. Ten mutants survive, each with its reason in the README. Not run: density, ``LANES`` = 2, ATPG.
 
 Release 1.0
 -----------
