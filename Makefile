@@ -267,11 +267,14 @@ signoff-bti_partition:
 signoff-titanite_bti:
 	signoff run signoff/titanite_bti.toml $(SIGNOFF_FLAGS)
 
+# Each script runs whatever failed before it
 signoff-scripts:
-	$(MAKE) titanite_bti-flat
-	$(PYTHON) scripts/check_floorplan.py --def $(PART_FINAL)/$(PART).def --settings $(PART_SETTINGS) --pending signoff/pending
+	status=0; $(MAKE) titanite_bti-flat || status=1; $(MAKE) titanite_bti-flat-bad || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(PART_FINAL)/$(PART).def --settings $(PART_SETTINGS) \
+	    --pending signoff/pending || status=1; \
 	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/final/$(TOP).def --settings $(TOP_SETTINGS) \
-	    --lef $(TOP_PART_VIEWS)/bti_partition.lef --pending signoff/pending
+	    --lef $(TOP_PART_VIEWS)/bti_partition.lef --pending signoff/pending || status=1; \
+	exit $$status
 
 signoff-dft:
 	$(MAKE) -f ci.mk -k -j $(DFT_JOBS) dft-checks

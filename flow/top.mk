@@ -126,6 +126,27 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 $(TOP_BUILD)/reports/flat_timing_%.txt: $(foreach corner,$(FLAT_CORNERS),$(TOP_BUILD)/reports/flat_timing_%_$(corner).txt)
 	cat $^ > $@
 
+# A bad input: sign-off's slow parasitics of the top without the net that drives chord_ready,
+# which the annotation check must fail on.
+FLAT_BAD := $(TOP_BUILD)/flat-bad
+
+titanite_bti-flat-bad: $(TOP_BUILD)/final/$(TOP).def
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)/parasitics
+	cp $(dir $(FLAT_TOP_PARASITICS))report.json $(FLAT_BAD)/report.json
+	awk -v port=chord_ready '/^\*D_NET/ { held = $$0; inside = 1; keep = 1; next } \
+	    inside { held = held "\n" $$0; if ($$1 == "*P" && $$2 == port) keep = 0; \
+	    if ($$1 == "*END") { if (keep) print held; else dropped = 1; inside = 0 }; next } \
+	    { print } END { exit !dropped }' $(FLAT_TOP_PARASITICS)/slow_1p08V_125C.spef \
+	    > $(FLAT_BAD)/parasitics/slow_1p08V_125C.spef
+	! $(MAKE) --no-print-directory titanite_bti-flat-bad-session
+	grep -E "unexplained|whose net has" $(FLAT_BAD)/reports/flat_parasitics_$(TOP)_slow.txt
+	grep -q "^$(TOP) slow: .* 1 unexplained" $(FLAT_BAD)/reports/flat_parasitics_$(TOP)_slow.txt
+
+titanite_bti-flat-bad-session:
+	$(call layout,scripts/flat_timing.tcl,$(TOP_BUILD),flat_parasitics_bad,FLAT_LEVEL=$(TOP) FLAT_CORNER=slow \
+	    $(FLAT_INPUTS) FLAT_TOP_PARASITICS=$(FLAT_BAD)/parasitics FLAT_REPORTS=$(FLAT_BAD)/reports)
+
 titanite_bti-flat: $(foreach corner,$(FLAT_CORNERS),$(foreach level,$(TOP) $(PART),$(TOP_BUILD)/reports/flat_parasitics_$(level)_$(corner).txt)) \
     $(foreach mode,$(FLAT_MODES),$(TOP_BUILD)/reports/flat_timing_$(mode).txt)
 	cat $^ > $(TOP_BUILD)/reports/flat_timing.txt
@@ -173,4 +194,4 @@ titanite_bti-early: $(TOP_BUILD)/7_place.def
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/7_place.def
 
 .PHONY: titanite_bti-synth titanite_bti-check titanite_bti-picture titanite_bti-early titanite_bti-final titanite_bti-demand \
-    titanite_bti-gds titanite_bti-flat titanite_bti-views
+    titanite_bti-gds titanite_bti-flat titanite_bti-flat-bad titanite_bti-flat-bad-session titanite_bti-views

@@ -2,6 +2,9 @@ source flow/top/settings.tcl
 set top_netlist $build/final/titanite_bti.v
 set part_netlist $::env(FLAT_PART_NETLIST)
 set reports $build/reports
+if {[info exists ::env(FLAT_REPORTS)]} {
+    set reports $::env(FLAT_REPORTS)
+}
 file mkdir $reports
 
 # One corner a session, as sign-off times it. The level is flat for timing, or titanite_bti or
@@ -108,8 +111,9 @@ if {$level ne "titanite_bti"} {
 # ANNOTATION
 # Every driver whose net has a wire must have parasitics. The router draws no wire on a net without
 # loads, such as an unread input or a tie cell that repair left unconnected, so such a driver is
-# listed with its reason, and any other fails the session. Where a net crosses into a partition,
-# either level's part annotates the whole net, which is why each level is also checked alone.
+# listed with its reason, as is a spare cell's output, which is on no net at all. Any other driver
+# fails the session. Where a net crosses into a partition, either level's part annotates the whole
+# net, which is why each level is also checked alone.
 set annotation $reports/flat_annotation_$session.txt
 report_parasitic_annotation -report_unannotated > $annotation
 set channel [open $annotation]
@@ -146,13 +150,23 @@ foreach name $unannotated {
         set kind "input port"
     }
     set loads unknown
+    # The timer gives the name NULL for a pin on no net
+    set net {}
     if {[llength $driver]} {
-        report_net -corner $corner [get_nets -of_objects $driver] > $net_report
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net eq "NULL"} {
+            set net {}
+        }
+    }
+    if {[llength $net]} {
+        report_net -corner $corner $net > $net_report
         set channel [open $net_report]
         regexp {Number of loads: ([0-9]+)} [read $channel] -> loads
         close $channel
     }
-    if {$loads eq "0"} {
+    if {[llength $driver] && ![llength $net]} {
+        lappend explained $name "$kind on no net, so it has no wire"
+    } elseif {$loads eq "0"} {
         lappend explained $name "$kind that drives no pin, so its net has no wire"
     } else {
         lappend unexplained $name "$kind whose net has $loads loads"
@@ -188,8 +202,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # REPORTS
-# Setup and hold over all paths, then the partials into reduce4 and the broadcasts out of the spine.
-# The three worst paths of all follow the figures of each check.
+# Setup and hold over all paths, then the partials into reduce4, the broadcasts out of the spine
+# and the paths from the step-size divider's registers. The three worst paths of all follow the
+# figures of each check.
 proc paths_of {file} {
     set channel [open $file]
     set text [read $channel]
@@ -207,16 +222,27 @@ proc paths_of {file} {
     return [lsort -real -index 0 $paths]
 }
 
+set step_registers {}
+foreach cell [all_registers -cells] {
+    if {[string match u_step_div.* [get_full_name $cell]]} {
+        lappend step_registers $cell
+    }
+}
+if {![llength $step_registers]} {
+    error "no registers of the step-size divider"
+}
+set groups [list \
+    all {-group_path_count 20} \
+    reduce4 [list -through [get_pins u_part*/red_*] -group_path_count 5] \
+    broadcast [list -through [get_pins u_part*/bc_*] -group_path_count 5] \
+    step [list -from $step_registers -group_path_count 5]]
+
 set failed 0
 foreach {delay check} {max setup min hold} {
     set worst {}
-    foreach {group through} {all {} reduce4 u_part*/red_* broadcast u_part*/bc_*} {
+    foreach {group selection} $groups {
         set options [list -path_delay $delay -scene $corner -sort_by_slack -format full_clock_expanded -digits 3]
-        if {$through ne ""} {
-            lappend options -through [get_pins $through] -group_path_count 5
-        } else {
-            lappend options -group_path_count 20
-        }
+        lappend options {*}$selection
         set file $reports/flat_${flat_mode}_${corner}_${group}_$check.txt
         report_checks {*}$options > $file
         set paths [paths_of $file]
