@@ -204,7 +204,7 @@ ports                                     clock    func     bist     shift (40 n
 Scan
 ----
 
-Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the final netlists of both levels (part-signoff-3 and top-signoff-3 layouts, in the release run), which put all 36,191 flops on a chain, the 1,002 spare flops among them.
+Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the final netlists of both levels (part-signoff-3 and top-signoff-4 layouts), which put all 36,191 flops on a chain, the 1,002 spare flops among them.
 
 =======  ======================  =============================  ==========================================
 chains   clock                   flops                          note
@@ -221,18 +221,18 @@ A full load or unload takes 2,084 shift cycles, 83.4 us at 40 ns. Each chain end
 Spare cells
 -----------
 
-Both levels carry banks of spare cells for metal-only changes. Each bank holds a two-input NAND and NOR (``sg13g2_nand2_2``, ``sg13g2_nor2_2``), two inverters (``sg13g2_inv_2``), a 2:1 mux (``sg13g2_mux2_2``), an AOI21 (``sg13g2_a21oi_2``), two buffers (``sg13g2_buf_4``, ``sg13g2_buf_2``) and two scan flops (``sg13g2_sdfrbpq_1``), with a low and a high tie cell. Every gate input is tied low, and every gate output is open. The banks are placed after global placement on an even grid over the rows, and the partition keeps them 50 um from its crossing channels and their mouths, the top 50 um from the partitions and the spine memories. Instances are named ``spare_<bank>_<index>``, with the ties at index 0 and 1 and the flops at 10 and 11.
+Both levels carry banks of spare cells for metal-only changes. Each bank holds a two-input NAND and NOR (``sg13g2_nand2_2``, ``sg13g2_nor2_2``), two inverters (``sg13g2_inv_2``), a 2:1 mux (``sg13g2_mux2_2``), an AOI21 (``sg13g2_a21oi_2``), two buffers (``sg13g2_buf_4``, ``sg13g2_buf_2``) and two scan flops (``sg13g2_sdfrbpq_1``), with a low and a high tie cell. Every gate input is tied low, and every gate output is open. The banks are placed after global placement on an even grid over the rows, and the partition keeps them 50 um from its crossing channels and their mouths, the top 50 um from the partitions and the spine memories. A bank is only of use near logic that a change could touch, so the top places its banks only in 100 um squares that hold at least 20 logic cells at global placement, which keeps them out of the spine's east part, where the top has no logic. Instances are named ``spare_<bank>_<index>``, with the ties at index 0 and 1 and the flops at 10 and 11.
 
 =================  =====  ===========  ====  ===================  =============================================
 level              banks  spare cells  ties  share of placed      where
 =================  =====  ===========  ====  ===================  =============================================
 ``bti_partition``  118    1,180        236   1.55% (1.86% with    lane band, vector band and inner strip, on a
                                              ties)                grid of about 115 um
-``titanite_bti``   29     290          58    1.50% (1.79% with    the spine, on a grid of about 171 um
-                                             ties)
+``titanite_bti``   29     290          58    1.58% (1.90% with    the spine's west part and centre (x 99 to
+                                             ties)                2,716 um), on a grid of about 162 um
 =================  =====  ===========  ====  ===================  =============================================
 
-The spare flops are not left idle. Each takes the level's clock (the partition's root-gated clock, and ``clk`` from its port at the top), so the clock tree balances it with its neighbours, and each sits on a scan chain with ``D`` tied low, ``RESET_B`` tied high and ``SCE`` on ``scan_en``. A register made from one later is therefore clocked and scanned without a change to the tree or the chains, and only its ``D`` and ``Q`` are rewired. The spare flops count in the scan chain lengths and in the gated-flop figure, behind the root gate in a partition and on the free clock at the top. Spare gates and ties are marked don't-touch, so repair, fill and routing keep them, and they count in the utilization.
+The spare flops are not left idle. Each takes the level's clock (the partition's root-gated clock, and ``clk`` from its port at the top), so the clock tree balances it with its neighbours, and each sits on a scan chain with ``D`` tied low, ``RESET_B`` tied high and ``SCE`` on ``scan_en``. A register made from one later is therefore clocked and scanned without a change to the tree or the chains, and only its ``D`` and ``Q`` are rewired. The spare flops count in the scan chain lengths and in the gated-flop figure, behind the root gate in a partition and on the free clock at the top. At the top the 58 spare flops are balanced sinks of ``clk`` like every other register, since a register built later from one must meet the timing of the logic that it joins, and a branch that the tree does not balance would leave that change to close its own skew. With the banks kept near the logic the tree spans the 2.7 mm of the spine that holds logic, and the insertion delay at the ports is lower than in release 1.1 (see Clocks). The top's chains 16 and 17 keep 1,221 flops each, and the gated-flop figure stays at 77.8% for the top and 98.2% for the block. Spare gates and ties are marked don't-touch, so repair, fill and routing keep them, and they count in the utilization.
 
 A metal-only change connects a bank's cells to the nets it needs, reroutes only the touched nets and leaves the cells, their places and the fill unchanged.
 
@@ -274,13 +274,13 @@ Power
 
 Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-3, part-signoff-3), partial and idle load from ``make signoff-power`` at commit a737f2b.
 
-============  ========  ==============  =======================================  ======================
+============  ========  ==============  =======================================  ==================
 load          block     standard cells  limit                                    ratio to full load
-============  ========  ==============  =======================================  ======================
+============  ========  ==============  =======================================  ==================
 full load     275.8 mW  246.6 mW
 partial load  51.2 mW   50.3 mW         block at most 40% of full load           18.58%
 idle          5.88 mW   5.87 mW         standard cells at most 15% of full load  2.13%
-============  ========  ==============  =======================================  ======================
+============  ========  ==============  =======================================  ==================
 
 The block figure is the top's ``power_mw``, which counts each partition at 67.40 mW (full), 11.36 mW (partial) and 0.037 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 60.11 mW a partition and 6.18 mW in the top at full load, and the SRAMs take the other 29.2 mW. In idle the partitions' root gates are off, and almost all that is left is the top's own clock tree and the logic on the free clock (5.73 mW). Glitch power is left out, since the activity comes from a simulation without cell delays.
 

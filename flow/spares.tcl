@@ -28,6 +28,30 @@ proc spare_row_at {rows blocked x y length} {
     return ""
 }
 
+# Where a level has room without logic, such as the top's spine east of its cells, a bank there
+# would serve no change. Such a level sets spare_logic_reach, and its banks go only into squares
+# of that size that hold at least spare_logic_cells cells with a signal pin.
+proc logic_bin {x y} {
+    set size [expr {round($::spare_logic_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    list [expr {$x / $size}] [expr {$y / $size}]
+}
+
+proc logic_bins {block} {
+    set counts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                set box [$inst getBBox]
+                dict incr counts [logic_bin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                break
+            }
+        }
+    }
+    dict filter $counts script {bin count} { expr {$count >= $::spare_logic_cells} }
+}
+
 # Sites on a square grid whose pitch starts from the rows' area and shrinks until the grid holds
 # the banks. They are then thinned evenly to the count.
 proc spare_sites {block count length} {
@@ -46,6 +70,10 @@ proc spare_sites {block count length} {
                 [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
         }
     }
+    set near_logic {}
+    if {[info exists ::spare_logic_reach]} {
+        set near_logic [logic_bins $block]
+    }
     set rows [$block getRows]
     set area 0.0
     foreach row $rows {
@@ -60,6 +88,9 @@ proc spare_sites {block count length} {
         for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
             for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
                 set row [spare_row_at $rows $blocked $x $y $length]
+                if {[info exists ::spare_logic_reach] && ![dict exists $near_logic [logic_bin $x $y]]} {
+                    set row ""
+                }
                 if {$row ne ""} {
                     lappend sites [list [expr {$x - $length / 2}] [[$row getBBox] yMin]]
                 }

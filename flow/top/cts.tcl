@@ -114,7 +114,7 @@ detailed_placement
 # The partitions' clock pins count as sinks with the insertion delay that their timing views
 # give, so that the tree reaches them early by that much and the reduction and broadcast paths
 # see the same edge at both ends.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] -tree_buf $cts_tree_buffer \
     -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
     -max_skew $cts_max_skew
 

@@ -92,6 +92,8 @@ set memory_strap_pitch 16.0
 set spare_share 2.0
 set spare_clearance 0.0
 set spare_macro_clearance 50.0
+set spare_logic_reach 100.0
+set spare_logic_cells 20
 set spare_bank {
     sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_mux2_2 sg13g2_a21oi_2
     sg13g2_buf_4 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
@@ -119,12 +121,16 @@ set signal_layers Metal2-TopMetal1
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too. The clock enters at the west end and runs about
-# 1.7 mm along the spine to the partitions' pins at its centre, so the trunk is buffered every
-# 200 um. Hold into the SRAMs needs a margin at the slow corner.
+# 2 mm along the spine to the partitions' pins at its centre, and every top register is balanced
+# against the partitions' registers behind those pins. The trunk therefore sets the insertion
+# delay at the ports. Left to pick its own cells, the tree builder strung the trunk from buf_2
+# cells every 180 um (0.2 ns each, 2.7 ns to the pins), so the tree's inner cells are buf_8, one
+# every 400 um (0.15 ns each, 1.3 ns). Hold into the SRAMs needs a margin at the slow corner.
 set clock_layers Metal3-TopMetal1
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_tree_buffer sg13g2_buf_8
 set cts_cluster_size 8
-set cts_buffer_distance 200.0
+set cts_buffer_distance 400.0
 set cts_max_skew 0.15
 set hold_margin 0.10
 
