@@ -23,7 +23,7 @@ First review
      - serious
      - A 70 um crossing channel between the two macros of each row. The geometry address and write path, the geometry BIST data and signature formers and the chord register moved into the lane band, so about 190 signals cross.
      - partition global route with no overflow, and its congestion picture of the channel in runs/
-     - open: the channel is 125.60 um on the present outline, beside a strip of rows at the inner end; global route ends 9 tracks over at the lower channel's upper mouth (runs/part-floorplan-2.rst), listed in signoff/pending
+     - open: the channel is 125.60 um on the present outline, beside a strip of rows at the inner end; global route ends 8 tracks over at the lower channel's upper mouth (runs/part-floorplan-2.rst, runs/layout-3.rst), listed in signoff/pending; detailed routing closes those edges with 0 violations and 0 antenna faults
    * - R2
      - The first outline (1,600 x 950 um) could not hold the cells at 63% utilization. About 4,400 scan flops left under 7 um2 for every other cell.
      - serious
@@ -181,10 +181,10 @@ After the first signed-off layouts the partition was reshaped to give the die it
      - serious
      - Each channel is sized from its measured crossings (125.60 um). The rest of the width (273.30 um) is a strip of cell rows at the inner end beside both geometry rows, which gives the lane band a second way down to the vector band beside the ports.
      - the floorplan check's utilization over the rows, and the partition's global route with its congestion picture in runs/
-     - partly open: 61.8% by our definition and 63.7% of the rows (final DEF); 488 nets cross in the strip and 216 in the channel; global route ends 9 tracks over at the channel's upper mouth (runs/part-floorplan-2.rst), listed in signoff/pending
+     - partly open: 63.9% by our definition and 65.9% of the rows with the spare cells (final DEF, runs/layout-3.rst); 488 nets cross in the strip and 216 in the channel; global route ends 8 tracks over at the channel's upper mouth, listed in signoff/pending
    * - R18
      - The spine beside ``u_part3`` kept the 208 um at which the top's global route ended 466 tracks over, and ``u_part3`` moved by the whole keep-out instead of the keep-out less the die margin.
      - serious
      - ``u_part3`` moves 143.64 um. The spine beside it is 296 um, where the route's worst column takes 725 tracks at 60% of the adjusted capacity, and 442 um in the west half. The die is 4,057.92 x 3,126.06 um, 12.69 mm2 at 1.298:1.
      - the top's global route without overflow, its congestion picture, and the die against the die_area_um2 goal at 1.25 to 1.35:1
-     - passes: no overflow after repair, 0 router violations (runs/top-floorplan-2.rst); floorplan check 1.298:1
+     - open since the spare cells: release 1.0 had no overflow after repair (runs/top-floorplan-2.rst); release 1.1 and 1.2 end 3 tracks over in the spine's first gcell row above ``u_part1``'s pins (runs/layout-3.rst, runs/top-signoff-4.rst), listed in signoff/pending; 0 router violations; floorplan check 1.298:1

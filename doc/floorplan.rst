@@ -185,7 +185,7 @@ tck      50.0 ns  south channel  ``jtag_tap`` and the TAP side of ``mbist_ctrl``
 
 In shift mode every clock comes from its own port at 40 ns, every clock gate is held open by its test enable, and ``scan_en`` is distributed as a buffer tree from the south pins.
 
-Each partition's clock tree starts at a root ``clock_gate`` placed at its ``clk`` pin. Its enable ``seq_clk_en`` comes straight from a top flop, because a registered enable inside the partition would sit behind the closed gate. We build the tree with a fanout of 8. The 8,097 flops and the SRAM wrappers' gates are more than 8^4 = 4,096 sinks and fewer than 8^5, so the tree is five levels deep below the root gate. The partition's insertion delay is part of its timing view, and the top tree, which runs from the west end along the spine to the centre, balances the four partition pins against the top's own flops.
+Each partition's clock tree starts at a root ``clock_gate`` placed at its ``clk`` pin. Its enable ``seq_clk_en`` comes straight from a top flop, because a registered enable inside the partition would sit behind the closed gate. We build the tree with a fanout of 8. The 8,097 flops and the SRAM wrappers' gates are more than 8^4 = 4,096 sinks and fewer than 8^5, so the tree is five levels deep below the root gate. The partition's insertion delay is part of its timing view, and the top tree, which runs from the west end along the spine to the centre, balances the four partition pins against the top's own flops. Every top flop therefore arrives about one partition tree after the partition pins, and the trunk along the spine sets the top's insertion delay. Its inner cells are ``sg13g2_buf_8``, one every 400 um at most, which takes the 2 mm from the port to the pins in about 1.4 ns at the slow corner (runs/top-clock-1.rst).
 
 Paths across the hierarchy
 --------------------------

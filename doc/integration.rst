@@ -3,7 +3,7 @@ Titanite-BTI integration notes
 
 Titanite-BTI is delivered as one hard macro, ``titanite_bti``, which contains four placed copies of the hardened partition ``bti_partition`` around a spine with the top logic and two SRAMs. The chip places it as drawn, feeds it at twelve TopMetal2 taps and drives three clocks and three resets. Ports and registers are specified in :doc:`interface`, and the layout is derived in :doc:`floorplan`.
 
-The block is not signed off yet. The open items are listed in the README and in ``signoff/pending``, and the last section below repeats the ones that concern the chip.
+Release 1.2 is signed off at the specification's targets: both levels give SIGNOFF PASS in whole sign-off runs, and flat timing across the hierarchy passes in every mode at both corners (the README gives the runs). The flow's own gate of no global-route overflow before detailed routing is missed at both levels and stays open in ``signoff/pending``. Detailed routing closes those edges with no violation and no antenna fault. The last section below repeats the open items that concern the chip.
 
 Hand-off views
 --------------
@@ -96,20 +96,20 @@ Supplies
 
 The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each rail enters at six TopMetal2 taps, 400 x 10 um, three on the north edge and three on the south edge, and all taps of a rail are one net inside the block. The chip's TopMetal2 grid lands on them and on nothing else of the block.
 
-The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-3). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 275.8 mW or 229.8 mA a rail.
+The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-4). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 275.6 mW or 229.7 mA a rail.
 
 ===============  ====================  ====================  ===========
 tap              x, um                 y, um                 current, mA
 ===============  ====================  ====================  ===========
-``VDD_north_0``  271.32 to 671.32      3,116.06 to 3,126.06  29.3
+``VDD_north_0``  271.32 to 671.32      3,116.06 to 3,126.06  29.4
 ``VDD_north_1``  1,623.96 to 2,023.96  3,116.06 to 3,126.06  33.7
-``VDD_north_2``  2,976.60 to 3,376.60  3,116.06 to 3,126.06  30.2
+``VDD_north_2``  2,976.60 to 3,376.60  3,116.06 to 3,126.06  30.1
 ``VDD_south_0``  271.32 to 671.32      0 to 10               29.2
 ``VDD_south_1``  1,623.96 to 2,023.96  0 to 10               33.7
-``VDD_south_2``  2,976.60 to 3,376.60  0 to 10               73.8
-``VSS_north_0``  681.32 to 1,081.32    3,116.06 to 3,126.06  57.8
-``VSS_north_1``  2,033.96 to 2,433.96  3,116.06 to 3,126.06  17.0
-``VSS_north_2``  3,386.60 to 3,786.60  3,116.06 to 3,126.06  19.4
+``VDD_south_2``  2,976.60 to 3,376.60  0 to 10               73.6
+``VSS_north_0``  681.32 to 1,081.32    3,116.06 to 3,126.06  57.9
+``VSS_north_1``  2,033.96 to 2,433.96  3,116.06 to 3,126.06  16.9
+``VSS_north_2``  3,386.60 to 3,786.60  3,116.06 to 3,126.06  19.3
 ``VSS_south_0``  681.32 to 1,081.32    0 to 10               57.0
 ``VSS_south_1``  2,033.96 to 2,433.96  0 to 10               36.7
 ``VSS_south_2``  3,386.60 to 3,786.60  0 to 10               41.9
@@ -120,8 +120,8 @@ The static drop limit is 2% of the supply at 1.25 times full load, which the flo
 =================  ====  ================  ====================  ==============
 level              rail  full load         1.25 times full load  run
 =================  ====  ================  ====================  ==============
-``titanite_bti``   VDD   0.546% (6.55 mV)  0.682% (8.19 mV)      top-signoff-3
-``titanite_bti``   VSS   0.376% (4.51 mV)  0.470% (5.64 mV)      top-signoff-3
+``titanite_bti``   VDD   0.538% (6.46 mV)  0.673% (8.08 mV)      top-signoff-4
+``titanite_bti``   VSS   0.377% (4.53 mV)  0.471% (5.66 mV)      top-signoff-4
 ``bti_partition``  VDD   0.083% (1.00 mV)  0.104% (1.25 mV)      part-signoff-3
 ``bti_partition``  VSS   0.106% (1.27 mV)  0.132% (1.59 mV)      part-signoff-3
 =================  ====  ================  ====================  ==============
@@ -144,17 +144,17 @@ All three clocks run at 40 ns in scan shift. Each tree starts at its port, and i
 ============  ============================  ===============  ===============  ===============
 clock         figure                        slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ============  ============================  ===============  ===============  ===============
-``clk``       timing views, range           3.24 to 3.58 ns  2.08 to 2.26 ns  1.41 to 1.53 ns
-``clk``       sign-off, mean at port flops  4.73 ns          2.87 ns          1.84 ns
-``acq_clk``   timing views, range           0.84 to 0.88 ns  0.55 to 0.57 ns  0.38 to 0.39 ns
-``acq_clk``   sign-off, mean at port flops  0.80 ns          0.50 ns          0.33 ns
-``jtag_tck``  timing views, range           0.65 to 0.70 ns  0.43 to 0.46 ns  0.29 to 0.32 ns
-``jtag_tck``  sign-off, mean at port flops  1.40 ns          0.85 ns          0.53 ns
+``clk``       timing views, range           3.00 to 3.42 ns  1.89 to 2.13 ns  1.27 to 1.40 ns
+``clk``       sign-off, mean at port flops  3.30 ns          2.04 ns          1.34 ns
+``acq_clk``   timing views, range           0.74 to 0.76 ns  0.48 to 0.50 ns  0.33 to 0.34 ns
+``acq_clk``   sign-off, mean at port flops  0.81 ns          0.51 ns          0.33 ns
+``jtag_tck``  timing views, range           0.86 to 0.89 ns  0.55 to 0.59 ns  0.37 to 0.40 ns
+``jtag_tck``  sign-off, mean at port flops  1.28 ns          0.77 ns          0.48 ns
 ============  ============================  ===============  ===============  ===============
 
-The port registers of each clock lie within 0.07 ns of their mean at every corner and in every mode (the same check). The timing views' ranges in the table were read from the views of release 1.0 and were not read again from this release's views. The mean at the ``clk`` port registers rose from 3.65 ns (release 1.0) to 4.73 ns at the slow corner. The top's spare flops take ``clk`` all over the spine, so its tree now reaches the spine's east end too, which we take to be the cause; it was not traced further.
+The port registers of each clock lie within 0.12 ns of their mean at every corner and in every mode (the same check). The ranges in the table were read from this release's timing views, at the rising clock edge. The mean at the ``clk`` port registers is 3.30 ns at the slow corner, against 3.65 ns in release 1.0 and 4.73 ns in release 1.1. Every top register is balanced against the partitions' registers, so the insertion at the ports is the trunk from the west port to the partitions' pins at the spine's centre plus the partitions' own tree. In release 1.1 the tree builder had strung that trunk from its smallest buffers, and the tree's inner cells are now ``sg13g2_buf_8``, one every 400 um at most (runs/top-clock-1.rst). Inner cells of ``sg13g2_buf_16`` would take about 0.2 ns more off, at twice the clock cells' input load, and the partitions' own tree is now the larger part.
 
-The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. The top flow's latency report after the clock tree gives 0.71 ns to the nearest partition pin at the slow corner, and the partition's timing views give 1.58 to 1.82 ns (slow), 1.03 to 1.18 ns (typical) and 0.70 to 0.80 ns (fast) from its pin to its registers, at the same input transition. The mean at the partition's port registers is 1.82, 1.15 and 0.77 ns in part-signoff-3.
+The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. On the routed top the ``clk`` port reaches ``u_part1/clk`` in 1.38 ns at the slow corner (the flow's extraction), and the partition's timing views give 1.73 to 1.95 ns (slow), 1.11 to 1.25 ns (typical) and 0.75 to 0.84 ns (fast) from its pin to its registers, at the same input transition. The mean at the partition's port registers is 1.82, 1.15 and 0.77 ns in part-signoff-3.
 
 Resets and modes
 ----------------
@@ -272,19 +272,19 @@ A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) 
 Power
 -----
 
-Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-3, part-signoff-3), partial and idle load from ``make signoff-power`` at commit a737f2b.
+Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-4, part-signoff-3). Partial and idle load come from the power runs of ``make signoff-power``: the partition's from commit a737f2b, since the partition has not changed, and the top's repeated on this release's layout (runs/top-signoff-4.rst).
 
 ============  ========  ==============  =======================================  ==================
 load          block     standard cells  limit                                    ratio to full load
 ============  ========  ==============  =======================================  ==================
-full load     275.8 mW  246.6 mW
-partial load  51.2 mW   50.3 mW         block at most 40% of full load           18.58%
-idle          5.88 mW   5.87 mW         standard cells at most 15% of full load  2.13%
+full load     275.6 mW  246.5 mW
+partial load  51.1 mW   50.1 mW         block at most 40% of full load           18.53%
+idle          5.69 mW   5.69 mW         standard cells at most 15% of full load  2.06%
 ============  ========  ==============  =======================================  ==================
 
-The block figure is the top's ``power_mw``, which counts each partition at 67.40 mW (full), 11.36 mW (partial) and 0.037 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 60.11 mW a partition and 6.18 mW in the top at full load, and the SRAMs take the other 29.2 mW. In idle the partitions' root gates are off, and almost all that is left is the top's own clock tree and the logic on the free clock (5.73 mW). Glitch power is left out, since the activity comes from a simulation without cell delays.
+The block figure is the top's ``power_mw``, which counts each partition at 67.40 mW (full), 11.36 mW (partial) and 0.037 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 60.11 mW a partition and 6.00 mW in the top at full load, and the SRAMs take the other 29.2 mW. In idle the partitions' root gates are off, and almost all that is left is the top's own clock tree and the logic on the free clock (5.55 mW). Glitch power is left out, since the activity comes from a simulation without cell delays.
 
-The project's script (``make -f ci.mk dft-power``) puts the full load at 209.9 mW, partial at 17.4% and idle standard cells at 2.4% of that (release-2). It agrees with sign-off on each level's clock network, combinational cells and SRAMs within 0.3 mW a partition, and differs in the flops' internal power alone (23.0 against 39.4 mW a partition): sign-off's engine adds each scan flop's default clock-pin power group on every clock edge, the script's engine only in states that no state-conditioned group covers. It stands only as a cross-check.
+The project's script (``make -f ci.mk dft-power``) puts the full load at 209.7 mW, partial at 17.4% and idle standard cells at 2.3% of that (the DFT scripts on this release's layouts). It agrees with sign-off on each level's clock network, combinational cells and SRAMs within 0.3 mW a partition, and differs in the flops' internal power alone (23.0 against 39.4 mW a partition): sign-off's engine adds each scan flop's default clock-pin power group on every clock edge, the script's engine only in states that no state-conditioned group covers. It stands only as a cross-check.
 
 Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
 
@@ -301,6 +301,6 @@ What the chip must provide
 Open items that concern the chip
 --------------------------------
 
-- The block is not signed off. Every miss stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
+- The flow's global-route gate is missed, by 8 tracks in the partition and 3 in the top, on edges that detailed routing then closes. Every open item stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
 - The power figures rest on the SRAMs' typical tables and a zero-delay simulation, so they are estimates.
 - There is no ATPG pattern set.

@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 brings back what the chip needs from the hand-over of release 1.1: flat timing across the hierarchy, a ``clk`` insertion delay no larger than release 1.0's, and a plain statement of what is signed off. The RTL and the partition's layout are those of release 1.1. The top was laid out again, and ``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean checkout (runs/release-3.rst). The tag v1.2 marks the commit that records it.
+
+What changed
+~~~~~~~~~~~~
+
+- Flat timing. The script counts a spare cell's open output as a driver on no net, and still fails on a driver whose net has loads but no parasitics, which a bad input without the parasitics of ``chord_ready``'s net shows (``make titanite_bti-flat-bad``). It now also reports the step-size divider's paths. In ``make signoff`` each script runs whatever failed before it, so the floorplan checks are always reached.
+- The top's clock tree. Its inner cells are ``sg13g2_buf_8``, one every 400 um at most. In release 1.1 the tree builder had strung the 2 mm trunk from the west port to the partitions' pins from ``buf_2`` cells, which put every top register about 1 ns later (runs/top-clock-1.rst). The mean ``clk`` arrival at the port registers is 3.30 ns at the slow corner, against 4.73 ns in release 1.1 and 3.65 ns in release 1.0.
+- The top's spare banks go only where the spine holds logic (x 99 to 2,716 um), 29 banks as before, 1.58% of the top's placed cells. Their flops stay balanced sinks of ``clk`` and stay on the scan chains.
+- The integration notes' clock ranges, tap currents, drop and power were read again from this release's views and runs.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+- Both levels give SIGNOFF PASS in whole runs (part-signoff-3, top-signoff-4) and at the release bars from a clean checkout (release-3).
+- Setup and hold: partition +0.543 / +0.114 ns, top +0.751 / +0.102 ns. Flat timing in every mode at both corners: +0.541 ns slow setup and +0.079 ns fast hold, ``reduce4`` +5.104 / +0.334 ns, the step-size divider +0.900 / +0.127 ns.
+- Static drop 0.106% and 0.538% at full load, 0.805% together at 1.25 times full load against 2%.
+- Power from sign-off: 275.6 mW at full load, partial-load block power 18.53% and idle standard-cell power 2.06% of it.
+- Scan shift and capture, the exit from shift, BIST under the TAP, the four-state run and the gated-flop count (98.2%) pass on the final netlists.
+
+What is open
+~~~~~~~~~~~~
+
+- The flow's own gate of no global-route overflow is missed by 8 tracks in the partition and 3 in the top. Detailed routing routes those edges with 0 violations and 0 antenna faults (signoff/pending).
+- Ten mutants survive, each with its reason in the README. Not run: density, ``LANES`` = 2, ATPG.
+
 Release 1.1
 -----------
 

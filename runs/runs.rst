@@ -28,10 +28,14 @@ part-signoff-3, pass   b69bb9a  SIGNOFF PASS      +0.543      0    +0.114      8
 top-signoff-3          9efa9a3  SIGNOFF PASS      +0.929      0    +0.106      3            0    4,057.92 x 3,126.06
 drc-full-1             8a3cfca  DRC, extra rules  n/a         n/a  n/a         n/a          0    both levels
 release-2              8bf841e  SIGNOFF PASS x2   see record  0    see record  8 / 3        0    both levels
+top-clock-1            c9f9ce7  clock tree        +0.824      0    +0.100      n/a          n/a  4,057.92 x 3,126.06
+top-signoff-4          c9f9ce7  SIGNOFF PASS      +0.751      0    +0.102      3            0    4,057.92 x 3,126.06
+drc-full-2             c9f9ce7  DRC, extra rules  n/a         n/a  n/a         n/a          0    top
+release-3              c9f9ce7  SIGNOFF PASS x2   see record  0    see record  8 / 3        0    both levels
 =====================  =======  ================  ==========  ===  ==========  ===========  ===  ===================
 
 (a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. The first run of part-signoff-3 was stopped after its electrical check failed on one slew.
 
 The overflow column is the global route's tracks over the adjusted capacity before detailed routing. The DRC column is the detailed router's markers; the kit's DRC deck ran in the sign-off runs (main rules, no markers in the passing runs), and with its extra rules once in drc-full-1.
 
-Flat timing across the hierarchy and the project's own scripts on the passing layouts are in the release records and the README.
+Flat timing across the hierarchy is in top-signoff-4 and the release records, and the project's own scripts on the passing layouts in the release records and the README.
