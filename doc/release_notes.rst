@@ -10,7 +10,7 @@ What changed
 ~~~~~~~~~~~~
 
 - Flat timing. The script counts a spare cell's open output as a driver on no net, and still fails on a driver whose net has loads but no parasitics, which a bad input without the parasitics of ``chord_ready``'s net shows (``make titanite_bti-flat-bad``). It now also reports the step-size divider's paths. In ``make signoff`` each script runs whatever failed before it, so the floorplan checks are always reached.
-- The top's clock tree. Its inner cells are ``sg13g2_buf_8``, one every 400 um at most. In release 1.1 the tree builder had strung the 2 mm trunk from the west port to the partitions' pins from ``buf_2`` cells, which put every top register about 1 ns later (runs/top-clock-1.rst). The mean ``clk`` arrival at the port registers is 3.30 ns at the slow corner, against 4.73 ns in release 1.1 and 3.65 ns in release 1.0.
+- The top's clock tree. Its inner cells are ``sg13g2_buf_8``, one every 400 um at most. In release 1.1 the tree builder had strung the 2 mm trunk from the west port to the partitions' pins from ``buf_2`` cells, and the spare banks in the spine's empty east part made the tree span 3.9 mm, which together put every top register about 1.4 ns later than now (runs/top-clock-1.rst). The mean ``clk`` arrival at the port registers is 3.30 ns at the slow corner, against 4.73 ns in release 1.1 and 3.65 ns in release 1.0.
 - The top's spare banks go only where the spine holds logic (x 99 to 2,716 um), 29 banks as before, 1.58% of the top's placed cells. Their flops stay balanced sinks of ``clk`` and stay on the scan chains.
 - The integration notes' clock ranges, tap currents, drop and power were read again from this release's views and runs.
 

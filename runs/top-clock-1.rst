@@ -35,7 +35,7 @@ banks near logic, tree cells buf_8, 400 um (kept)  5 x buf_8, 340 um        1.27
 banks near logic, tree cells buf_16, 500 um        buf_16, about 500 um     1.07 ns         3.04 ns        99 to 2,716 um
 =================================================  =======================  ==============  =============  ===============
 
-Three causes add up. The first and largest is the cell that the tree builder picks for the trunk. Left to choose, it strung the trunk from ``buf_2`` cells at 180 um (0.2 ns a stage) in release 1.1, and it did the same for the same netlist placed without any spare banks, while release 1.0 had ``buf_8`` at 200 um (0.13 ns a stage). The choice flips with the placement, so it is fixed now. The second is the spine's empty east part. Banks there (x above 2,700 um, where the top has no logic) made the tree span 3.9 mm instead of 2.7 mm, and the banks near logic alone took 0.8 ns off the trial. The third is the partition's deeper tree (0.13 to 0.15 ns), which this release leaves as it is.
+Three causes add up. The first and largest is the cell that the tree builder picks for the trunk. Left to choose, it strung the trunk from ``buf_2`` cells at 180 um (0.2 ns a stage) in release 1.1, and it did the same for the same netlist placed without any spare banks, while release 1.0 had ``buf_8`` at 200 um (0.13 ns a stage). The choice flips with the placement, so it is fixed now: with the banks near logic the builder happened to pick ``buf_8`` at 200 um, and the top registers came at 3.92 ns. The second is the spine's empty east part. Banks there (x above 2,700 um, where the top has no logic) made the tree span 3.9 mm instead of 2.7 mm. The trial without banks, whose trunk was also ``buf_2``, came 0.32 ns earlier than release 1.1 (4.39 against 4.71 ns), which bounds what the east banks cost. The third is the partition's deeper tree (0.13 to 0.15 ns), which this release leaves as it is.
 
 Fix
 ---
