@@ -26,6 +26,6 @@ bad inputs of the DFT checks        pass          each fails as required
 
 Both sign-off runs repeat the recorded figures of part-signoff-3 and top-signoff-4. The top's clocks check gives a mean ``clk`` arrival of 3.30 ns at the port registers at the slow corner.
 
-CI's command (``.ci/run``) ran on a clean clone of the same commit c9f9ce7 with an empty HOME, beside this run, and passed every step in 51 minutes ("CI: every step passed"). The release commit that records this run is its child and changes only documents and records, so the layouts are the same.
+CI's command (``.ci/run``) ran on a clean clone of the same commit c9f9ce7 with an empty HOME, beside this run, and passed every step in 51 minutes ("CI: every step passed"). The commits after c9f9ce7 up to the tag v1.2 change only documents and records, so CI's run holds for the released layouts.
 
 Not run in this run: the kit's extra DRC rules (drc-full-2 for the top, drc-full-1 for the unchanged partition) and sign-off's power at partial and idle load (``make signoff-power``, whose top runs were repeated in the working build, top-signoff-4).
