@@ -180,6 +180,38 @@ bti_partition-early: $(PART_BUILD)/8_place.def
 .PHONY: bti_partition-synth bti_partition-final bti_partition-gds bti_partition-views bti_partition-check \
     bti_partition-picture bti_partition-early
 
+# AREA
+# Standard cells, flops and area by unit, at the flow's synthesis, after placement and in the
+# routed netlist. A synthesis of its own keeps the stencil and the step-scale units apart from
+# the rest of the vector unit, which the flow's synthesis joins.
+PART_AREA := $(PART_BUILD)-area
+PART_AREA_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach macro,512x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
+PART_AREA_TABLE = $(PYTHON) scripts/area_by_unit.py --module $(PART) --liberty $(PART_AREA_LIBERTY)
+
+$(PART_AREA)/1_synth.v: export AREA_KEEP_MODULES = stencil step_scale
+$(PART_AREA)/1_synth.v: $(PART_BUILD)/stamps/1_synth.sha
+	$(call synthesize,$(PART),$(PART_RTL),$(PART_SDC),$(PART_SETTINGS),$(PART_AREA))
+
+$(PART_AREA)/8_place.v: $(PART_BUILD)/8_place.odb scripts/write_netlist.tcl
+	$(call layout,scripts/write_netlist.tcl,$(PART_AREA),netlist_8_place,NETLIST_DB=$< NETLIST_OUT=$@)
+
+$(PART_AREA)/area.txt: $(PART_BUILD)/1_synth.v $(PART_AREA)/1_synth.v $(PART_AREA)/8_place.v $(PART_BUILD)/13_finish.odb \
+    scripts/area_by_unit.py scripts/netlist.py
+	$(PART_AREA_TABLE) --netlist $(PART_BUILD)/1_synth.v --title "flow synthesis" > $@.new
+	echo >> $@.new
+	$(PART_AREA_TABLE) --netlist $(PART_AREA)/1_synth.v --title "synthesis with the stencil and step-scale units kept" >> $@.new
+	echo >> $@.new
+	$(PART_AREA_TABLE) --netlist $(PART_AREA)/8_place.v --title "placement" >> $@.new
+	echo >> $@.new
+	$(PART_AREA_TABLE) --netlist $(PART_FINAL)/$(PART).v --title "routed" >> $@.new
+	mv $@.new $@
+
+bti_partition-area: $(PART_AREA)/area.txt
+	cat $<
+
+.PHONY: bti_partition-area
+
 # METAL-ONLY ECO
 # A change file under eco/metal rewires spares on a copy of the routed, filled partition in a
 # build folder of its own, and only the nets that it touches are routed again. The released

@@ -9,6 +9,7 @@ class Cell:
         self.clocked_on = None   # flop clock expression
         self.latch = False
         self.clock_gate = False
+        self.area = 0.0
 
     def is_flop(self):
         return self.clocked_on is not None
@@ -59,6 +60,8 @@ def read_liberty(paths):
                             cell.functions[name] = value
                         elif key == "clocked_on" and kind == "ff":
                             cell.clocked_on = value
+                        elif key == "area" and kind == "cell":
+                            cell.area = float(value)
                         elif key == "clock_gating_integrated_cell":
                             cell.clock_gate = True
                 depth += line.count("{") - line.count("}")

@@ -35,6 +35,10 @@ set row_height 3.78
 # SYNTHESIS
 # The units stay apart, so that every cell carries its unit's name into the layout.
 set synth_keep_modules {part_ctrl part_mbist geo_stream lane_array vector_unit recip_unit}
+# The area inventory's own synthesis keeps some units inside the vector unit apart as well.
+if {[info exists ::env(AREA_KEEP_MODULES)]} {
+    lappend synth_keep_modules {*}$::env(AREA_KEEP_MODULES)
+}
 
 # CELLS
 # The kit bars its plain clock gate, the hold cell and the strong reset flop. Scan flops come in
