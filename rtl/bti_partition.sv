@@ -127,6 +127,7 @@ module bti_partition #(
         .LANES (LANES)
     ) u_ctrl (
         .clk               (gclk),
+        .scan_en           (scan_en),
         .rst_n             (rst_n),
         .seq_cmd_valid     (seq_cmd_valid),
         .seq_cmd           (seq_cmd),
@@ -220,6 +221,7 @@ module bti_partition #(
 
     part_mbist u_mbist (
         .clk           (gclk),
+        .scan_en       (scan_en),
         .rst_n         (rst_n),
         .bist_start    (bist_start),
         .bist_done     (bist_done),
@@ -267,6 +269,7 @@ module bti_partition #(
         .LANES (LANES)
     ) u_geo_stream (
         .clk        (gclk),
+        .scan_en    (scan_en),
         .rst_n      (rst_n),
         .bist_en    (bist_en),
         .req_men    (geo_men),
@@ -390,6 +393,7 @@ module bti_partition #(
         .LANES (LANES)
     ) u_lanes (
         .clk         (gclk),
+        .scan_en     (scan_en),
         .rst_n       (rst_n),
         .back_mode   (mode_back),
         .chord_we    (chord_we),
@@ -437,6 +441,7 @@ module bti_partition #(
 
     vector_unit u_vector (
         .clk              (gclk),
+        .scan_en          (scan_en),
         .rst_n            (rst_n),
         .bist_en          (bist_en),
         .cmd_start        (cmd_start),
@@ -505,6 +510,7 @@ module bti_partition #(
 
     recip_unit u_recip (
         .clk       (gclk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .in_valid  (recip_valid),
         .x_high    (recip_x),

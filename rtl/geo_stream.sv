@@ -3,6 +3,7 @@ module geo_stream #(
     parameter int LANES = 8
 ) (
     input  logic                 clk,
+    input  logic                 scan_en,
     input  logic                 rst_n,
     input  logic                 bist_en,
 

@@ -3,6 +3,7 @@ module lane_array #(
     parameter int LANES = 8
 ) (
     input  logic                 clk,
+    input  logic                 scan_en,
     input  logic                 rst_n,
     input  logic                 back_mode,
 

@@ -3,6 +3,7 @@ module part_ctrl #(
     parameter int LANES = 8
 ) (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
 
     // sequencer

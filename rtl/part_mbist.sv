@@ -1,6 +1,7 @@
 // Memory BIST of one partition, with the geometry and vector macro groups marched in parallel.
 module part_mbist (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        bist_start,
     output logic        bist_done,

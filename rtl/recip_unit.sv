@@ -1,6 +1,7 @@
 // Gradient weight from the solution through a pipelined radix-4 restoring divider.
 module recip_unit (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        in_valid,
     input  logic [15:0] x_high,            // s16(x)

@@ -1,6 +1,7 @@
 // Vector SRAM traffic, CG updates, back-projection results, dot products and the stencil.
 module vector_unit (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        bist_en,
 
