@@ -39,13 +39,21 @@ module lane_array #(
     localparam int DRAIN_BITS = $clog2(LANES + 1);
 
     // CHORD REGISTER
+    // Each entry has its own gate, since one entry loads a cycle.
     logic [15:0] chord [64];
 
     for (genvar entry = 0; entry < 64; entry++) begin : g_chord
-        always_ff @(posedge clk) begin
-            if (chord_we && chord_index == 6'(entry)) begin
-                chord[entry] <= chord_value;
-            end
+        logic entry_clk;
+
+        clock_gate u_gate (
+            .clk  (clk),
+            .en   (chord_we && chord_index == 6'(entry)),
+            .te   (scan_en),
+            .gclk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            chord[entry] <= chord_value;
         end
     end
 
@@ -60,6 +68,27 @@ module lane_array #(
     logic       tree_valid;
     logic       tree_first;
 
+    // BANK GATES
+    logic operand_clk;
+    logic product_clk;
+    logic tag_clk;
+    logic accumulate_clk;
+    logic tree_clk;
+    logic back_clk;
+    logic shadow_clk;
+    logic drain_clk;
+    logic shadow_load;
+    logic shadow_shift;
+
+    clock_gate u_operand_gate (.clk(clk), .en(pre_valid), .te(scan_en), .gclk(operand_clk));
+    clock_gate u_product_gate (.clk(clk), .en(coef_valid), .te(scan_en), .gclk(product_clk));
+    clock_gate u_tag_gate (.clk(clk), .en(mul_valid), .te(scan_en), .gclk(tag_clk));
+    clock_gate u_accumulate_gate (.clk(clk), .en(mul_valid && !back_mode), .te(scan_en), .gclk(accumulate_clk));
+    clock_gate u_tree_gate (.clk(clk), .en(mul_valid && back_mode), .te(scan_en), .gclk(tree_clk));
+    clock_gate u_back_gate (.clk(clk), .en(tree_valid), .te(scan_en), .gclk(back_clk));
+    clock_gate u_shadow_gate (.clk(clk), .en(shadow_load || shadow_shift), .te(scan_en), .gclk(shadow_clk));
+    clock_gate u_drain_gate (.clk(clk), .en(shadow_shift), .te(scan_en), .gclk(drain_clk));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mul_valid <= 1'b0;
@@ -72,24 +101,21 @@ module lane_array #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (coef_valid) begin
-            mul_first <= coef_first;
-            mul_last <= coef_last;
-            mul_chunk <= CHUNK_BITS'({coef_group, coef_base} >> LANE_BITS);
-        end
-        if (mul_valid) begin
-            acc_last <= mul_last;
-            acc_chunk <= mul_chunk;
-            tree_first <= mul_first;
-        end
+    always_ff @(posedge product_clk) begin
+        mul_first <= coef_first;
+        mul_last <= coef_last;
+        mul_chunk <= CHUNK_BITS'({coef_group, coef_base} >> LANE_BITS);
+    end
+
+    always_ff @(posedge tag_clk) begin
+        acc_last <= mul_last;
+        acc_chunk <= mul_chunk;
+        tree_first <= mul_first;
     end
 
     // LANES
     logic signed [31:0] product [LANES];
     logic [39:0]        shadow  [LANES+1];
-    logic               shadow_load;
-    logic               shadow_shift;
 
     assign shadow[LANES] = 40'b0;
 
@@ -97,22 +123,26 @@ module lane_array #(
         logic [2:0]  chord_low;
         logic [15:0] operand_next;
 
-        assign chord_low = pre_base + 3'(lane);
+        // With 8 lanes a chord group is one pass and its base is 0, so lane k always reads chord 8g + k.
+        if (LANES == 8) begin : g_fixed
+            assign chord_low = 3'(lane);
+        end else begin : g_based
+            assign chord_low = pre_base + 3'(lane);
+        end
         assign operand_next = back_mode ? chord[{pre_group, chord_low}] : fwd_operand;
 
         lane_mac u_mac (
-            .clk          (clk),
-            .operand_load (pre_valid),
-            .operand_next (operand_next),
-            .multiply     (coef_valid),
-            .coef         (coef[lane*16 +: 16]),
-            .accumulate   (mul_valid && !back_mode),
-            .first        (mul_first),
-            .shadow_load  (shadow_load),
-            .shadow_shift (shadow_shift),
-            .shadow_in    (shadow[lane+1]),
-            .product      (product[lane]),
-            .shadow_out   (shadow[lane])
+            .operand_clk    (operand_clk),
+            .product_clk    (product_clk),
+            .accumulate_clk (accumulate_clk),
+            .shadow_clk     (shadow_clk),
+            .operand_next   (operand_next),
+            .coef           (coef[lane*16 +: 16]),
+            .first          (mul_first),
+            .shadow_load    (shadow_load),
+            .shadow_in      (shadow[lane+1]),
+            .product        (product[lane]),
+            .shadow_out     (shadow[lane])
         );
     end
 
@@ -127,10 +157,8 @@ module lane_array #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (mul_valid && back_mode) begin
-            tree_sum <= tree_next;
-        end
+    always_ff @(posedge tree_clk) begin
+        tree_sum <= tree_next;
     end
 
     // BACK-PROJECTION SUM
@@ -138,10 +166,8 @@ module lane_array #(
 
     assign tree_wide = {{5{tree_sum[34]}}, tree_sum};
 
-    always_ff @(posedge clk) begin
-        if (tree_valid) begin
-            back_sum <= tree_first ? tree_wide : back_sum + tree_wide;
-        end
+    always_ff @(posedge back_clk) begin
+        back_sum <= tree_first ? tree_wide : back_sum + tree_wide;
     end
 
     // DRAIN
@@ -157,8 +183,6 @@ module lane_array #(
             drain_count <= '0;
             drain_index <= 6'd0;
             part_valid <= 1'b0;
-            part_index <= 6'd0;
-            part_data <= 40'd0;
         end else begin
             part_valid <= shadow_shift;
             if (shadow_load) begin
@@ -168,10 +192,16 @@ module lane_array #(
                 drain_count <= drain_count - DRAIN_BITS'(1);
                 drain_index <= drain_index + 6'd1;
             end
-            if (shadow_shift) begin
-                part_index <= drain_index;
-                part_data <= shadow[0];
-            end
+        end
+    end
+
+    always_ff @(posedge drain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            part_index <= 6'd0;
+            part_data <= 40'd0;
+        end else begin
+            part_index <= drain_index;
+            part_data <= shadow[0];
         end
     end
 

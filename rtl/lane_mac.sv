@@ -1,14 +1,13 @@
 // One projection lane: 16x16 multiply, 40-bit accumulator and its drain copy.
 module lane_mac (
-    input  logic               clk,
-    input  logic               operand_load,
+    input  logic               operand_clk,    // gated clocks from the lane array
+    input  logic               product_clk,
+    input  logic               accumulate_clk,
+    input  logic               shadow_clk,
     input  logic [15:0]        operand_next,
-    input  logic               multiply,
     input  logic [15:0]        coef,           // unsigned geometry coefficient
-    input  logic               accumulate,
     input  logic               first,
     input  logic               shadow_load,
-    input  logic               shadow_shift,
     input  logic [39:0]        shadow_in,
     output logic signed [31:0] product,
     output logic [39:0]        shadow_out
@@ -17,10 +16,8 @@ module lane_mac (
     // OPERAND
     logic signed [15:0] operand;
 
-    always_ff @(posedge clk) begin
-        if (operand_load) begin
-            operand <= operand_next;
-        end
+    always_ff @(posedge operand_clk) begin
+        operand <= operand_next;
     end
 
     // MULTIPLY
@@ -31,10 +28,8 @@ module lane_mac (
     assign coef_signed = {1'b0, coef};
     assign product_next = coef_signed * operand;
 
-    always_ff @(posedge clk) begin
-        if (multiply) begin
-            product <= product_next;
-        end
+    always_ff @(posedge product_clk) begin
+        product <= product_next;
     end
 
     // ACCUMULATE
@@ -43,21 +38,16 @@ module lane_mac (
 
     assign product_wide = {{8{product[31]}}, product};
 
-    always_ff @(posedge clk) begin
-        if (accumulate) begin
-            accumulator <= first ? product_wide : accumulator + product_wide;
-        end
+    always_ff @(posedge accumulate_clk) begin
+        accumulator <= first ? product_wide : accumulator + product_wide;
     end
 
     // DRAIN COPY
+    // The shadow's clock runs on a load or a shift.
     logic [39:0] shadow;
 
-    always_ff @(posedge clk) begin
-        if (shadow_load) begin
-            shadow <= accumulator;
-        end else if (shadow_shift) begin
-            shadow <= shadow_in;
-        end
+    always_ff @(posedge shadow_clk) begin
+        shadow <= shadow_load ? accumulator : shadow_in;
     end
 
     assign shadow_out = shadow;
