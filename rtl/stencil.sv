@@ -1,6 +1,7 @@
 // Weighted-gradient stencil over the partition's eight rows, with the edge-row exchange.
 module stencil (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        start,
     input  logic        has_north,
@@ -54,13 +55,18 @@ module stencil (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (edge_n_in_valid) begin
-            north_in_data <= edge_n_in_data;
-        end
-        if (edge_s_in_valid) begin
-            south_in_data <= edge_s_in_data;
-        end
+    logic north_in_clk;
+    logic south_in_clk;
+
+    clock_gate u_north_in_gate (.clk(clk), .en(edge_n_in_valid), .te(scan_en), .gclk(north_in_clk));
+    clock_gate u_south_in_gate (.clk(clk), .en(edge_s_in_valid), .te(scan_en), .gclk(south_in_clk));
+
+    always_ff @(posedge north_in_clk) begin
+        north_in_data <= edge_n_in_data;
+    end
+
+    always_ff @(posedge south_in_clk) begin
+        south_in_data <= edge_s_in_data;
     end
 
     // Values are counted as they come, because the neighbors' latency through the top is not fixed here.
@@ -96,19 +102,35 @@ module stencil (
     assign arrive = main_arrive || south_arrive || north_arrive;
 
     // Edge rows fill and drain as shift registers, since a tail only starts once all 16 are in.
-    always_ff @(posedge clk) begin
-        if ((north_in_valid && !north_count[4]) || north_arrive) begin
-            for (int entry = 0; entry < 15; entry++) begin
-                north_row[entry] <= north_row[entry+1];
-            end
-            north_row[15] <= north_in_data;
+    logic north_row_clk;
+    logic south_row_clk;
+
+    clock_gate u_north_row_gate (
+        .clk  (clk),
+        .en   ((north_in_valid && !north_count[4]) || north_arrive),
+        .te   (scan_en),
+        .gclk (north_row_clk)
+    );
+
+    clock_gate u_south_row_gate (
+        .clk  (clk),
+        .en   ((south_in_valid && !south_count[4]) || south_arrive),
+        .te   (scan_en),
+        .gclk (south_row_clk)
+    );
+
+    always_ff @(posedge north_row_clk) begin
+        for (int entry = 0; entry < 15; entry++) begin
+            north_row[entry] <= north_row[entry+1];
         end
-        if ((south_in_valid && !south_count[4]) || south_arrive) begin
-            for (int entry = 0; entry < 15; entry++) begin
-                south_row[entry] <= south_row[entry+1];
-            end
-            south_row[15] <= south_in_data;
+        north_row[15] <= north_in_data;
+    end
+
+    always_ff @(posedge south_row_clk) begin
+        for (int entry = 0; entry < 15; entry++) begin
+            south_row[entry] <= south_row[entry+1];
         end
+        south_row[15] <= south_in_data;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -147,44 +169,69 @@ module stencil (
     assign column = pixel[3:0];
     assign row = pixel[6:4];
 
-    always_ff @(posedge clk) begin
-        if (main_arrive) begin
-            value_prev <= feed_value;
-            weight_prev <= feed_weight;
-        end
-        if (main_arrive || south_arrive) begin
-            for (int entry = 0; entry < 15; entry++) begin
-                line[entry] <= line[entry+1];
-            end
-            line[15] <= {feed_weight, feed_value};
-        end
+    logic main_clk;
+    logic line_clk;
+    logic own_row0_clk;
+
+    clock_gate u_main_gate (.clk(clk), .en(main_arrive), .te(scan_en), .gclk(main_clk));
+    clock_gate u_line_gate (.clk(clk), .en(main_arrive || south_arrive), .te(scan_en), .gclk(line_clk));
+
+    clock_gate u_own_row0_gate (
+        .clk  (clk),
+        .en   ((main_arrive && row == 3'd0) || north_arrive),
+        .te   (scan_en),
+        .gclk (own_row0_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+        value_prev <= feed_value;
+        weight_prev <= feed_weight;
     end
 
-    always_ff @(posedge clk) begin
-        if ((main_arrive && row == 3'd0) || north_arrive) begin
-            for (int entry = 0; entry < 15; entry++) begin
-                own_row0[entry] <= own_row0[entry+1];
-            end
-            own_row0[15] <= feed_value;
+    always_ff @(posedge line_clk) begin
+        for (int entry = 0; entry < 15; entry++) begin
+            line[entry] <= line[entry+1];
         end
+        line[15] <= {feed_weight, feed_value};
+    end
+
+    always_ff @(posedge own_row0_clk) begin
+        for (int entry = 0; entry < 15; entry++) begin
+            own_row0[entry] <= own_row0[entry+1];
+        end
+        own_row0[15] <= feed_value;
     end
 
     // EDGE OUTPUTS
+    logic edge_n_clk;
+    logic edge_s_clk;
+
+    clock_gate u_edge_n_gate (.clk(clk), .en(main_arrive && row == 3'd0), .te(scan_en), .gclk(edge_n_clk));
+    clock_gate u_edge_s_gate (.clk(clk), .en(main_arrive && row == 3'd7), .te(scan_en), .gclk(edge_s_clk));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             edge_n_out_valid <= 1'b0;
-            edge_n_out_data <= 16'd0;
             edge_s_out_valid <= 1'b0;
-            edge_s_out_data <= 32'd0;
         end else begin
             edge_n_out_valid <= main_arrive && row == 3'd0;
             edge_s_out_valid <= main_arrive && row == 3'd7;
-            if (main_arrive && row == 3'd0) begin
-                edge_n_out_data <= feed_value;
-            end
-            if (main_arrive && row == 3'd7) begin
-                edge_s_out_data <= {feed_weight, feed_value};
-            end
+        end
+    end
+
+    always_ff @(posedge edge_n_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_n_out_data <= 16'd0;
+        end else begin
+            edge_n_out_data <= feed_value;
+        end
+    end
+
+    always_ff @(posedge edge_s_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_s_out_data <= 32'd0;
+        end else begin
+            edge_s_out_data <= {feed_weight, feed_value};
         end
     end
 
@@ -238,17 +285,19 @@ module stencil (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (arrive) begin
-            diff_fifo <= main_arrive || south_arrive;
-            diff_store <= main_arrive && row == 3'd1;
-            diff_write <= (main_arrive && row[2:1] != 2'd0) || south_arrive || north_arrive;
-            diff_north <= north_arrive;
-            east_diff <= east_diff_next;
-            north_diff <= north_diff_next;
-            east_weight <= east_enable ? weight_prev : 16'd0;
-            north_weight_q <= north_enable ? north_weight : 16'd0;
-        end
+    logic diff_clk;
+
+    clock_gate u_diff_gate (.clk(clk), .en(arrive), .te(scan_en), .gclk(diff_clk));
+
+    always_ff @(posedge diff_clk) begin
+        diff_fifo <= main_arrive || south_arrive;
+        diff_store <= main_arrive && row == 3'd1;
+        diff_write <= (main_arrive && row[2:1] != 2'd0) || south_arrive || north_arrive;
+        diff_north <= north_arrive;
+        east_diff <= east_diff_next;
+        north_diff <= north_diff_next;
+        east_weight <= east_enable ? weight_prev : 16'd0;
+        north_weight_q <= north_enable ? north_weight : 16'd0;
     end
 
     // PRODUCTS
@@ -278,15 +327,17 @@ module stencil (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (diff_valid) begin
-            term_fifo <= diff_fifo;
-            term_store <= diff_store;
-            term_write <= diff_write;
-            term_north <= diff_north;
-            east_term <= east_term_next;
-            north_term <= north_term_next;
-        end
+    logic term_clk;
+
+    clock_gate u_term_gate (.clk(clk), .en(diff_valid), .te(scan_en), .gclk(term_clk));
+
+    always_ff @(posedge term_clk) begin
+        term_fifo <= diff_fifo;
+        term_store <= diff_store;
+        term_write <= diff_write;
+        term_north <= diff_north;
+        east_term <= east_term_next;
+        north_term <= north_term_next;
     end
 
     // PARTIAL SUMS
@@ -304,23 +355,25 @@ module stencil (
     assign base = term_north ? row0_partial[0] : fifo[0];
     assign sum_next = base + north_wide;
 
-    always_ff @(posedge clk) begin
-        if (term_valid && term_fifo) begin
-            for (int entry = 0; entry < 14; entry++) begin
-                fifo[entry] <= fifo[entry+1];
-            end
-            fifo[14] <= fifo[15] + east_wide;
-            fifo[15] <= -east_wide - north_wide;
+    logic fifo_clk;
+    logic row0_clk;
+
+    clock_gate u_fifo_gate (.clk(clk), .en(term_valid && term_fifo), .te(scan_en), .gclk(fifo_clk));
+    clock_gate u_row0_gate (.clk(clk), .en(term_valid && (term_store || term_north)), .te(scan_en), .gclk(row0_clk));
+
+    always_ff @(posedge fifo_clk) begin
+        for (int entry = 0; entry < 14; entry++) begin
+            fifo[entry] <= fifo[entry+1];
         end
+        fifo[14] <= fifo[15] + east_wide;
+        fifo[15] <= -east_wide - north_wide;
     end
 
-    always_ff @(posedge clk) begin
-        if (term_valid && (term_store || term_north)) begin
-            for (int entry = 0; entry < 15; entry++) begin
-                row0_partial[entry] <= row0_partial[entry+1];
-            end
-            row0_partial[15] <= sum_next;
+    always_ff @(posedge row0_clk) begin
+        for (int entry = 0; entry < 15; entry++) begin
+            row0_partial[entry] <= row0_partial[entry+1];
         end
+        row0_partial[15] <= sum_next;
     end
 
     logic               sum_valid;
@@ -334,10 +387,12 @@ module stencil (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (term_valid && term_write) begin
-            sum <= sum_next;
-        end
+    logic sum_clk;
+
+    clock_gate u_sum_gate (.clk(clk), .en(term_valid && term_write), .te(scan_en), .gclk(sum_clk));
+
+    always_ff @(posedge sum_clk) begin
+        sum <= sum_next;
     end
 
     // SHIFT AND SATURATE
@@ -370,11 +425,13 @@ module stencil (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sum_valid) begin
-            hs_value <= hs_next;
-            hs_pixel <= next_pixel;
-        end
+    logic hs_clk;
+
+    clock_gate u_hs_gate (.clk(clk), .en(sum_valid), .te(scan_en), .gclk(hs_clk));
+
+    always_ff @(posedge hs_clk) begin
+        hs_value <= hs_next;
+        hs_pixel <= next_pixel;
     end
 
     assign busy = state != IDLE || diff_valid || term_valid || sum_valid || hs_valid;
