@@ -1,6 +1,7 @@
 // Applies a CG step M * 2^E to a vector word and saturates the result to 32 bits.
 module step_scale (
     input  logic               clk,
+    input  logic               scan_en,
     input  logic               rst_n,
     input  logic               in_valid,
     input  logic [23:0]        mantissa,
@@ -34,12 +35,14 @@ module step_scale (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (in_valid) begin
-            product_high <= high_next;
-            product_low <= low_next;
-            product_shift <= shift;
-        end
+    logic product_clk;
+
+    clock_gate u_product_gate (.clk(clk), .en(in_valid), .te(scan_en), .gclk(product_clk));
+
+    always_ff @(posedge product_clk) begin
+        product_high <= high_next;
+        product_low <= low_next;
+        product_shift <= shift;
     end
 
     // FULL PRODUCT
@@ -59,11 +62,13 @@ module step_scale (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (product_valid) begin
-            full_product <= full_next;
-            full_shift <= product_shift;
-        end
+    logic full_clk;
+
+    clock_gate u_full_gate (.clk(clk), .en(product_valid), .te(scan_en), .gclk(full_clk));
+
+    always_ff @(posedge full_clk) begin
+        full_product <= full_next;
+        full_shift <= product_shift;
     end
 
     // SHIFT AND SATURATE
@@ -93,10 +98,12 @@ module step_scale (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (full_valid) begin
-            result <= result_next;
-        end
+    logic result_clk;
+
+    clock_gate u_result_gate (.clk(clk), .en(full_valid), .te(scan_en), .gclk(result_clk));
+
+    always_ff @(posedge result_clk) begin
+        result <= result_next;
     end
 
 endmodule

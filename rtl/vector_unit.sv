@@ -100,21 +100,29 @@ module vector_unit (
 
     assign step_shift = 8'd18 - step_data[31:24];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic alpha_clk;
+    logic beta_clk;
+
+    clock_gate u_alpha_gate (.clk(clk), .en(alpha_load), .te(scan_en), .gclk(alpha_clk));
+    clock_gate u_beta_gate (.clk(clk), .en(beta_load), .te(scan_en), .gclk(beta_clk));
+
+    always_ff @(posedge alpha_clk or negedge rst_n) begin
         if (!rst_n) begin
             alpha_mantissa <= 24'd0;
             alpha_shift <= 8'd0;
+        end else begin
+            alpha_mantissa <= step_data[23:0];
+            alpha_shift <= step_shift;
+        end
+    end
+
+    always_ff @(posedge beta_clk or negedge rst_n) begin
+        if (!rst_n) begin
             beta_mantissa <= 24'd0;
             beta_shift <= 8'd0;
         end else begin
-            if (alpha_load) begin
-                alpha_mantissa <= step_data[23:0];
-                alpha_shift <= step_shift;
-            end
-            if (beta_load) begin
-                beta_mantissa <= step_data[23:0];
-                beta_shift <= step_shift;
-            end
+            beta_mantissa <= step_data[23:0];
+            beta_shift <= step_shift;
         end
     end
 
@@ -153,23 +161,26 @@ module vector_unit (
     assign scale_a_valid = pipe_valid[2] && (mode_fwd || mode_update);
 
     // The step is chosen a cycle ahead, so the multipliers start from flops.
-    always_ff @(posedge clk) begin
-        if (pipe_valid[1]) begin
-            if (mode_update) begin
-                scale_a_mantissa <= alpha_mantissa;
-                scale_a_shift <= alpha_shift;
-            end else if (mode_fwd_d && pipe_stencil[1]) begin
-                scale_a_mantissa <= beta_mantissa;
-                scale_a_shift <= beta_shift;
-            end else begin
-                scale_a_mantissa <= UNITY_MANTISSA;
-                scale_a_shift <= UNITY_SHIFT;
-            end
+    logic step_clk;
+
+    clock_gate u_step_gate (.clk(clk), .en(pipe_valid[1]), .te(scan_en), .gclk(step_clk));
+
+    always_ff @(posedge step_clk) begin
+        if (mode_update) begin
+            scale_a_mantissa <= alpha_mantissa;
+            scale_a_shift <= alpha_shift;
+        end else if (mode_fwd_d && pipe_stencil[1]) begin
+            scale_a_mantissa <= beta_mantissa;
+            scale_a_shift <= beta_shift;
+        end else begin
+            scale_a_mantissa <= UNITY_MANTISSA;
+            scale_a_shift <= UNITY_SHIFT;
         end
     end
 
     step_scale u_scale_a (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .in_valid  (scale_a_valid),
         .mantissa  (scale_a_mantissa),
@@ -181,6 +192,7 @@ module vector_unit (
 
     step_scale u_scale_b (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .in_valid  (pipe_valid[2] && mode_update),
         .mantissa  (alpha_mantissa),
@@ -198,17 +210,19 @@ module vector_unit (
 
     assign addend_load = pipe_valid[4] && (mode_fwd || mode_update);
 
-    always_ff @(posedge clk) begin
-        if (addend_load) begin
-            if (mode_fwd_d && pipe_stencil[4]) begin
-                addend_a <= vec1_rdata;
-            end else if (mode_update) begin
-                addend_a <= vec0_rdata;
-            end else begin
-                addend_a <= 32'sd0;
-            end
-            addend_b <= vec1_rdata;
+    logic addend_clk;
+
+    clock_gate u_addend_gate (.clk(clk), .en(addend_load), .te(scan_en), .gclk(addend_clk));
+
+    always_ff @(posedge addend_clk) begin
+        if (mode_fwd_d && pipe_stencil[4]) begin
+            addend_a <= vec1_rdata;
+        end else if (mode_update) begin
+            addend_a <= vec0_rdata;
+        end else begin
+            addend_a <= 32'sd0;
         end
+        addend_b <= vec1_rdata;
     end
 
     logic signed [32:0] sum_a;
@@ -219,13 +233,18 @@ module vector_unit (
     assign sum_a = 33'(addend_a) + 33'(scaled_a);
     assign sum_b = 33'(addend_b) - 33'(scaled_b);
 
-    always_ff @(posedge clk) begin
-        if (scaled_a_valid) begin
-            result_a <= saturate_33(sum_a);
-        end
-        if (scaled_b_valid) begin
-            result_b <= saturate_33(sum_b);
-        end
+    logic result_a_clk;
+    logic result_b_clk;
+
+    clock_gate u_result_a_gate (.clk(clk), .en(scaled_a_valid), .te(scan_en), .gclk(result_a_clk));
+    clock_gate u_result_b_gate (.clk(clk), .en(scaled_b_valid), .te(scan_en), .gclk(result_b_clk));
+
+    always_ff @(posedge result_a_clk) begin
+        result_a <= saturate_33(sum_a);
+    end
+
+    always_ff @(posedge result_b_clk) begin
+        result_b <= saturate_33(sum_b);
     end
 
     assign fwd_operand = result_a[31:16];
@@ -241,21 +260,23 @@ module vector_unit (
 
     assign back_load = pipe_valid[2] && mode_back;
 
-    always_ff @(posedge clk) begin
-        if (back_load) begin
-            back_scaled <= signed'(back_sum) >>> back_shift;
-            hs_read <= vec1_rdata;
-            d_read <= vec0_rdata[31:16];
-        end
+    logic back_load_clk;
+    logic back_result_clk;
+
+    clock_gate u_back_load_gate (.clk(clk), .en(back_load), .te(scan_en), .gclk(back_load_clk));
+    clock_gate u_back_result_gate (.clk(clk), .en(pipe_valid[3] && mode_back), .te(scan_en), .gclk(back_result_clk));
+
+    always_ff @(posedge back_load_clk) begin
+        back_scaled <= signed'(back_sum) >>> back_shift;
+        hs_read <= vec1_rdata;
+        d_read <= vec0_rdata[31:16];
     end
 
     assign back_total = mode_back_q ? 41'(back_scaled) + 41'(hs_read) : 41'(back_scaled) - 41'(hs_read);
 
-    always_ff @(posedge clk) begin
-        if (pipe_valid[3] && mode_back) begin
-            back_result <= saturate_41(back_total);
-            d_pair <= d_read;
-        end
+    always_ff @(posedge back_result_clk) begin
+        back_result <= saturate_41(back_total);
+        d_pair <= d_read;
     end
 
     // STENCIL
@@ -266,6 +287,7 @@ module vector_unit (
 
     stencil u_stencil (
         .clk              (clk),
+        .scan_en          (scan_en),
         .rst_n            (rst_n),
         .start            (cmd_start && mode_fwd),
         .has_north        (has_north),
@@ -360,33 +382,65 @@ module vector_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Address and data have gates of their own, since a read loads only the address.
+    logic vec0_addr_clk;
+    logic vec0_din_clk;
+    logic vec1_addr_clk;
+    logic vec1_din_clk;
+    logic wgt_addr_clk;
+    logic wgt_din_clk;
+
+    clock_gate u_vec0_addr_gate (.clk(clk), .en(vec0_write || vec0_init || vec0_rd), .te(scan_en), .gclk(vec0_addr_clk));
+    clock_gate u_vec0_din_gate (.clk(clk), .en(vec0_write || vec0_init), .te(scan_en), .gclk(vec0_din_clk));
+    clock_gate u_vec1_addr_gate (.clk(clk), .en(hs_valid || vec1_write || vec1_rd), .te(scan_en), .gclk(vec1_addr_clk));
+    clock_gate u_vec1_din_gate (.clk(clk), .en(hs_valid || vec1_write), .te(scan_en), .gclk(vec1_din_clk));
+    clock_gate u_wgt_addr_gate (.clk(clk), .en(weight_valid || wgt_rd), .te(scan_en), .gclk(wgt_addr_clk));
+    clock_gate u_wgt_din_gate (.clk(clk), .en(weight_valid), .te(scan_en), .gclk(wgt_din_clk));
+
+    always_ff @(posedge vec0_addr_clk) begin
         if (vec0_write) begin
             vec0_sram_addr <= {!mode_update, vec0_count};
-            vec0_din <= mode_back ? back_result : result_a;
-        end else if (vec0_init) begin
-            vec0_sram_addr <= vec0_addr;
-            vec0_din <= x_init;
-        end else if (vec0_rd) begin
+        end else begin
             vec0_sram_addr <= vec0_addr;
         end
+    end
 
+    always_ff @(posedge vec0_din_clk) begin
+        if (vec0_write) begin
+            vec0_din <= mode_back ? back_result : result_a;
+        end else begin
+            vec0_din <= x_init;
+        end
+    end
+
+    always_ff @(posedge vec1_addr_clk) begin
         if (hs_valid) begin
             vec1_sram_addr <= {1'b1, hs_pixel};
-            vec1_din <= hs_value;
         end else if (vec1_write) begin
             vec1_sram_addr <= {mode_back_q, vec1_count};
-            vec1_din <= mode_back ? back_result : result_b;
-        end else if (vec1_rd) begin
+        end else begin
             vec1_sram_addr <= vec1_addr;
         end
+    end
 
+    always_ff @(posedge vec1_din_clk) begin
+        if (hs_valid) begin
+            vec1_din <= hs_value;
+        end else begin
+            vec1_din <= mode_back ? back_result : result_b;
+        end
+    end
+
+    always_ff @(posedge wgt_addr_clk) begin
         if (weight_valid) begin
             wgt_sram_addr <= {!weight_bank, wgt_count};
-            wgt_din_low <= weight_value;
-        end else if (wgt_rd) begin
+        end else begin
             wgt_sram_addr <= wgt_addr;
         end
+    end
+
+    always_ff @(posedge wgt_din_clk) begin
+        wgt_din_low <= weight_value;
     end
 
     // DOT PRODUCT
@@ -427,22 +481,24 @@ module vector_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (dot_in_valid) begin
-            dot_product_first <= dot_in_first;
-            dot_product_last <= dot_in_last;
-            dot_product <= dot_in_a * dot_in_b;
-        end
+    logic dot_in_clk;
+    logic dot_sum_clk;
+
+    clock_gate u_dot_in_gate (.clk(clk), .en(dot_in_valid), .te(scan_en), .gclk(dot_in_clk));
+    clock_gate u_dot_sum_gate (.clk(clk), .en(dot_product_valid), .te(scan_en), .gclk(dot_sum_clk));
+
+    always_ff @(posedge dot_in_clk) begin
+        dot_product_first <= dot_in_first;
+        dot_product_last <= dot_in_last;
+        dot_product <= dot_in_a * dot_in_b;
     end
 
     logic signed [39:0] dot_product_wide;
 
     assign dot_product_wide = {{8{dot_product[31]}}, dot_product};
 
-    always_ff @(posedge clk) begin
-        if (dot_product_valid) begin
-            dot_data <= dot_product_first ? dot_product_wide : dot_data + dot_product_wide;
-        end
+    always_ff @(posedge dot_sum_clk) begin
+        dot_data <= dot_product_first ? dot_product_wide : dot_data + dot_product_wide;
     end
 
     assign busy = |pipe_valid || scaled_a_valid || scaled_b_valid || stencil_busy || dot_product_valid
