@@ -28,16 +28,21 @@ ADDED = [
     ("hold", re.compile(r"^hold\d")),
     ("spares", re.compile(r"^spare_")),
     ("antenna diodes", re.compile(r"^(port_diode|ANTENNA|antenna)")),
+    ("ties", None),
 ]
+TIES = ("sg13g2_tiehi", "sg13g2_tielo")
 FILL = re.compile(r"^(FILLER|TAP|fill)")
 
 
-def unit_of(name):
+def unit_of(name, kind):
+    # the layout names a tie after its load, so ties go by their cell
+    if kind in TIES and not name.startswith("spare_"):
+        return "ties"
     for label, prefixes in UNITS:
         if name.startswith(tuple(prefixes)):
             return label
     for label, pattern in ADDED:
-        if pattern.match(name):
+        if pattern is not None and pattern.match(name):
             return label
     return "partition top"
 
@@ -133,7 +138,7 @@ def main():
             macro_count += 1
             macro_area += cell.area
             continue
-        row = rows[unit_of(name)]
+        row = rows[unit_of(name, instance.kind)]
         row["cells"] += 1
         row["area"] += cell.area
         if cell.clock_gate:
