@@ -6,9 +6,12 @@ import sys
 import netlist
 
 
-def level_counts(graph):
+# A bank gate is any gate below the level's root gate: at a level with a root gate a flop needs
+# two gates on its clock path, at a level without one a single gate.
+def level_counts(graph, has_root_gate):
     flops = 0
     gated = 0
+    banked = 0
     for instance in graph.module.instances:
         if instance.kind == "assign" or instance.kind not in graph.cells:
             continue
@@ -17,7 +20,9 @@ def level_counts(graph):
             root, gates, inversions = netlist.clock_root(graph, instance.pins["CLK"])
             if gates:
                 gated += 1
-    return flops, gated
+            if len(gates) >= (2 if has_root_gate else 1):
+                banked += 1
+    return flops, gated, banked
 
 
 # Every load reached from the clock port through buffers must be a gate's clock pin; cells with
@@ -63,13 +68,13 @@ def main():
     problems = []
     total_flops = 0
     total_gated = 0
-    print("%-16s %7s %8s %8s %7s" % ("level", "copies", "flops", "gated", "share"))
+    print("%-16s %7s %8s %8s %7s %8s" % ("level", "copies", "flops", "gated", "share", "banked"))
     for name, path, copies, root_port in args.level:
         module = netlist.read_verilog(path)[name]
         graph = netlist.Graph(module, cells, {m: c for m, c in cells.items()})
-        flops, gated = level_counts(graph)
+        flops, gated, banked = level_counts(graph, root_port != "-")
         share = 100.0 * gated / flops if flops else 0.0
-        print("%-16s %7s %8d %8d %6.1f%%" % (name, copies, flops, gated, share))
+        print("%-16s %7s %8d %8d %6.1f%% %8d" % (name, copies, flops, gated, share, banked))
         total_flops += int(copies) * flops
         total_gated += int(copies) * gated
         if root_port != "-":
