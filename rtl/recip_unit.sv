@@ -28,11 +28,13 @@ module recip_unit (
 
     // The valid bits stay a packed vector. As an unpacked array with a reset, the sign-off rtl
     // check reads them in reverse stage order and pairs each stage with the wrong register.
-    logic [STAGES:0] valid;
-    logic        saturate  [STAGES+1];
-    logic [14:0] divisor   [STAGES+1];
-    logic [14:0] remainder [STAGES+1];
-    logic [15:0] quotient  [STAGES+1];   // dividend bits shift out as quotient bits shift in
+    // The stage registers are packed too: each stage has its own gated clock, and an unpacked
+    // array written on several clocks is read as a memory that sign-off's prover cannot map.
+    logic [STAGES:0]       valid;
+    logic [STAGES:0]       saturate;
+    logic [STAGES:0][14:0] divisor;
+    logic [STAGES:0][14:0] remainder;
+    logic [STAGES:0][15:0] quotient;   // dividend bits shift out as quotient bits shift in
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -42,13 +44,21 @@ module recip_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (in_valid) begin
-            saturate[0] <= saturate_next;
-            divisor[0] <= divisor_next;
-            remainder[0] <= w_num[30:16];
-            quotient[0] <= w_num[15:0];
-        end
+    // INPUT STAGE GATE
+    logic input_clk;
+
+    clock_gate u_cg_input (
+        .clk  (clk),
+        .en   (in_valid),
+        .te   (scan_en),
+        .gclk (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+        saturate[0] <= saturate_next;
+        divisor[0] <= divisor_next;
+        remainder[0] <= w_num[30:16];
+        quotient[0] <= w_num[15:0];
     end
 
     // TWO QUOTIENT BITS A STAGE
@@ -78,13 +88,21 @@ module recip_unit (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (valid[stage-1]) begin
-                saturate[stage] <= saturate[stage-1];
-                divisor[stage] <= divisor[stage-1];
-                remainder[stage] <= remainder_b;
-                quotient[stage] <= {quotient[stage-1][13:0], bit_a, bit_b};
-            end
+        // STAGE GATE
+        logic stage_clk;
+
+        clock_gate u_cg_stage (
+            .clk  (clk),
+            .en   (valid[stage-1]),
+            .te   (scan_en),
+            .gclk (stage_clk)
+        );
+
+        always_ff @(posedge stage_clk) begin
+            saturate[stage] <= saturate[stage-1];
+            divisor[stage] <= divisor[stage-1];
+            remainder[stage] <= remainder_b;
+            quotient[stage] <= {quotient[stage-1][13:0], bit_a, bit_b};
         end
     end
 
