@@ -126,12 +126,46 @@ module part_ctrl #(
     logic [12:0] host_addr_q;
     logic [31:0] host_wdata_q;
 
+    logic        config_clk;
+    logic        bc_clk;
+    logic        host_clk;
+
+    clock_gate u_cg_config (
+        .clk  (clk),
+        .en   (seq_cmd_valid),
+        .te   (scan_en),
+        .gclk (config_clk)
+    );
+
+    clock_gate u_cg_bc (
+        .clk  (clk),
+        .en   (bc_valid),
+        .te   (scan_en),
+        .gclk (bc_clk)
+    );
+
+    clock_gate u_cg_host (
+        .clk  (clk),
+        .en   (host_valid),
+        .te   (scan_en),
+        .gclk (host_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_valid_q <= 1'b0;
-            cmd_q <= 3'd0;
             bc_valid_q <= 1'b0;
             host_valid_q <= 1'b0;
+        end else begin
+            cmd_valid_q <= seq_cmd_valid;
+            bc_valid_q <= bc_valid;
+            host_valid_q <= host_valid;
+        end
+    end
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_q <= 3'd0;
             back_shift <= 6'd0;
             stencil_shift <= 6'd0;
             x_min <= 15'd0;
@@ -140,33 +174,27 @@ module part_ctrl #(
             has_north <= 1'b0;
             has_south <= 1'b0;
         end else begin
-            cmd_valid_q <= seq_cmd_valid;
-            bc_valid_q <= bc_valid;
-            host_valid_q <= host_valid;
-            if (seq_cmd_valid) begin
-                cmd_q <= seq_cmd;
-                back_shift <= seq_back_shift;
-                stencil_shift <= seq_stencil_shift;
-                x_min <= seq_x_min;
-                w_num <= seq_w_num;
-                x_init <= seq_x_init;
-                has_north <= seq_has_north;
-                has_south <= seq_has_south;
-            end
+            cmd_q <= seq_cmd;
+            back_shift <= seq_back_shift;
+            stencil_shift <= seq_stencil_shift;
+            x_min <= seq_x_min;
+            w_num <= seq_w_num;
+            x_init <= seq_x_init;
+            has_north <= seq_has_north;
+            has_south <= seq_has_south;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (bc_valid) begin
-            bc_kind_q <= bc_kind;
-            bc_index_q <= bc_index;
-            bc_data_q <= bc_data;
-        end
-        if (host_valid) begin
-            host_write_q <= host_write;
-            host_addr_q <= host_addr;
-            host_wdata_q <= host_wdata;
-        end
+    always_ff @(posedge bc_clk) begin
+        bc_kind_q <= bc_kind;
+        bc_index_q <= bc_index;
+        bc_data_q <= bc_data;
+    end
+
+    always_ff @(posedge host_clk) begin
+        host_write_q <= host_write;
+        host_addr_q <= host_addr;
+        host_wdata_q <= host_wdata;
     end
 
     // BROADCAST
@@ -201,22 +229,72 @@ module part_ctrl #(
 
     assign slot_end = sub == slot_length - 2'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // COMMAND AND PIXEL GATES
+    // A command is taken in IDLE. The pixel steps at the end of a slot, except where it waits for
+    // the last chunk of a back-projection pixel or stays at 127 at the end of a pass.
+    logic cmd_take;
+    logic pixel_load;
+    logic cmd_clk;
+    logic pixel_clk;
+
+    assign cmd_take = state == IDLE && cmd_valid_q;
+    assign pixel_load = cmd_take
+                        || (state == ISSUE && slot_end
+                            && (mode_fwd || (pixel != 7'd127 && (!mode_back || chunk == CHUNK_BITS'(CHUNKS - 1)))));
+
+    clock_gate u_cg_cmd (
+        .clk  (clk),
+        .en   (cmd_take),
+        .te   (scan_en),
+        .gclk (cmd_clk)
+    );
+
+    clock_gate u_cg_pixel (
+        .clk  (clk),
+        .en   (pixel_load),
+        .te   (scan_en),
+        .gclk (pixel_clk)
+    );
+
+    always_ff @(posedge cmd_clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
             cmd <= 3'd0;
-            pixel <= 7'd0;
-            chunk <= '0;
-            sub <= 2'd0;
-            phase_a <= 1'b0;
-            gap_count <= 3'd0;
-            cmd_start <= 1'b0;
             mode_fwd <= 1'b0;
             mode_fwd_d <= 1'b0;
             mode_back <= 1'b0;
             mode_back_q <= 1'b0;
             mode_update <= 1'b0;
             mode_weights <= 1'b0;
+        end else begin
+            cmd <= cmd_q;
+            mode_fwd <= cmd_q == FWD_X || cmd_q == FWD_D;
+            mode_fwd_d <= cmd_q == FWD_D;
+            mode_back <= cmd_q == BACK_R || cmd_q == BACK_Q;
+            mode_back_q <= cmd_q == BACK_Q;
+            mode_update <= cmd_q == UPDATE;
+            mode_weights <= cmd_q == WEIGHTS;
+        end
+    end
+
+    // a new command and the end of a forward pass start from pixel 0
+    always_ff @(posedge pixel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pixel <= 7'd0;
+        end else if (state == IDLE || pixel == 7'd127) begin
+            pixel <= 7'd0;
+        end else begin
+            pixel <= pixel + 7'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            chunk <= '0;
+            sub <= 2'd0;
+            phase_a <= 1'b0;
+            gap_count <= 3'd0;
+            cmd_start <= 1'b0;
             weight_bank <= 1'b0;
             seq_done <= 1'b0;
         end else begin
@@ -225,18 +303,10 @@ module part_ctrl #(
             case (state)
                 IDLE: begin
                     if (cmd_valid_q) begin
-                        cmd <= cmd_q;
-                        pixel <= 7'd0;
                         chunk <= '0;
                         sub <= 2'd0;
                         phase_a <= 1'b1;
                         cmd_start <= 1'b1;
-                        mode_fwd <= cmd_q == FWD_X || cmd_q == FWD_D;
-                        mode_fwd_d <= cmd_q == FWD_D;
-                        mode_back <= cmd_q == BACK_R || cmd_q == BACK_Q;
-                        mode_back_q <= cmd_q == BACK_Q;
-                        mode_update <= cmd_q == UPDATE;
-                        mode_weights <= cmd_q == WEIGHTS;
                         state <= (cmd_q == 3'd7) ? DRAIN : ISSUE;
                     end
                 end
@@ -248,7 +318,6 @@ module part_ctrl #(
                         sub <= 2'd0;
                         if (mode_fwd) begin
                             if (pixel == 7'd127) begin
-                                pixel <= 7'd0;
                                 if (phase_a) begin
                                     phase_a <= 1'b0;
                                     chunk <= CHUNK_BITS'(1);
@@ -259,16 +328,12 @@ module part_ctrl #(
                                 end else begin
                                     chunk <= chunk + CHUNK_BITS'(1);
                                 end
-                            end else begin
-                                pixel <= pixel + 7'd1;
                             end
                         end else if (mode_back) begin
                             if (chunk == CHUNK_BITS'(CHUNKS - 1)) begin
                                 chunk <= '0;
                                 if (pixel == 7'd127) begin
                                     state <= DRAIN;
-                                end else begin
-                                    pixel <= pixel + 7'd1;
                                 end
                             end else begin
                                 chunk <= chunk + CHUNK_BITS'(1);
@@ -276,8 +341,6 @@ module part_ctrl #(
                         end else begin
                             if (pixel == 7'd127) begin
                                 state <= DRAIN;
-                            end else begin
-                                pixel <= pixel + 7'd1;
                             end
                         end
                     end
@@ -474,29 +537,73 @@ module part_ctrl #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (ev_valid_next) begin
-            ev_first <= ev_first_next;
-            ev_last <= ev_last_next;
-            ev_stencil <= ev_stencil_next;
-        end
-        if (vec0_rd_next || vec0_init_next) begin
-            vec0_addr <= vec0_addr_next;
-        end
-        if (vec1_rd_next) begin
-            vec1_addr <= vec1_addr_next;
-        end
-        if (wgt_rd_next) begin
-            wgt_addr <= wgt_addr_next;
-        end
-        if (|geo_men_next) begin
-            geo_addr <= geo_addr_next;
-            geo_half <= host_addr_q[0];
-            geo_wdata <= host_wdata_q;
-            geo_first <= geo_slot_first;
-            geo_last <= geo_slot_last;
-            geo_group <= geo_slot_group;
-        end
+    // REQUEST GATES
+    logic ev_clk;
+    logic vec0_clk;
+    logic vec1_clk;
+    logic wgt_clk;
+    logic geo_clk;
+
+    clock_gate u_cg_ev (
+        .clk  (clk),
+        .en   (ev_valid_next),
+        .te   (scan_en),
+        .gclk (ev_clk)
+    );
+
+    clock_gate u_cg_vec0 (
+        .clk  (clk),
+        .en   (vec0_rd_next || vec0_init_next),
+        .te   (scan_en),
+        .gclk (vec0_clk)
+    );
+
+    clock_gate u_cg_vec1 (
+        .clk  (clk),
+        .en   (vec1_rd_next),
+        .te   (scan_en),
+        .gclk (vec1_clk)
+    );
+
+    clock_gate u_cg_wgt (
+        .clk  (clk),
+        .en   (wgt_rd_next),
+        .te   (scan_en),
+        .gclk (wgt_clk)
+    );
+
+    clock_gate u_cg_geo (
+        .clk  (clk),
+        .en   (|geo_men_next),
+        .te   (scan_en),
+        .gclk (geo_clk)
+    );
+
+    always_ff @(posedge ev_clk) begin
+        ev_first <= ev_first_next;
+        ev_last <= ev_last_next;
+        ev_stencil <= ev_stencil_next;
+    end
+
+    always_ff @(posedge vec0_clk) begin
+        vec0_addr <= vec0_addr_next;
+    end
+
+    always_ff @(posedge vec1_clk) begin
+        vec1_addr <= vec1_addr_next;
+    end
+
+    always_ff @(posedge wgt_clk) begin
+        wgt_addr <= wgt_addr_next;
+    end
+
+    always_ff @(posedge geo_clk) begin
+        geo_addr <= geo_addr_next;
+        geo_half <= host_addr_q[0];
+        geo_wdata <= host_wdata_q;
+        geo_first <= geo_slot_first;
+        geo_last <= geo_slot_last;
+        geo_group <= geo_slot_group;
     end
 
     // LANE BASE
@@ -521,10 +628,8 @@ module part_ctrl #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (|geo_men_next) begin
-                geo_pass <= geo_slot_pass;
-            end
+        always_ff @(posedge geo_clk) begin
+            geo_pass <= geo_slot_pass;
         end
     end else begin : g_single_pass
         assign geo_slot_base = 3'd0;
@@ -537,21 +642,34 @@ module part_ctrl #(
     logic [2:0] host_read_geo;
     logic [3:0] host_read_vec;
 
+    logic rdata_clk;
+
+    clock_gate u_cg_rdata (
+        .clk  (clk),
+        .en   (host_read_geo[2] || host_read_vec[3]),
+        .te   (scan_en),
+        .gclk (rdata_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             host_read_geo <= 3'b0;
             host_read_vec <= 4'b0;
             host_rvalid <= 1'b0;
-            host_rdata <= 32'd0;
         end else begin
             host_read_geo <= {host_read_geo[1:0], geo_host};
             host_read_vec <= {host_read_vec[2:0], host_vec_read};
             host_rvalid <= host_read_geo[2] || host_read_vec[3];
-            if (host_read_geo[2]) begin
-                host_rdata <= geo_host_rdata;
-            end else if (host_read_vec[3]) begin
-                host_rdata <= vec0_rdata;
-            end
+        end
+    end
+
+    always_ff @(posedge rdata_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_rdata <= 32'd0;
+        end else if (host_read_geo[2]) begin
+            host_rdata <= geo_host_rdata;
+        end else begin
+            host_rdata <= vec0_rdata;
         end
     end
 
