@@ -67,14 +67,30 @@ module geo_stream #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (|req_men) begin
-            sram_addr <= req_addr;
-        end
-        if (req_write) begin
-            wdata_q <= req_wdata;
-            half_q <= req_half;
-        end
+    logic addr_clk;
+    logic wdata_clk;
+
+    clock_gate u_cg_addr (
+        .clk  (clk),
+        .en   (|req_men),
+        .te   (scan_en),
+        .gclk (addr_clk)
+    );
+
+    clock_gate u_cg_wdata (
+        .clk  (clk),
+        .en   (req_write),
+        .te   (scan_en),
+        .gclk (wdata_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+        sram_addr <= req_addr;
+    end
+
+    always_ff @(posedge wdata_clk) begin
+        wdata_q <= req_wdata;
+        half_q <= req_half;
     end
 
     // Host writes carry one 32-bit half, and the bit mask keeps the other.
@@ -82,14 +98,16 @@ module geo_stream #(
     assign sram_bm = {{32{half_q}}, {32{!half_q}}};
 
     // TAGS TO THE READ DATA
-    logic [1:0] lane_valid;
-    logic [1:0] lane_first;
-    logic [1:0] lane_last;
-    logic [2:0] lane_group [2];
-    logic [2:0] host_valid;
-    logic [1:0] host_macro [3];
-    logic [2:0] host_half;
-    logic [1:0] host_macro_next;
+    // Each tag stage has its own gated clock, so the stage arrays are packed: an unpacked array
+    // written on several clocks is read as a memory that sign-off's prover cannot map.
+    logic [1:0]      lane_valid;
+    logic [1:0]      lane_first;
+    logic [1:0]      lane_last;
+    logic [1:0][2:0] lane_group;
+    logic [2:0]      host_valid;
+    logic [2:0][1:0] host_macro;
+    logic [2:0]      host_half;
+    logic [1:0]      host_macro_next;
 
     assign host_macro_next = req_men[3] ? 2'd3 : req_men[2] ? 2'd2 : req_men[1] ? 2'd1 : 2'd0;
 
@@ -105,27 +123,70 @@ module geo_stream #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (req_lane) begin
-            lane_first[0] <= req_first;
-            lane_last[0] <= req_last;
-            lane_group[0] <= req_group;
-        end
-        if (lane_valid[0]) begin
-            lane_first[1] <= lane_first[0];
-            lane_last[1] <= lane_last[0];
-            lane_group[1] <= lane_group[0];
-        end
-        if (req_host) begin
-            host_macro[0] <= host_macro_next;
-            host_half[0] <= req_half;
-        end
-        for (int stage = 1; stage < 3; stage++) begin
-            if (host_valid[stage-1]) begin
-                host_macro[stage] <= host_macro[stage-1];
-                host_half[stage] <= host_half[stage-1];
-            end
-        end
+    // TAG STAGE GATES
+    logic [1:0] lane_clk;
+    logic [2:0] host_clk;
+
+    clock_gate u_cg_lane0 (
+        .clk  (clk),
+        .en   (req_lane),
+        .te   (scan_en),
+        .gclk (lane_clk[0])
+    );
+
+    clock_gate u_cg_lane1 (
+        .clk  (clk),
+        .en   (lane_valid[0]),
+        .te   (scan_en),
+        .gclk (lane_clk[1])
+    );
+
+    clock_gate u_cg_host0 (
+        .clk  (clk),
+        .en   (req_host),
+        .te   (scan_en),
+        .gclk (host_clk[0])
+    );
+
+    clock_gate u_cg_host1 (
+        .clk  (clk),
+        .en   (host_valid[0]),
+        .te   (scan_en),
+        .gclk (host_clk[1])
+    );
+
+    clock_gate u_cg_host2 (
+        .clk  (clk),
+        .en   (host_valid[1]),
+        .te   (scan_en),
+        .gclk (host_clk[2])
+    );
+
+    always_ff @(posedge lane_clk[0]) begin
+        lane_first[0] <= req_first;
+        lane_last[0] <= req_last;
+        lane_group[0] <= req_group;
+    end
+
+    always_ff @(posedge lane_clk[1]) begin
+        lane_first[1] <= lane_first[0];
+        lane_last[1] <= lane_last[0];
+        lane_group[1] <= lane_group[0];
+    end
+
+    always_ff @(posedge host_clk[0]) begin
+        host_macro[0] <= host_macro_next;
+        host_half[0] <= req_half;
+    end
+
+    always_ff @(posedge host_clk[1]) begin
+        host_macro[1] <= host_macro[0];
+        host_half[1] <= host_half[0];
+    end
+
+    always_ff @(posedge host_clk[2]) begin
+        host_macro[2] <= host_macro[1];
+        host_half[2] <= host_half[1];
     end
 
     // PAIR SELECT
@@ -134,12 +195,19 @@ module geo_stream #(
     logic         read_b;
     logic [127:0] pair_word;
 
-    always_ff @(posedge clk) begin
-        if (lane_valid[1]) begin
-            pre_first <= lane_first[1];
-            pre_last <= lane_last[1];
-            pre_group <= lane_group[1];
-        end
+    logic pre_clk;
+
+    clock_gate u_cg_pre (
+        .clk  (clk),
+        .en   (lane_valid[1]),
+        .te   (scan_en),
+        .gclk (pre_clk)
+    );
+
+    always_ff @(posedge pre_clk) begin
+        pre_first <= lane_first[1];
+        pre_last <= lane_last[1];
+        pre_group <= lane_group[1];
     end
 
     assign read_b = pre_group[2];
@@ -153,14 +221,21 @@ module geo_stream #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pre_valid) begin
-            coef_first <= pre_first;
-            coef_last <= pre_last;
-            coef_group <= pre_group;
-            for (int lane = 0; lane < LANES; lane++) begin
-                coef[lane*16 +: 16] <= pair_word[(32'(pre_base) + lane)*16 +: 16];
-            end
+    logic coef_clk;
+
+    clock_gate u_cg_coef (
+        .clk  (clk),
+        .en   (pre_valid),
+        .te   (scan_en),
+        .gclk (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+        coef_first <= pre_first;
+        coef_last <= pre_last;
+        coef_group <= pre_group;
+        for (int lane = 0; lane < LANES; lane++) begin
+            coef[lane*16 +: 16] <= pair_word[(32'(pre_base) + lane)*16 +: 16];
         end
     end
 
@@ -172,19 +247,21 @@ module geo_stream #(
         logic [PASS_BITS-1:0]      pre_pass;
         logic [PASS_BITS-1:0]      coef_pass;
 
-        always_ff @(posedge clk) begin
-            if (req_lane) begin
-                lane_pass[0] <= req_base[2 -: PASS_BITS];
-            end
-            if (lane_valid[0]) begin
-                lane_pass[1] <= lane_pass[0];
-            end
-            if (lane_valid[1]) begin
-                pre_pass <= lane_pass[1];
-            end
-            if (pre_valid) begin
-                coef_pass <= pre_pass;
-            end
+        // on the tag and coefficient stages' gated clocks
+        always_ff @(posedge lane_clk[0]) begin
+            lane_pass[0] <= req_base[2 -: PASS_BITS];
+        end
+
+        always_ff @(posedge lane_clk[1]) begin
+            lane_pass[1] <= lane_pass[0];
+        end
+
+        always_ff @(posedge pre_clk) begin
+            pre_pass <= lane_pass[1];
+        end
+
+        always_ff @(posedge coef_clk) begin
+            coef_pass <= pre_pass;
         end
 
         assign pre_base = 3'(pre_pass * LANES);
