@@ -1,11 +1,13 @@
 // March C- engine for a group of identical macros tested in parallel through their BIST ports.
 module march_engine #(
-    parameter int                   ADDR_BITS = 9,
-    parameter int                   DATA_BITS = 64,
-    parameter int                   MACROS    = 4,
-    parameter logic [DATA_BITS-1:0] POLY      = 64'h1B
+    parameter int                   ADDR_BITS   = 9,
+    parameter int                   DATA_BITS   = 64,
+    parameter int                   MACROS      = 4,
+    parameter logic [DATA_BITS-1:0] POLY        = 64'h1B,
+    parameter bit                   CLOCK_GATES = 1'b0    // address and signatures behind clock gates
 ) (
     input  logic                                 clk,
+    input  logic                                 scan_en = 1'b0,   // test enable of the gates, unused without CLOCK_GATES
     input  logic                                 rst_n,
     input  logic                                 start,      // level, a fall before done aborts
     output logic                                 done,       // level, until start falls
@@ -137,21 +139,48 @@ module march_engine #(
         if (!rst_n) begin
             element <= UP_W0;
             second  <= 1'b0;
-            addr    <= '0;
         end else if (state != RUN) begin
             element <= UP_W0;
             second  <= 1'b0;
-            addr    <= '0;
         end else if (two_ops && !second) begin
             second <= 1'b1;
         end else begin
             second <= 1'b0;
 
-            if (!element_end) begin
-                addr <= descending ? addr - 1'b1 : addr + 1'b1;
-            end else if (!march_end) begin
+            if (element_end && !march_end) begin
                 element <= next_element;
-                addr    <= next_descending ? LAST_ADDR : '0;
+            end
+        end
+    end
+
+    // The address holds on the first operation of a two-operation element and on the last
+    // operation of the march. With CLOCK_GATES its gate does the holding.
+    logic addr_load;
+    logic addr_clk;
+
+    assign addr_load = (state != RUN) || (!(two_ops && !second) && !march_end);
+
+    if (CLOCK_GATES) begin : g_addr_gate
+        clock_gate u_cg_addr (
+            .clk  (clk),
+            .en   (addr_load),
+            .te   (scan_en),
+            .gclk (addr_clk)
+        );
+    end else begin : g_addr_clk
+        assign addr_clk = clk;
+    end
+
+    always_ff @(posedge addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            addr <= '0;
+        end else if (CLOCK_GATES || addr_load) begin
+            if (state != RUN) begin
+                addr <= '0;
+            end else if (!element_end) begin
+                addr <= descending ? addr - 1'b1 : addr + 1'b1;
+            end else begin
+                addr <= next_descending ? LAST_ADDR : '0;
             end
         end
     end
@@ -185,9 +214,26 @@ module march_engine #(
     end
 
     // COMPARE AND COMPACT
+    // With CLOCK_GATES one gate holds the signatures of all the macros between reads.
     logic clear;
+    logic signature_clk;
+    logic signature_enable;
 
     assign clear = (state == ENTER);
+
+    if (CLOCK_GATES) begin : g_signature_gate
+        clock_gate u_cg_signature (
+            .clk  (clk),
+            .en   (clear || read_stage2),
+            .te   (scan_en),
+            .gclk (signature_clk)
+        );
+
+        assign signature_enable = 1'b1;
+    end else begin : g_signature_clk
+        assign signature_clk = clk;
+        assign signature_enable = read_stage2;
+    end
 
     for (genvar m = 0; m < MACROS; m++) begin : g_macro
         logic mismatch;
@@ -208,10 +254,10 @@ module march_engine #(
             .WIDTH (DATA_BITS),
             .POLY  (POLY)
         ) u_signature (
-            .clk       (clk),
+            .clk       (signature_clk),
             .rst_n     (rst_n),
             .clear     (clear),
-            .enable    (read_stage2),
+            .enable    (signature_enable),
             .data      (rdata[m]),
             .signature (signature[m])
         );

@@ -35,12 +35,14 @@ module part_mbist (
     logic                  geo_bist_en;
 
     march_engine #(
-        .ADDR_BITS (9),
-        .DATA_BITS (64),
-        .MACROS    (4),
-        .POLY      (64'h1B)
+        .ADDR_BITS   (9),
+        .DATA_BITS   (64),
+        .MACROS      (4),
+        .POLY        (64'h1B),
+        .CLOCK_GATES (1'b1)
     ) u_geo_march (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .start     (bist_start),
         .done      (geo_done),
@@ -62,12 +64,14 @@ module part_mbist (
     logic                  vec_bist_en;
 
     march_engine #(
-        .ADDR_BITS (8),
-        .DATA_BITS (32),
-        .MACROS    (3),
-        .POLY      (32'h00400007)
+        .ADDR_BITS   (8),
+        .DATA_BITS   (32),
+        .MACROS      (3),
+        .POLY        (32'h00400007),
+        .CLOCK_GATES (1'b1)
     ) u_vec_march (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .start     (bist_start),
         .done      (vec_done),
