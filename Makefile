@@ -210,7 +210,13 @@ $(PART_AREA)/area.txt: $(PART_BUILD)/1_synth.v $(PART_AREA)/1_synth.v $(PART_ARE
 bti_partition-area: $(PART_AREA)/area.txt
 	cat $<
 
-.PHONY: bti_partition-area
+# Nets across the lower geometry row, which size the channel and the strip beside the row
+bti_partition-crossings: $(PART_BUILD)/8_place.odb $(PART_BUILD)/10_global_route.odb scripts/band_crossings.tcl
+	$(call layout,scripts/band_crossings.tcl,$(PART_AREA),crossings_place,CROSSINGS_DB=$(PART_BUILD)/8_place.odb)
+	$(call layout,scripts/band_crossings.tcl,$(PART_AREA),crossings_global_route,CROSSINGS_DB=$(PART_BUILD)/10_global_route.odb)
+	grep -h "^crossings" $(PART_AREA)/logs/crossings_place.log $(PART_AREA)/logs/crossings_global_route.log
+
+.PHONY: bti_partition-area bti_partition-crossings
 
 # METAL-ONLY ECO
 # A change file under eco/metal rewires spares on a copy of the routed, filled partition in a

@@ -42,11 +42,13 @@ set offset [expr {$die_aspect * $up - $across}]
 set core_height [expr {(sqrt($offset * $offset + 4 * $die_aspect * $core_area) - $offset) / (2 * $die_aspect)}]
 set core_width [expr {$core_area / $core_height}]
 
-# The two geometry macros and the crossing channel bound the width from below.
+# The two geometry macros and the crossing channel bound the width from below, and so do the
+# strip and the pin zone.
 lassign [dict get $sizes RM_IHPSG13_1P_512x64_c2_bm_bist] geometry_width geometry_height
 set least_width [expr {2 * $geometry_width + $channel_width + $macro_halo}]
-if {$core_width < $least_width} {
-    set core_width $least_width
+set least_core [expr {max($least_width, $core_width_min)}]
+if {$core_width < $least_core} {
+    set core_width $least_core
     set core_height [expr {$core_area / $core_width}]
 }
 set core_width [snap_up $core_width $site_width]

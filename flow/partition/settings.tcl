@@ -74,12 +74,22 @@ set channel_crossings 340
 set channel_usage 0.65
 set channel_width [expr {$channel_crossings * 0.48 / 2 / $channel_usage}]
 
-# Routed standard-cell area of each band's units (part-signoff-1). The bands are sized from
-# these so that both run at the same density: the lane band is the gap between the geometry rows
-# with the strip beside the upper row, the vector band the gap between the vector row and the
-# lower geometry row with the cells beside the vector row and the strip beside the lower row.
-set lane_band_cells 439000.0
-set vector_band_cells 669000.0
+# The core must also leave a strip beside the lower geometry row for the crossings that do not
+# fit the channel, and a pin zone beside the vector row. The design review of the area recovery
+# (R21) put that at about 1,830 um of core at release 1.2's crossings. The nets across the row's
+# middle line fell from 450 to 359 at global route with the gated RTL (make
+# bti_partition-crossings), so the bound stands as a floor and is not tightened.
+set core_width_min 1830.0
+
+# Routed standard-cell area of each band's units, with the clock tree, repair, ties and spares
+# shared out by the units' area. The bands are sized from these so that both run at the same
+# density: the lane band is the gap between the geometry rows with the strip beside the upper
+# row, the vector band the gap between the vector row and the lower geometry row with the cells
+# beside the vector row and the strip beside the lower row. Release 1.2 routed 439,000 and
+# 669,000 um2 (part-signoff-1); the gated RTL of release 1.3 places 40% of its unit area in the
+# lane band, and its global route came to about 960,000 um2 on the old outline.
+set lane_band_cells 384000.0
+set vector_band_cells 576000.0
 
 # The mouths of the lower channel get no cells from global placement, so that the wires that
 # leave the channel can turn onto Metal3 and Metal5 there. Each mouth flares by its depth on
