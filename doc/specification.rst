@@ -304,3 +304,19 @@ RTL freeze
 The RTL is frozen at commit c2966cf. The last changes before the freeze came from the first whole sign-off runs: ``em_valid`` and ``em_last`` moved to the free clock (gate simulation from a random start), and the north-going edge row and the partition's ``test_mode`` port were cut to what is read (sign-off's structure check). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in runs/, and the testbench's coverage is checked in CI.
 
 Three changes followed the freeze, each with sign-off's rtl report as its reason (8e55bed is the RTL of the present layouts). That check read the reciprocal unit's unpacked ``valid`` pipeline in reverse stage order and so failed 361 registers, which the configuration had listed as retimed. ``valid`` is now a packed vector (2ce693e), and no register is listed as retimed any more. The request-slot pipeline now carries the pass within a chord group rather than the lane base, in registers that exist only where a group takes more than one pass, and the chunk and drain counters are sized from ``LANES`` (48a0622). The weight memory's write data registers only its weight half (8e55bed). At ``LANES`` = 8 these remove 29 registers that always held a constant, and the partition keeps 8,097 flops. The ports and the behaviour at them are unchanged: the bench, mutants and coverage pass at both levels, and the synthesized partition is proved equal to the RTL.
+
+Release 1.3 changed the partition's RTL to recover area (runs/area-1.rst, runs/area-2.rst). Each change keeps the function at the ports cycle for cycle: the bench passes unchanged, a full-load frame still takes 55,361 cycles, and the step-size round-trip assertion (at most 24 cycles) holds in every run. Gains are the flow's synthesis area in um2, under release 1.2's script and settings:
+
+===========================================================================  =======  =======  =======
+change                                                                       commit   before   after
+===========================================================================  =======  =======  =======
+lane array: banks and each chord entry gated, lane k reads chord 8g + k      29a546c  282,675  242,344
+stencil: every register bank gated                                           4038cfa  243,598  185,436
+vector unit and step-scale units: banks gated, macro address and data apart  47183a6  176,059  157,904
+reciprocal unit: input and stage banks gated                                 26a4e62  43,796   36,658
+part control: register banks gated                                           6504a6e  28,314   23,149
+geometry stream: register banks gated                                        31e2277  18,838   16,168
+BIST: March address and signature banks gated                                557de99  44,344   40,776
+===========================================================================  =======  =======  =======
+
+A gated bank is clocked through a ``clock_gate`` cell with ``scan_en`` as test enable, below the partition's root gate, and 7,700 of the partition's 8,097 flops now sit behind one. Before, synthesis built every register that loads on an enable from a plain flop and a hold mux. At 8 lanes the chord base is always 0, so each lane's chord select no longer adds it. The stencil and step-scale figures come from a synthesis that keeps those units as modules. The partition synthesizes to 726,910 um2 of standard cells in 42,357 cells, from 863,675 um2 in 58,757 cells.
