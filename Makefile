@@ -18,6 +18,12 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+# AREA TARGETS
+# Release 1.3 aims the partition's routed standard cells at 790,000 um2 and the die under
+# 10.5 mm2, inside the locked ceiling. The floorplan checks hold the layouts to them.
+PART_AREA_TARGET := 790000
+DIE_AREA_TARGET := 10.5e6
+
 # PARTITION
 PART := bti_partition
 PART_BUILD ?= build/bti_partition
@@ -147,7 +153,7 @@ bti_partition-views: $(foreach corner,slow typ fast,$(PART_VIEWS)/$(PART)_$(corn
 
 # CHECKS AND PICTURES
 bti_partition-check: $(PART_BUILD)/8_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $(PART_BUILD)/8_place.def --settings $(PART_SETTINGS)
+	$(PYTHON) scripts/check_floorplan.py --area-target $(PART_AREA_TARGET) --def $(PART_BUILD)/8_place.def --settings $(PART_SETTINGS)
 
 # The router draws no picture, so OpenROAD renders the DEF, and the colours are then cut to keep
 # the committed file small.
@@ -308,9 +314,9 @@ signoff-titanite_bti:
 # Each script runs whatever failed before it
 signoff-scripts:
 	status=0; $(MAKE) titanite_bti-flat || status=1; $(MAKE) titanite_bti-flat-bad || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --def $(PART_FINAL)/$(PART).def --settings $(PART_SETTINGS) \
+	$(PYTHON) scripts/check_floorplan.py --area-target $(PART_AREA_TARGET) --def $(PART_FINAL)/$(PART).def --settings $(PART_SETTINGS) \
 	    --pending signoff/pending || status=1; \
-	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/final/$(TOP).def --settings $(TOP_SETTINGS) \
+	$(PYTHON) scripts/check_top_floorplan.py --die-area-target $(DIE_AREA_TARGET) --def $(TOP_BUILD)/final/$(TOP).def --settings $(TOP_SETTINGS) \
 	    --lef $(TOP_PART_VIEWS)/bti_partition.lef --pending signoff/pending || status=1; \
 	exit $$status
 

@@ -46,6 +46,6 @@ ci-equiv: ci-flow
 
 # FLOORPLAN, SCAN AND STAGE RESULTS
 ci-check: ci-flow
-	$(PYTHON) scripts/check_floorplan.py --def $(CI_PART_FLOORPLAN_DEF) --settings $(PART_SETTINGS) --pending signoff/pending
-	$(PYTHON) scripts/check_top_floorplan.py --def $(CI_TOP_DEF) --settings $(TOP_SETTINGS) --lef $(TOP_PART_VIEWS)/bti_partition.lef --pending signoff/pending
+	$(PYTHON) scripts/check_floorplan.py --area-target $(PART_AREA_TARGET) --def $(CI_PART_FLOORPLAN_DEF) --settings $(PART_SETTINGS) --pending signoff/pending
+	$(PYTHON) scripts/check_top_floorplan.py --die-area-target $(DIE_AREA_TARGET) --def $(CI_TOP_DEF) --settings $(TOP_SETTINGS) --lef $(TOP_PART_VIEWS)/bti_partition.lef --pending signoff/pending
 	$(PYTHON) scripts/check_stage.py --pending signoff/pending bti_partition $(PART_BUILD)/reports titanite_bti $(TOP_BUILD)/reports

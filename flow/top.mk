@@ -162,7 +162,7 @@ titanite_bti-demand: $(TOP_BUILD)/reports/spine_demand.txt
 
 # CHECKS AND PICTURES
 titanite_bti-check: $(TOP_BUILD)/7_place.def
-	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/7_place.def --settings $(TOP_SETTINGS) \
+	$(PYTHON) scripts/check_top_floorplan.py --die-area-target $(DIE_AREA_TARGET) --def $(TOP_BUILD)/7_place.def --settings $(TOP_SETTINGS) \
 	    --lef $(TOP_PART_VIEWS)/bti_partition.lef
 
 # The router draws no picture, so OpenROAD renders the DEF, which is then scaled down and its

@@ -200,6 +200,9 @@ def check_utilization(report, design, cells, settings):
                  f"target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}; {100.0 * cell_area / row_area:.1f}% of the "
                  f"rows ({row_area:.0f} um2); cells and macros over the die "
                  f"{100.0 * (cell_area + macro_area) / ((x1 - x0) * (y1 - y0) / units / units):.1f}%")
+    area_target = settings["routed_area_target"]
+    report.check("routed area", cell_area <= area_target,
+                 f"{cell_area:.0f} um2 of standard cells, target at most {area_target:.0f} um2")
 
 
 def check_macros(report, design, cells, settings):
@@ -334,9 +337,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pending", help="signoff/pending, whose floorplan/NAME rows are listed misses")
+    parser.add_argument("--area-target", type=float, required=True,
+                        help="most routed standard-cell area in um2")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    settings["routed_area_target"] = arguments.area_target
     cells = read_lef_cells([settings["cell_lef"]] + tcl_list(settings["macro_lefs"]))
     design = read_def(arguments.def_file)
     design["widths"] = {name: int(round(width * design["units"])) for name, (width, _, _) in cells.items()}

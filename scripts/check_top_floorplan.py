@@ -196,6 +196,9 @@ def check_outline(design, sizes, settings, checks):
     ratio = (x1 - x0) / (y1 - y0)
     low, high = (float(value) for value in settings["die_aspect_range"].split())
     checks.expect(low <= ratio <= high, "die aspect ratio", f"{ratio:.3f}, accepted {low:.2f} to {high:.2f}")
+    area = (x1 - x0) * (y1 - y0)
+    target = settings["die_area_target"]
+    checks.expect(area <= target, "die area", f"{area / 1e6:.2f} mm2, target at most {target / 1e6:.2f} mm2")
 
     boxes = {}
     for name, (column, row, orient) in PARTITIONS.items():
@@ -387,9 +390,11 @@ def main():
     parser.add_argument("--settings", required=True, help="the top flow's settings.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files (the partition's abstract)")
     parser.add_argument("--pending", help="signoff/pending, whose floorplan/NAME rows are listed misses")
+    parser.add_argument("--die-area-target", type=float, required=True, help="most die area in um2")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    settings["die_area_target"] = args.die_area_target
     sizes = read_lef_sizes(tcl_list(settings["macro_lefs"]) + args.lef)
     design = read_def(args.def_file)
     checks = Checks(read_pending(args.pending))
