@@ -34,62 +34,62 @@ We keep the channels free of standard cells so that Metal2 there is not spent on
 Vector band
 ~~~~~~~~~~~
 
-``u_vec0``, ``u_vec1`` and ``u_wgt`` (256x32, 416.64 x 118.78 um each) sit in a row along the port edge, in MX so that their pins face north into the vector logic. With 5 um halos they take about 1,260 um of the edge, which leaves about 708 um at the inner end for the partition's pins. The vector unit, the reciprocal unit, the partition control and the BIST engine fill the band between the macro row and row 2.
+``u_vec0``, ``u_vec1`` and ``u_wgt`` (256x32, 416.64 x 118.78 um each) sit in a row along the port edge, in MX so that their pins face north into the vector logic. With 5 um halos they take about 1,260 um of the edge, which leaves about 620 um at the inner end for the partition's pins. The vector unit, the reciprocal unit, the partition control and the BIST engine fill the band between the macro row and row 2.
 
 Outline
 ~~~~~~~
 
 The outline follows from the area that the cells need and from the die's shape. We define utilization as standard-cell area (clock tree, repair and hold cells included, fill excluded) over the core area less the macro footprints and their halos. Sign-off's ``utilisation_pct`` counts the macros too, so the project's floorplan check reports our figure beside it, and beside the share of the cell rows that the cells fill.
 
-The first estimate (25,000 cells, 631,200 um2) was low. The partition synthesizes to about 59,000 cells with 8,097 flops (8,126 before 29 registers whose value never changes were removed), and the routed cells of the first layout took 1,105,900 um2 with the clock tree, repair and hold cells (runs/part-signoff-1.rst): 439,000 um2 for the lane band's units and 669,000 um2 for the vector band's. At 63% these need 1,759,000 um2, and the seven macros with their 5 um halos add 806,000 um2, so the core is 2,565,000 um2.
+The first estimate (25,000 cells, 631,200 um2) was low. Release 1.2's partition synthesized to about 59,000 cells with 8,097 flops and routed to 1,137,025 um2 of cells. Release 1.3 put every enabled register bank behind a clock gate and shares tie cells, and the partition now synthesizes to 42,357 cells (726,910 um2) and routes to 985,891 um2 with the clock tree, repair, hold and spare cells (runs/area-2.rst). We size the bands at 384,000 um2 for the lane band's units and 576,000 um2 for the vector band's, which were the global route's figures of the gated RTL on the old outline, shared out by the units' area. At 63% these need 1,524,000 um2, and the seven macros with their 5 um halos add 806,000 um2, so the core is about 2,330,000 um2.
 
-The die is two partitions and the 29.76 um plain channel across, and two partitions, the spine and ``u_part3``'s displacement up (see Die), with a margin all round. Holding it at 1.3:1 fixes the partition's aspect, and the floorplan script solves the quadratic in the core height that this gives. The width that the two geometry macros and the channel need (1,699 um) is only a floor.
+The die is two partitions and the 29.76 um plain channel across, and two partitions, the spine and ``u_part3``'s displacement up (see Die), with a margin all round. Holding it at 1.3:1 fixes the partition's aspect, and the floorplan script solves the quadratic in the core height that this gives. The width that the two geometry macros and the channel need (1,699 um) is only a floor. Design review R21 added a second one, about 1,830 um of core, so that the strip beside row 2 can carry the crossings that do not fit the channel and the pin zone beside the vector row stays wide enough. The gated RTL has fewer nets across row 2 (359 against 450 at global route, ``make bti_partition-crossings``), and the core at 1.3:1 comes out wider than that floor.
 
 ==========================  =========  ==========
 item                        width, um  height, um
 ==========================  =========  ==========
 core margins                21.12      22.68
-core                        1,972.80   1,300.32
-partition                   1,993.92   1,323.00
+core                        1,887.84   1,236.06
+partition                   1,908.96   1,258.74
 ==========================  =========  ==========
 
-Across, row 2 holds ``u_geo2``, the 125.60 um channel and ``u_geo3`` from the west core edge, and a 5 um halo. The remaining 273.30 um at the inner end is a strip of cell rows beside both geometry rows. The strip gives the lane band a second way down to the vector band, next to the ports, and it takes the width that the channels would otherwise have taken as rows without cells. Up, the height between the macro rows is shared between the bands so that both run at the same density. The lane band counts the strip beside row 1, and the vector band counts the strip beside row 2 and the stretch beside the vector row.
+Across, row 2 holds ``u_geo2``, the 125.60 um channel and ``u_geo3`` from the west core edge, and a 5 um halo. The remaining 188.34 um at the inner end is a strip of cell rows beside both geometry rows. The strip gives the lane band a second way down to the vector band, next to the ports, and it takes the width that the channels would otherwise have taken as rows without cells. Up, the height between the macro rows is shared between the bands so that both run at the same density. The lane band counts the strip beside row 1, and the vector band counts the strip beside row 2 and the stretch beside the vector row.
 
 =======================================  ==========
 strip, north to south in R0              height, um
 =======================================  ==========
 core margin                              11.34
 row 1 (512x64)                           191.34
-lane band                                326.36
+lane band                                303.68
 row 2 (512x64)                           191.34
-vector band                              472.50
+vector band                              430.92
 vector row (256x32)                      118.78
 core margin                              11.34
-partition, rounded to whole cell rows    1,323.00
+partition, rounded to whole cell rows    1,258.74
 =======================================  ==========
 
-The routed partition is at 61.8% by our definition, against 63% +/- 2, and its cells fill 63.7% of the rows (the floorplan check on the final DEF, part-signoff-2).
+The routed partition is at 63.7% by our definition, against 63% +/- 2, and its cells fill 66.0% of the rows (the floorplan check on the final DEF, part-signoff-4). Its 449 pins take 619 um at the inner end of the port edge (1,276 to 1,895 um in R0), against 708 um on the old outline.
 
 Die
 ---
 
 The partitions sit 2 x 2 around a horizontal spine. The die width follows from two partition widths, the plain channel between them and a 20 um margin at each side, which carries the top's Metal5 supply spreading along the north and south edges and keeps the top's cells off the outline. The height follows from two partition heights, the spine and the displacement of ``u_part3``.
 
-- width: 20.16 + 1,993.92 + 29.76 + 1,993.92 + 20.16 = 4,057.92 um
-- height: 18.90 + 1,323.00 + 442.26 + 1,323.00 + 18.90 = 3,126.06 um, with the spine 442.26 um in the west half and 298.62 um beside ``u_part3``
-- die area 12.69 mm2, aspect 1.298:1
+- width: 20.16 + 1,908.96 + 29.76 + 1,908.96 + 20.16 = 3,888.00 um
+- height: 18.90 + 1,258.74 + 442.26 + 1,258.74 + 18.90 = 2,997.54 um, with the spine 442.26 um in the west half and 298.62 um beside ``u_part3``
+- die area 11.65 mm2, aspect 1.297:1
 
-The die is above the 7 mm2 estimate because each partition holds more than twice the planned cells. At 63% and 1.3:1 no floorplan of these cells can meet that estimate.
+The die is above the 7 mm2 estimate because each partition holds more than twice the planned cells, and above release 1.3's target of 10.5 mm2 because the partition's routed cells stayed at 985,891 um2 against the 790,000 um2 that the target needs (signoff/pending). Release 1.2's die was 4,057.92 x 3,126.06 um (12.69 mm2).
 
 The 160 um square at the north-east corner belongs to the chip's process and temperature monitor and holds no cells, macros or signal wires of ours. We keep the top's grid out of it as well. A north-east partition at the usual place would overlap it by the keep-out less the die margin, 141.10 um, and the row cannot move west because the channel between partitions is already at its limit. ``u_part3`` therefore moves 143.64 um (38 cell rows) south, which leaves it 2.54 um below the keep-out, and the spine beside it is that much lower than in the west half.
 
 ===========  ==========  =====  ===========  ====================  ====================
 instance     pixel rows  place  orientation  x, um                 y, um
 ===========  ==========  =====  ===========  ====================  ====================
-``u_part0``  0 to 7      NW     R0           20.16 to 2,014.08     1,784.16 to 3,107.16
-``u_part3``  24 to 31    NE     MY           2,043.84 to 4,037.76  1,640.52 to 2,963.52
-``u_part1``  8 to 15     SW     MX           20.16 to 2,014.08     18.90 to 1,341.90
-``u_part2``  16 to 23    SE     R180         2,043.84 to 4,037.76  18.90 to 1,341.90
+``u_part0``  0 to 7      NW     R0           20.16 to 1,929.12     1,719.90 to 2,978.64
+``u_part3``  24 to 31    NE     MY           1,958.88 to 3,867.84  1,576.26 to 2,835.00
+``u_part1``  8 to 15     SW     MX           20.16 to 1,929.12     18.90 to 1,277.64
+``u_part2``  16 to 23    SE     R180         1,958.88 to 3,867.84  18.90 to 1,277.64
 ===========  ==========  =====  ===========  ====================  ====================
 
 Every partition has its port edge toward the spine. The orientations also map the partition's east end, which we call its inner end, onto the end nearest the die centre in all four places (MY and R180 flip x for the east column). Pins placed at the inner end are therefore close to the centre of the spine in every instance.
@@ -99,7 +99,9 @@ Spine
 
 The spine holds the top logic and the two 64x64 macros (784.48 x 64.36 um). The interfaces, ``clk``, ``acq_clk`` and their resets enter at the west end. ``reduce4``, ``step_div``, ``frame_seq`` and the broadcast registers sit at the centre, next to the partitions' inner ends. The two 64x64 macros lie in the west half, one along each side with their pins facing the logic between them (the north one in R0, the south one in MX). They stay clear of the partitions' pin zones at the inner ends.
 
-The spine's height beside ``u_part3`` is set from the global route's demand. In the first layout the spine there was 208 um and global routing ended 466 tracks over. On this outline the route puts at most 725 tracks of horizontal demand across one gcell column beside ``u_part3`` (x = 2,052 um) and 752 in the west half (x = 1,865 um), as ``make titanite_bti-demand`` counts them. Metal3 and Metal5 give 4.05 tracks per um after the routing adjustments, so the 296 um spine carries that column at 60% of its capacity, and the rest is for the wires that turn into the four pin fields. The west half is taller by the displacement, 442 um. The spine's cells are spread to a placement density of 0.45, since the congestion map showed the west half's centre crowded and the east half nearly empty.
+The spine's height beside ``u_part3`` is set from the global route's demand. In the first layout the spine there was 208 um and global routing ended 466 tracks over. On release 1.2's outline the route put at most 725 tracks of horizontal demand across one gcell column beside ``u_part3`` and 752 in the west half, as ``make titanite_bti-demand`` counts them. Metal3 and Metal5 give 4.05 tracks per um after the routing adjustments, so the 296 um spine carried that column at 60% of its capacity, and the rest is for the wires that turn into the four pin fields. The west half is taller by the displacement, 442 um. On release 1.3's outline the worst columns are 703 tracks beside ``u_part3`` (x = 1,973 um) and 778 in the west half (x = 1,886 um), which need 267 and 296 um at 65% use, so the spine keeps its height.
+
+The east half of the spine holds no cells. Its height is the height beside ``u_part3``, which one gcell column sets: the one at the die centre where the four pin fields and the ``red_`` buses meet (x = 1,959 to 2,000 um). From there eastward the demand falls to 6 tracks at x = 2,657 um and to none beyond. East of that, 1.2 mm of spine (about 0.36 mm2) carries only the top's TopMetal1 and Metal5 grid between ``u_part2`` and ``u_part3``. It could only shrink if the east partitions moved toward each other there, which a rectangular partition cannot do without shrinking the spine at the centre too. The spine's cells are spread to a placement density of 0.45, since the congestion map showed the west half's centre crowded and the east half nearly empty.
 
 Top-level signals stay in the spine, the channels and the margins. Over a partition the top may use TopMetal1 only between the partition's own TopMetal1 straps.
 
@@ -125,7 +127,7 @@ The 208 west pins share the spine's 442.26 um west end, less 10 um at each side.
 Partition
 ~~~~~~~~~
 
-All 449 partition pins sit on the port edge, in the free 708 um at the inner end (1,276 to 1,983 um in R0), on Metal2 and Metal4. The groups are ordered from the inner end by where their partner sits in the spine.
+All 449 partition pins sit on the port edge, in the free 620 um at the inner end (1,276 to 1,895 um in R0), on Metal2 and Metal4. The groups are ordered from the inner end by where their partner sits in the spine.
 
 =====================================================  ====  ================================================
 group                                                  pins  partner
@@ -185,7 +187,7 @@ tck      50.0 ns  south channel  ``jtag_tap`` and the TAP side of ``mbist_ctrl``
 
 In shift mode every clock comes from its own port at 40 ns, every clock gate is held open by its test enable, and ``scan_en`` is distributed as a buffer tree from the south pins.
 
-Each partition's clock tree starts at a root ``clock_gate`` placed at its ``clk`` pin. Its enable ``seq_clk_en`` comes straight from a top flop, because a registered enable inside the partition would sit behind the closed gate. We build the tree with a fanout of 8. The 8,097 flops and the SRAM wrappers' gates are more than 8^4 = 4,096 sinks and fewer than 8^5, so the tree is five levels deep below the root gate. The partition's insertion delay is part of its timing view, and the top tree, which runs from the west end along the spine to the centre, balances the four partition pins against the top's own flops. Every top flop therefore arrives about one partition tree after the partition pins, and the trunk along the spine sets the top's insertion delay. Its inner cells are ``sg13g2_buf_8``, one every 400 um at most, which takes the 2 mm from the port to the pins in about 1.4 ns at the slow corner (runs/top-clock-1.rst).
+Each partition's clock tree starts at a root ``clock_gate`` placed at its ``clk`` pin. Its enable ``seq_clk_en`` comes straight from a top flop, because a registered enable inside the partition would sit behind the closed gate. Below the root gate, 142 bank gates and the seven SRAM wrappers' gates clock 7,700 of the 8,097 flops, and the tree builder balances their branches. Its inner cells are ``sg13g2_buf_8``, at most 400 um apart, as at the top. We build the tree with a fanout of 8. The partition's insertion delay is part of its timing view, and the top tree, which runs from the west end along the spine to the centre, balances the four partition pins against the top's own flops. Every top flop therefore arrives about one partition tree after the partition pins, and the trunk along the spine sets the top's insertion delay. The top tree's inner cells are ``sg13g2_buf_8`` too, one every 400 um at most, which took the 2 mm from the port to the pins in about 1.4 ns at the slow corner on release 1.2's outline (runs/top-clock-1.rst).
 
 Paths across the hierarchy
 --------------------------
