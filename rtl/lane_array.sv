@@ -39,8 +39,9 @@ module lane_array #(
     localparam int DRAIN_BITS = $clog2(LANES + 1);
 
     // CHORD REGISTER
-    // Each entry has its own gate, since one entry loads a cycle.
-    logic [15:0] chord [64];
+    // Each entry has its own gate, since one entry loads a cycle. The register is packed, since
+    // an unpacked array written on 64 clocks reads as a memory with 64 write ports.
+    logic [63:0][15:0] chord;
 
     for (genvar entry = 0; entry < 64; entry++) begin : g_chord
         logic entry_clk;
