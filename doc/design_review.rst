@@ -209,7 +209,7 @@ Before release 1.3 the plan's area recovery was reviewed against the released RT
      - serious
      - The target is the routed cell area that the die needs, at most 790,000 um2, judged at placement, and the die follows the area reached.
      - the area table by unit before and after (runs/area-1.rst, runs/area-2.rst) and the die against its target in the top's floorplan check
-     - open: 921,684 um2 placed and 973,915 um2 routed, die 11.65 mm2; both misses are listed in signoff/pending. No delay cell stands in front of an SRAM input in either release.
+     - open: 914,075 um2 placed and 973,915 um2 routed, die 11.65 mm2; both misses are listed in signoff/pending. No delay cell stands in front of an SRAM input in either release.
    * - R20
      - The area inventory read the stencil's arrays as having read muxes, missed that the weight macro's port is busy in every cycle of the first chord group, and missed the largest free lever: every enabled register bank carried a hold mux, since the partition had no bank clock gates.
      - serious

@@ -319,4 +319,4 @@ geometry stream: register banks gated                                        31e
 BIST: March address and signature banks gated                                557de99  44,344   40,776
 ===========================================================================  =======  =======  =======
 
-A gated bank is clocked through a ``clock_gate`` cell with ``scan_en`` as test enable, below the partition's root gate, and 7,700 of the partition's 8,097 flops now sit behind one. Before, synthesis built every register that loads on an enable from a plain flop and a hold mux. At 8 lanes the chord base is always 0, so each lane's chord select no longer adds it. The stencil and step-scale figures come from a synthesis that keeps those units as modules. The partition synthesizes to 726,910 um2 of standard cells in 42,357 cells, from 863,675 um2 in 58,757 cells.
+A gated bank is clocked through a ``clock_gate`` cell with ``scan_en`` as test enable, below the partition's root gate, and 7,700 of the partition's 8,097 flops now sit behind one. Before, synthesis built every register that loads on an enable from a plain flop and a hold mux. At 8 lanes the chord base is always 0, so each lane's chord select no longer adds it. The stencil and step-scale figures come from a synthesis that keeps those units as modules. The partition synthesizes to 727,188 um2 of standard cells in 42,430 cells, from 863,675 um2 in 58,757 cells, with the chord register packed (a5bf87c), which sign-off's rtl check needs.
