@@ -158,7 +158,7 @@ level               signal layers         grid
                                           six tap shapes of each rail
 ==================  ====================  ==================================================================
 
-TopMetal2 belongs to the chip. Each rail enters at six taps, three on the north edge and three on the south, each 400 x 10 um and placed at the middles of the die's thirds with VDD west of VSS (VDD from 271.32, 1,623.96 and 2,976.60 um, VSS from 681.32, 2,033.96 and 3,386.60 um). The north-east taps stay west of the keep-out, which starts at 3,897.92 um. Metal5 straps 7 um wide along the north and south margins spread each tap's current to the TopMetal1 straps. Current that passes through a partition on its way to the spine flows in the top's own TopMetal1 wires, so the top's IR analysis, fed at the six taps, sees it.
+TopMetal2 belongs to the chip. Each rail enters at six taps, three on the north edge and three on the south, each 400 x 10 um and placed at the middles of the die's thirds with VDD west of VSS (VDD from 243.00, 1,539.00 and 2,835.00 um, VSS from 653.00, 1,949.00 and 3,245.00 um). The north-east taps stay west of the keep-out, which starts at 3,728.00 um. Metal5 straps 7 um wide along the north and south margins spread each tap's current to the TopMetal1 straps. Current that passes through a partition on its way to the spine flows in the top's own TopMetal1 wires, so the top's IR analysis, fed at the six taps, sees it.
 
 The static drop limit is 2% of the supply at 1.25 times full load. Static drop scales with current, so this is 1.6% at full load, and the drops of the two levels add along the path from a tap to a cell. We share it out as follows, in percent of the supply and in millivolts at the typical corner's 1.2 V, where the drop is analysed.
 
