@@ -129,6 +129,8 @@ estimate_parasitics -placement
 # REPAIR
 unset_dont_use sg13g2_dlygate*
 repair_timing -setup -hold -hold_margin $hold_margin
+source flow/top/port_loads.tcl
+puts "loads moved behind port buffers: [keep_port_buffers]"
 detailed_placement
 check_placement -verbose
 
