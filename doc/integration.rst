@@ -57,62 +57,62 @@ Outline and pins
 ========================  ==================================================
 item                      value
 ========================  ==================================================
-outline                   4,057.92 x 3,126.06 um, 12.69 mm2, 1.298:1
+outline                   3,888.00 x 2,997.54 um, 11.65 mm2, 1.297:1
 orientation               as drawn (R0), since the pin edges below assume it
 keep-out                  160 um square at the north-east corner (see below)
 routing inside the block  signals up to TopMetal1
 TopMetal2                 only the twelve supply taps
 ========================  ==================================================
 
-Every signal pin lies on the west edge at the spine's end or on the south edge in the channel between ``u_part1`` and ``u_part2``. The pin script gives each west group its own stretch of the spine's end, in proportion to its pin count, and the placer sets the pins within it. The positions below are the pin centres in the top's final DEF of release 1.0 (top-signoff-2), and were not read again from this release's layout, whose pin script is unchanged. West pins are at x = 0 and south pins at y = 0.
+Every signal pin lies on the west edge at the spine's end or on the south edge in the channel between ``u_part1`` and ``u_part2``. The pin script gives each west group its own stretch of the spine's end, in proportion to its pin count, and the placer sets the pins within it. The positions below are the pin centres in the top's final DEF of the release 1.3 layouts (commit 52cd8d2). West pins are at x = 0 and south pins at y = 0.
 
 =====================================================  ====  ===============  ==============  =====================
 group                                                  pins  edge             layers          position, um
 =====================================================  ====  ===============  ==============  =====================
-``ahb_*``                                              102   west             Metal3, Metal5  y 1,567.9 to 1,773.7
-``rst_n``                                              1     west             Metal3          y 1,567.0
-``clk``                                                1     west             Metal3          y 1,563.7
-``em_*``                                               67    west             Metal3, Metal5  y 1,467.9 to 1,562.8
-``acq_clk``, ``acq_rst_n``                             2     west             Metal3          y 1,423.4 and 1,426.7
-``chord_*``                                            35    west             Metal3, Metal5  y 1,363.7 to 1,422.5
-``jtag_*``                                             5     south            Metal2, Metal4  x 2,015.5 to 2,017.4
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  42    south            Metal2, Metal4  x 2,017.4 to 2,042.4
+``ahb_*``                                              102   west             Metal3, Metal5  y 1,503.2 to 1,709.8
+``rst_n``                                              1     west             Metal3          y 1,502.3
+``clk``                                                1     west             Metal3          y 1,499.0
+``em_*``                                               67    west             Metal3, Metal5  y 1,398.2 to 1,498.1
+``acq_clk``, ``acq_rst_n``                             2     west             Metal3, Metal5  y 1,362.1, both
+``chord_*``                                            35    west             Metal3, Metal5  y 1,302.4 to 1,357.9
+``jtag_*``                                             5     south            Metal2, Metal4  x 1,931.0 to 1,933.0
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  42    south            Metal2, Metal4  x 1,933.0 to 1,957.0
 ``VDD_*``, ``VSS_*``                                   12    north and south  TopMetal2       see Supplies
 =====================================================  ====  ===============  ==============  =====================
 
 Keep-out
 ~~~~~~~~
 
-The square from (3,897.92, 2,966.06) to the die's north-east corner belongs to the chip's process and temperature monitor. The block has no cell, macro, pin, signal wire or supply wire in it, and the top's floorplan check found none of these there on the final DEF. ``u_part3`` sits 2.54 um below it and the north taps end 111.32 um west of it.
+The square from (3,728.00, 2,837.54) to the die's north-east corner belongs to the chip's process and temperature monitor. The block has no cell, macro, pin, signal wire or supply wire in it, and the top's floorplan check found none of these there on the final DEF. ``u_part3`` sits 2.54 um below it and the north taps end 83.00 um west of it.
 
-The abstract leaves the square open on every layer. Its outline is the L-shape that remains, given as one polygon on the technology's ``OVERLAP`` layer, while ``SIZE`` stays the bounding box of 4,057.92 x 3,126.06 um. No obstruction or pin on any other layer reaches into the square. The top's floorplan obstructs the square on every routing and cut layer to keep its own router out, and the abstract writer carries that over, so the views stage cuts each obstruction back to the square's edges and keeps the rest of it. The chip can place the monitor in the square without an overlap waiver, as long as its tools take the outline from ``OVERLAP`` and not from ``SIZE``.
+The abstract leaves the square open on every layer. Its outline is the L-shape that remains, given as one polygon on the technology's ``OVERLAP`` layer, while ``SIZE`` stays the bounding box of 3,888.00 x 2,997.54 um. No obstruction or pin on any other layer reaches into the square. The top's floorplan obstructs the square on every routing and cut layer to keep its own router out, and the abstract writer carries that over, so the views stage cuts each obstruction back to the square's edges and keeps the rest of it. The chip can place the monitor in the square without an overlap waiver, as long as its tools take the outline from ``OVERLAP`` and not from ``SIZE``.
 
 The obstructions south and west of the square end at its edges, and the monitor must keep each layer's spacing from them. The square touches the die's north and east edges, and the monitor's own wires reach it from outside the block without crossing it.
 
-The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the set written in the release run (runs/release-2.rst), the reader gives two rectangles and finds no shape in the square. We also read this abstract in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
+The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the hand-off of the release 1.3 layouts (commit 52cd8d2), the reader gives two rectangles and finds no shape in the square. We also read this abstract in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
 
 Supplies
 --------
 
 The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each rail enters at six TopMetal2 taps, 400 x 10 um, three on the north edge and three on the south edge, and all taps of a rail are one net inside the block. The chip's TopMetal2 grid lands on them and on nothing else of the block.
 
-The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-4). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 275.6 mW or 229.7 mA a rail.
+The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-6). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 125.9 mW or 104.9 mA a rail.
 
 ===============  ====================  ====================  ===========
 tap              x, um                 y, um                 current, mA
 ===============  ====================  ====================  ===========
-``VDD_north_0``  271.32 to 671.32      3,116.06 to 3,126.06  29.4
-``VDD_north_1``  1,623.96 to 2,023.96  3,116.06 to 3,126.06  33.7
-``VDD_north_2``  2,976.60 to 3,376.60  3,116.06 to 3,126.06  30.1
-``VDD_south_0``  271.32 to 671.32      0 to 10               29.2
-``VDD_south_1``  1,623.96 to 2,023.96  0 to 10               33.7
-``VDD_south_2``  2,976.60 to 3,376.60  0 to 10               73.6
-``VSS_north_0``  681.32 to 1,081.32    3,116.06 to 3,126.06  57.9
-``VSS_north_1``  2,033.96 to 2,433.96  3,116.06 to 3,126.06  16.9
-``VSS_north_2``  3,386.60 to 3,786.60  3,116.06 to 3,126.06  19.3
-``VSS_south_0``  681.32 to 1,081.32    0 to 10               57.0
-``VSS_south_1``  2,033.96 to 2,433.96  0 to 10               36.7
-``VSS_south_2``  3,386.60 to 3,786.60  0 to 10               41.9
+``VDD_north_0``  243.00 to 643.00      2,987.54 to 2,997.54  15.3
+``VDD_north_1``  1,539.00 to 1,939.00  2,987.54 to 2,997.54  13.4
+``VDD_north_2``  2,835.00 to 3,235.00  2,987.54 to 2,997.54  13.8
+``VDD_south_0``  243.00 to 643.00      0 to 10               15.5
+``VDD_south_1``  1,539.00 to 1,939.00  0 to 10               13.7
+``VDD_south_2``  2,835.00 to 3,235.00  0 to 10               33.3
+``VSS_north_0``  653.00 to 1,053.00    2,987.54 to 2,997.54  26.3
+``VSS_north_1``  1,949.00 to 2,349.00  2,987.54 to 2,997.54  8.5
+``VSS_north_2``  3,245.00 to 3,645.00  2,987.54 to 2,997.54  8.3
+``VSS_south_0``  653.00 to 1,053.00    0 to 10               26.3
+``VSS_south_1``  1,949.00 to 2,349.00  0 to 10               17.8
+``VSS_south_2``  3,245.00 to 3,645.00  0 to 10               17.7
 ===============  ====================  ====================  ===========
 
 The static drop limit is 2% of the supply at 1.25 times full load, which the floorplan shares out as 1.0% of full load to the top and 0.6% to the partition. Sign-off analyses each level at full load with ideal supplies at its own pins. Static drop is linear in current, so the column at 1.25 times full load is the sign-off figure scaled by 1.25 and was not run.
@@ -120,10 +120,10 @@ The static drop limit is 2% of the supply at 1.25 times full load, which the flo
 =================  ====  ================  ====================  ==============
 level              rail  full load         1.25 times full load  run
 =================  ====  ================  ====================  ==============
-``titanite_bti``   VDD   0.538% (6.46 mV)  0.673% (8.08 mV)      top-signoff-4
-``titanite_bti``   VSS   0.377% (4.53 mV)  0.471% (5.66 mV)      top-signoff-4
-``bti_partition``  VDD   0.083% (1.00 mV)  0.104% (1.25 mV)      part-signoff-3
-``bti_partition``  VSS   0.106% (1.27 mV)  0.132% (1.59 mV)      part-signoff-3
+``titanite_bti``   VDD   0.260% (3.12 mV)  0.325% (3.90 mV)      top-signoff-6
+``titanite_bti``   VSS   0.197% (2.36 mV)  0.246% (2.95 mV)      top-signoff-6
+``bti_partition``  VDD   0.087% (1.04 mV)  0.109% (1.30 mV)      part-signoff-5
+``bti_partition``  VSS   0.070% (0.84 mV)  0.087% (1.05 mV)      part-signoff-5
 =================  ====  ================  ====================  ==============
 
 The two levels' drops add along the path from a tap to a cell. The block takes all of the 2% at 1.25 times full load, so the chip's grid must hold each tap within a budget of its own, outside the block's.
@@ -144,17 +144,17 @@ All three clocks run at 40 ns in scan shift. Each tree starts at its port, and i
 ============  ============================  ===============  ===============  ===============
 clock         figure                        slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ============  ============================  ===============  ===============  ===============
-``clk``       timing views, range           3.00 to 3.42 ns  1.89 to 2.13 ns  1.27 to 1.40 ns
+``clk``       timing views, range           3.67 to 4.20 ns  2.29 to 2.62 ns  1.53 to 1.75 ns
 ``clk``       sign-off, mean at port flops  3.30 ns          2.04 ns          1.34 ns
-``acq_clk``   timing views, range           0.74 to 0.76 ns  0.48 to 0.50 ns  0.33 to 0.34 ns
+``acq_clk``   timing views, range           0.74 to 0.78 ns  0.49 to 0.51 ns  0.33 to 0.35 ns
 ``acq_clk``   sign-off, mean at port flops  0.81 ns          0.51 ns          0.33 ns
-``jtag_tck``  timing views, range           0.86 to 0.89 ns  0.55 to 0.59 ns  0.37 to 0.40 ns
+``jtag_tck``  timing views, range           0.62 to 0.68 ns  0.40 to 0.43 ns  0.26 to 0.30 ns
 ``jtag_tck``  sign-off, mean at port flops  1.28 ns          0.77 ns          0.48 ns
 ============  ============================  ===============  ===============  ===============
 
-The port registers of each clock lie within 0.12 ns of their mean at every corner and in every mode (the same check). The ranges in the table were read from this release's timing views, at the rising clock edge. The mean at the ``clk`` port registers is 3.30 ns at the slow corner, against 3.65 ns in release 1.0 and 4.73 ns in release 1.1. Every top register is balanced against the partitions' registers, so the insertion at the ports is the trunk from the west port to the partitions' pins at the spine's centre plus the partitions' own tree. In release 1.1 the tree builder had strung that trunk from its smallest buffers, and the tree's inner cells are now ``sg13g2_buf_8``, one every 400 um at most (runs/top-clock-1.rst). Inner cells of ``sg13g2_buf_16`` would take about 0.2 ns more off, at twice the clock cells' input load, and the partitions' own tree is now the larger part.
+The port registers of each clock lie within 0.12 ns of their mean at every corner and in every mode (the same check). The ranges in the table were read from the hand-off timing views of the release 1.3 layouts (commit 52cd8d2), at the rising clock edge. The mean at the ``clk`` port registers is 3.30 ns at the slow corner, against 3.65 ns in release 1.0 and 4.73 ns in release 1.1. Every top register is balanced against the partitions' registers, so the insertion at the ports is the trunk from the west port to the partitions' pins at the spine's centre plus the partitions' own tree. In release 1.1 the tree builder had strung that trunk from its smallest buffers, and the tree's inner cells are now ``sg13g2_buf_8``, one every 400 um at most (runs/top-clock-1.rst). Inner cells of ``sg13g2_buf_16`` would take about 0.2 ns more off, at twice the clock cells' input load, and the partitions' own tree is now the larger part.
 
-The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. On the routed top the ``clk`` port reaches ``u_part1/clk`` in 1.38 ns at the slow corner (the flow's extraction), and the partition's timing views give 1.73 to 1.95 ns (slow), 1.11 to 1.25 ns (typical) and 0.75 to 0.84 ns (fast) from its pin to its registers, at the same input transition. The mean at the partition's port registers is 1.82, 1.15 and 0.77 ns in part-signoff-3.
+The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. On the routed top of the release 1.3 layouts (commit 52cd8d2) the ``clk`` port reaches ``u_part1/clk`` in 1.24 ns at the slow corner (the flow's extraction, late arrival), and the partition's timing views in that hand-off give 2.52 to 2.85 ns (slow), 1.58 to 1.79 ns (typical) and 1.06 to 1.19 ns (fast) from its pin to its registers, at the same input transition. The mean at the partition's port registers is 1.82, 1.15 and 0.77 ns in part-signoff-3.
 
 Resets and modes
 ----------------
@@ -204,19 +204,19 @@ ports                                     clock    func     bist     shift (40 n
 Scan
 ----
 
-Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the final netlists of both levels (part-signoff-3 and top-signoff-4 layouts), which put all 36,191 flops on a chain, the 1,002 spare flops among them.
+Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the hand-off netlists of both levels of the release 1.3 layouts (commit 52cd8d2), which put all 35,925 flops on a chain, the 736 spare flops among them.
 
 =======  ======================  =============================  ==========================================
 chains   clock                   flops                          note
 =======  ======================  =============================  ==========================================
-0 to 15  clk, in the partitions  2,083, 2,083, 2,083 and 2,084  chains ``4k`` to ``4k + 3`` run through
+0 to 15  clk, in the partitions  2,066, 2,067, 2,067 and 2,067  chains ``4k`` to ``4k + 3`` run through
          ``u_partk``
-16, 17   clk, top                1,221 each
+16, 17   clk, top                1,220 each
 18       acq_clk                 290
 19       tck                     127                            the last flop captures on the falling edge
 =======  ======================  =============================  ==========================================
 
-A full load or unload takes 2,084 shift cycles, 83.4 us at 40 ns. Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode, and no chain ends on a synchronizer's first stage. There is no ATPG pattern set yet.
+A full load or unload takes 2,067 shift cycles, 82.7 us at 40 ns. Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode, and no chain ends on a synchronizer's first stage. There is no ATPG pattern set yet.
 
 Spare cells
 -----------
@@ -226,13 +226,13 @@ Both levels carry banks of spare cells for metal-only changes. Each bank holds a
 =================  =====  ===========  ====  ===================  =============================================
 level              banks  spare cells  ties  share of placed      where
 =================  =====  ===========  ====  ===================  =============================================
-``bti_partition``  118    1,180        236   1.55% (1.86% with    lane band, vector band and inner strip, on a
-                                             ties)                grid of about 115 um
-``titanite_bti``   29     290          58    1.58% (1.90% with    the spine's west part and centre (x 99 to
-                                             ties)                2,716 um), on a grid of about 162 um
+``bti_partition``  85     850          170   1.54% (1.84% with    lane band, vector band and inner strip, on a
+                                             ties)                grid of about 120 um
+``titanite_bti``   28     280          56    1.52% (1.83% with    the spine's west part and centre (x 58 to
+                                             ties)                2,611 um), on a grid of about 138 um
 =================  =====  ===========  ====  ===================  =============================================
 
-The spare flops are not left idle. Each takes the level's clock (the partition's root-gated clock, and ``clk`` from its port at the top), so the clock tree balances it with its neighbours, and each sits on a scan chain with ``D`` tied low, ``RESET_B`` tied high and ``SCE`` on ``scan_en``. A register made from one later is therefore clocked and scanned without a change to the tree or the chains, and only its ``D`` and ``Q`` are rewired. The spare flops count in the scan chain lengths and in the gated-flop figure, behind the root gate in a partition and on the free clock at the top. At the top the 58 spare flops are balanced sinks of ``clk`` like every other register, since a register built later from one must meet the timing of the logic that it joins, and a branch that the tree does not balance would leave that change to close its own skew. With the banks kept near the logic the tree spans the 2.7 mm of the spine that holds logic, and the insertion delay at the ports is lower than in release 1.1 (see Clocks). The top's chains 16 and 17 keep 1,221 flops each, and the gated-flop figure stays at 77.8% for the top and 98.2% for the block. Spare gates and ties are marked don't-touch, so repair, fill and routing keep them, and they count in the utilization.
+The spare flops are not left idle. Each takes the level's clock (the partition's root-gated clock, and ``clk`` from its port at the top), so the clock tree balances it with its neighbours, and each sits on a scan chain with ``D`` tied low, ``RESET_B`` tied high and ``SCE`` on ``scan_en``. A register made from one later is therefore clocked and scanned without a change to the tree or the chains, and only its ``D`` and ``Q`` are rewired. The spare flops count in the scan chain lengths and in the gated-flop figure, behind the root gate in a partition and on the free clock at the top. At the top the 56 spare flops are balanced sinks of ``clk`` like every other register, since a register built later from one must meet the timing of the logic that it joins, and a branch that the tree does not balance would leave that change to close its own skew. With the banks kept near the logic the tree spans the 2.7 mm of the spine that holds logic, and the insertion delay at the ports is lower than in release 1.1 (see Clocks). The top's chains 16 and 17 keep 1,220 flops each, and the gated-flop figure stays at 77.8% for the top and 98.2% for the block. Spare gates and ties are marked don't-touch, so repair, fill and routing keep them, and they count in the utilization.
 
 A metal-only change connects a bank's cells to the nets it needs, reroutes only the touched nets and leaves the cells, their places and the fill unchanged.
 
@@ -257,7 +257,7 @@ select codes      macros                                     signature
 28 and 29         chord and projection memories, 64x64       0x0000000000077070
 ================  =========================================  ==================
 
-The figures below were measured by ``make -f ci.mk dft-bist`` with the kit's cell and SRAM models on the final netlists of the present layouts, in the release run (runs/release-2.rst), as in release 1.0. The same run on the RTL (``dft-bist-rtl``) gave the same counts.
+The figures below were measured by ``make -f ci.mk dft-bist`` with the kit's cell and SRAM models on the final netlists of release 1.1's layouts, in the release run (runs/release-2.rst), as in release 1.0. The same run on the RTL (``dft-bist-rtl``) gave the same counts.
 
 ==============================================  ==========================
 step                                            time
@@ -272,19 +272,19 @@ A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) 
 Power
 -----
 
-Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-4, part-signoff-3). Partial and idle load come from the power runs of ``make signoff-power``: the partition's from commit a737f2b, since the partition has not changed, and the top's repeated on this release's layout (runs/top-signoff-4.rst).
+Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-6, part-signoff-5). Partial and idle load come from the power runs of ``make signoff-power``: the partition's from commit a737f2b, since the partition has not changed, and the top's repeated on this release's layout (runs/top-signoff-4.rst).
 
 ============  ========  ==============  =======================================  ==================
 load          block     standard cells  limit                                    ratio to full load
 ============  ========  ==============  =======================================  ==================
-full load     275.6 mW  246.5 mW
-partial load  51.1 mW   50.1 mW         block at most 40% of full load           18.53%
-idle          5.69 mW   5.69 mW         standard cells at most 15% of full load  2.06%
+full load     125.9 mW  96.76 mW
+partial load  22.62 mW  21.67 mW        block at most 40% of full load           17.96%
+idle          5.88 mW   5.877 mW        standard cells at most 15% of full load  4.67%
 ============  ========  ==============  =======================================  ==================
 
-The block figure is the top's ``power_mw``, which counts each partition at 67.40 mW (full), 11.36 mW (partial) and 0.037 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 60.11 mW a partition and 6.00 mW in the top at full load, and the SRAMs take the other 29.2 mW. In idle the partitions' root gates are off, and almost all that is left is the top's own clock tree and the logic on the free clock (5.55 mW). Glitch power is left out, since the activity comes from a simulation without cell delays.
+The block figure is the top's ``power_mw``, which counts each partition at 29.97 mW (full), 4.24 mW (partial) and 0.080 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 22.68 mW a partition and 6.03 mW in the top at full load, and the SRAMs take the rest (top-signoff-6, part-signoff-5, ``make signoff-power`` on the layouts of 22b2d08).
 
-The project's script (``make -f ci.mk dft-power``) puts the full load at 209.7 mW, partial at 17.4% and idle standard cells at 2.3% of that (the DFT scripts on this release's layouts). It agrees with sign-off on each level's clock network, combinational cells and SRAMs within 0.3 mW a partition, and differs in the flops' internal power alone (23.0 against 39.4 mW a partition): sign-off's engine adds each scan flop's default clock-pin power group on every clock edge, the script's engine only in states that no state-conditioned group covers. It stands only as a cross-check.
+The project's script (``make -f ci.mk dft-power``) puts the full load at 106.2 mW, partial at 17.0% and idle standard cells at 5.8% of that (the DFT scripts on the layouts of 22b2d08). Its figures are estimates, and sign-off's stand in the table.
 
 Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
 
@@ -301,6 +301,6 @@ What the chip must provide
 Open items that concern the chip
 --------------------------------
 
-- The flow's global-route gate is missed, by 8 tracks in the partition and 3 in the top, on edges that detailed routing then closes. Every open item stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
+- The flow's global-route gate is missed, by 4 tracks in the partition and 7 in the top (release 1.3 layouts, commit 52cd8d2), on edges that detailed routing then closes. Every open item stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
 - The power figures rest on the SRAMs' typical tables and a zero-delay simulation, so they are estimates.
 - There is no ATPG pattern set.

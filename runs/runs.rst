@@ -32,9 +32,14 @@ top-clock-1            c9f9ce7  clock tree        +0.824      0    +0.100      n
 top-signoff-4          c9f9ce7  SIGNOFF PASS      +0.751      0    +0.102      3            0    4,057.92 x 3,126.06
 drc-full-2             c9f9ce7  DRC, extra rules  n/a         n/a  n/a         n/a          0    top
 release-3              c9f9ce7  SIGNOFF PASS x2   see record  0    see record  8 / 3        0    both levels
+area-1                 d8f36db  area inventory    n/a         n/a  n/a         n/a          n/a  1,993.92 x 1,323.00
+part-signoff-4         4f84674  sign-off, FAIL    +0.141      0    +0.135      8            0    1,908.96 x 1,258.74
+part-clock-1           a5bf87c  clock tree        n/a         n/a  n/a         n/a          n/a  1,908.96 x 1,258.74
+part-signoff-5         a5bf87c  SIGNOFF PASS      +0.134      0    +0.118      4            0    1,908.96 x 1,258.74
+area-2                 a5bf87c  area inventory    n/a         n/a  n/a         4            0    1,908.96 x 1,258.74
 =====================  =======  ================  ==========  ===  ==========  ===========  ===  ===================
 
-(a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. The first run of part-signoff-3 was stopped after its electrical check failed on one slew.
+(a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. The first run of part-signoff-3 was stopped after its electrical check failed on one slew. part-signoff-4 failed only its rtl check, which could not read the unpacked chord register.
 
 The overflow column is the global route's tracks over the adjusted capacity before detailed routing. The DRC column is the detailed router's markers; the kit's DRC deck ran in the sign-off runs (main rules, no markers in the passing runs), and with its extra rules once in drc-full-1.
 
