@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] -tree_buf $cts_tree_buffer \
-    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+    -sink_clustering_size $cts_cluster_size \
     -max_skew $cts_max_skew
 
 # PORT BUDGETS

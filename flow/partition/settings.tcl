@@ -170,13 +170,14 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
 # CLOCK TREE
-# The tree's inner cells are buf_8, at most 400 um apart, as at the top, so that the builder
-# does not string the trunk from small buffers. The kit's fanout limit of 8 binds the tree too.
-# Hold into the SRAMs needs a margin at the slow corner, where their inputs ask for up to 1.05 ns.
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set cts_tree_buffer sg13g2_buf_8
+# The root and inner cells are buf_16, so that the builder does not string the tree from small
+# buffers, at the builder's own spacing: a fixed 400 um, which serves the top's 2 mm trunk, put
+# extra stages into the partition's short branches. The kit's fanout limit of 8 binds the tree
+# too. Hold into the SRAMs needs a margin at the slow corner, where their inputs ask for up to
+# 1.05 ns.
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_tree_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_buffer_distance 400.0
 set cts_max_skew 0.10
 set hold_margin 0.10
 

@@ -124,13 +124,14 @@ set signal_layers Metal2-TopMetal1
 # 2 mm along the spine to the partitions' pins at its centre, and every top register is balanced
 # against the partitions' registers behind those pins. The trunk therefore sets the insertion
 # delay at the ports. Left to pick its own cells, the tree builder strung the trunk from buf_2
-# cells every 180 um (0.2 ns each, 2.7 ns to the pins), so the tree's inner cells are buf_8, one
-# every 400 um (0.15 ns each, 1.3 ns). Hold into the SRAMs needs a margin at the slow corner.
+# cells every 180 um (0.2 ns each, 2.7 ns to the pins), so the tree's root and inner cells are
+# buf_16, one every 500 um (1.1 ns to the pins, against 1.3 ns with buf_8 every 400 um). Hold into
+# the SRAMs needs a margin at the slow corner.
 set clock_layers Metal3-TopMetal1
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set cts_tree_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_tree_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_buffer_distance 400.0
+set cts_buffer_distance 500.0
 set cts_max_skew 0.15
 set hold_margin 0.10
 
