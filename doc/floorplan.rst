@@ -187,7 +187,7 @@ tck      50.0 ns  south channel  ``jtag_tap`` and the TAP side of ``mbist_ctrl``
 
 In shift mode every clock comes from its own port at 40 ns, every clock gate is held open by its test enable, and ``scan_en`` is distributed as a buffer tree from the south pins.
 
-Each partition's clock tree starts at a root ``clock_gate`` placed at its ``clk`` pin. Its enable ``seq_clk_en`` comes straight from a top flop, because a registered enable inside the partition would sit behind the closed gate. Below the root gate, 142 bank gates and the seven SRAM wrappers' gates clock 7,700 of the 8,097 flops, and the tree builder balances their branches. Its inner cells are ``sg13g2_buf_8``, at most 400 um apart, as at the top. We build the tree with a fanout of 8. The partition's insertion delay is part of its timing view, and the top tree, which runs from the west end along the spine to the centre, balances the four partition pins against the top's own flops. Every top flop therefore arrives about one partition tree after the partition pins, and the trunk along the spine sets the top's insertion delay. The top tree's inner cells are ``sg13g2_buf_8`` too, one every 400 um at most, which took the 2 mm from the port to the pins in about 1.4 ns at the slow corner on release 1.2's outline (runs/top-clock-1.rst).
+Each partition's clock tree starts at a root ``clock_gate`` placed at its ``clk`` pin. Its enable ``seq_clk_en`` comes straight from a top flop, because a registered enable inside the partition would sit behind the closed gate. Below the root gate, 142 bank gates and the seven SRAM wrappers' gates clock 7,700 of the 8,097 flops, and the tree builder balances their branches. Its root and inner cells are ``sg13g2_buf_16`` at the tree builder's own spacing. A fixed spacing of 400 um, which serves the top's trunk, put extra stages into the partition's short branches and cost about 0.7 ns (runs/part-clock-1.rst). We build the tree with a fanout of 8. The partition's insertion delay is part of its timing view, and the top tree, which runs from the west end along the spine to the centre, balances the four partition pins against the top's own flops. Every top flop therefore arrives about one partition tree after the partition pins, and the trunk along the spine sets the top's insertion delay. The top tree's root and inner cells are ``sg13g2_buf_16`` too, one every 500 um at most, which take the 2 mm from the port to the pins in 1.07 ns at the slow corner (the flow's extraction of the routed top, late arrival at ``u_part1/clk``), against 1.38 ns with ``sg13g2_buf_8`` every 400 um on release 1.2's outline (runs/top-clock-1.rst).
 
 Paths across the hierarchy
 --------------------------

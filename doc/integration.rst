@@ -139,22 +139,22 @@ port          period   relation             domain
 ``jtag_tck``  50.0 ns  asynchronous to clk  TAP, with ``jtag_tdo`` changing on the falling edge
 ============  =======  ===================  ===================================================
 
-All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-3, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
+All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-7, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
 
 ============  ============================  ===============  ===============  ===============
 clock         figure                        slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ============  ============================  ===============  ===============  ===============
-``clk``       timing views, range           3.67 to 4.20 ns  2.29 to 2.62 ns  1.53 to 1.75 ns
-``clk``       sign-off, mean at port flops  3.30 ns          2.04 ns          1.34 ns
-``acq_clk``   timing views, range           0.74 to 0.78 ns  0.49 to 0.51 ns  0.33 to 0.35 ns
-``acq_clk``   sign-off, mean at port flops  0.81 ns          0.51 ns          0.33 ns
-``jtag_tck``  timing views, range           0.62 to 0.68 ns  0.40 to 0.43 ns  0.26 to 0.30 ns
-``jtag_tck``  sign-off, mean at port flops  1.28 ns          0.77 ns          0.48 ns
+``clk``       timing views, range           2.74 to 3.08 ns  1.79 to 2.00 ns  1.25 to 1.40 ns
+``clk``       sign-off, mean at port flops  3.06 ns          1.97 ns          1.37 ns
+``acq_clk``   timing views, range           0.74 to 0.80 ns  0.49 to 0.53 ns  0.35 to 0.37 ns
+``acq_clk``   sign-off, mean at port flops  0.91 ns          0.58 ns          0.38 ns
+``jtag_tck``  timing views, range           0.76 to 0.81 ns  0.51 to 0.55 ns  0.36 to 0.38 ns
+``jtag_tck``  sign-off, mean at port flops  1.18 ns          0.73 ns          0.47 ns
 ============  ============================  ===============  ===============  ===============
 
-The port registers of each clock lie within 0.12 ns of their mean at every corner and in every mode (the same check). The ranges in the table were read from the hand-off timing views of the release 1.3 layouts (commit 52cd8d2), at the rising clock edge. The mean at the ``clk`` port registers is 3.30 ns at the slow corner, against 3.65 ns in release 1.0 and 4.73 ns in release 1.1. Every top register is balanced against the partitions' registers, so the insertion at the ports is the trunk from the west port to the partitions' pins at the spine's centre plus the partitions' own tree. In release 1.1 the tree builder had strung that trunk from its smallest buffers, and the tree's inner cells are now ``sg13g2_buf_8``, one every 400 um at most (runs/top-clock-1.rst). Inner cells of ``sg13g2_buf_16`` would take about 0.2 ns more off, at twice the clock cells' input load, and the partitions' own tree is now the larger part.
+The port registers of each clock lie within 0.12 ns of their mean at every corner and in every mode (the same check). The ranges in the table were read from the timing views of the release 1.3 layouts (commit b083952), at the rising clock edge. The mean at the ``clk`` port registers is 3.06 ns at the slow corner, against 3.30 ns in release 1.2, 4.73 ns in release 1.1 and 3.65 ns in release 1.0. Every top register is balanced against the partitions' registers, so the insertion at the ports is the trunk from the west port to the partitions' pins at the spine's centre plus the partitions' own tree. The tree's root and inner cells are ``sg13g2_buf_16`` at both levels, one every 500 um at most along the top's trunk and at the tree builder's own spacing inside the partition (runs/top-clock-1.rst, runs/part-clock-1.rst).
 
-The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. On the routed top of the release 1.3 layouts (commit 52cd8d2) the ``clk`` port reaches ``u_part1/clk`` in 1.24 ns at the slow corner (the flow's extraction, late arrival), and the partition's timing views in that hand-off give 2.52 to 2.85 ns (slow), 1.58 to 1.79 ns (typical) and 1.06 to 1.19 ns (fast) from its pin to its registers, at the same input transition. The mean at the partition's port registers is 1.82, 1.15 and 0.77 ns in part-signoff-3.
+The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. On the routed top of the release 1.3 layouts (commit b083952) the ``clk`` port reaches ``u_part1/clk`` in 1.07 ns at the slow corner (the flow's extraction, late arrival), and the partition's timing views give 1.79 to 2.02 ns (slow), 1.17 to 1.33 ns (typical) and 0.81 to 0.92 ns (fast) from its pin to its registers, at the same input transition. The partition's 142 bank gates add a gate and its subtree to most branches, about 0.4 ns at the slow corner.
 
 Resets and modes
 ----------------
