@@ -117,3 +117,18 @@ The target was at most 790,000 um2 of routed cells, judged at placement. The sig
 The routed area grew more than placement: hold repair now takes 2,684 cells (22,078 um2) against 863 (8,863 um2) in release 1.2, and the clock tree 32,059 um2 against 19,971 um2, since the tree builder balances the 142 gated branches against each other with buffers and delay cells. We did not trace which paths the extra hold cells serve.
 
 The die follows the area reached: 11.65 mm2 against the target of under 10.5 mm2 (floorplan/die_area).
+
+Final layout
+------------
+
+The partition's clock tree was then built with ``sg13g2_buf_16`` cells (commit b083952, runs/part-clock-1.rst), which moves only the routed figures (``make bti_partition-area`` on that layout):
+
+=============================  =========================  =========================
+routed figure                  a5bf87c (part-signoff-5)   b083952 (part-signoff-6)
+=============================  =========================  =========================
+clock tree                     1,727 cells, 32,059 um2    1,621 cells, 38,580 um2
+repair                         6,531 cells, 50,769 um2    5,970 cells, 47,483 um2
+hold                           2,684 cells, 22,078 um2    3,073 cells, 24,923 um2
+standard cells                 55,335 cells, 974,855 um2  55,054 cells, 981,093 um2
+routed cells, floorplan check  973,915 um2                980,153 um2
+=============================  =========================  =========================

@@ -39,6 +39,8 @@ part-signoff-5         a5bf87c  SIGNOFF PASS      +0.134      0    +0.118      4
 area-2                 a5bf87c  area inventory    n/a         n/a  n/a         4            0    1,908.96 x 1,258.74
 top-signoff-5          142945e  sign-off, FAIL    n/a         0    n/a         7            0    3,888.00 x 2,997.54
 top-signoff-6          22b2d08  SIGNOFF PASS      +0.606      0    +0.090      4            0    3,888.00 x 2,997.54
+part-signoff-6         b083952  SIGNOFF PASS      +0.323      0    +0.134      5            0    1,908.96 x 1,258.74
+top-signoff-7          b083952  SIGNOFF PASS      +0.884      0    +0.094      3            0    3,888.00 x 2,997.54
 =====================  =======  ================  ==========  ===  ==========  ===========  ===  ===================
 
 (a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. The first run of part-signoff-3 was stopped after its electrical check failed on one slew. part-signoff-4 failed only its rtl check, which could not read the unpacked chord register, and top-signoff-5 was stopped after its electrical check failed on jtag_trst_n's port buffer.
