@@ -41,10 +41,12 @@ top-signoff-5          142945e  sign-off, FAIL    n/a         0    n/a         7
 top-signoff-6          22b2d08  SIGNOFF PASS      +0.606      0    +0.090      4            0    3,888.00 x 2,997.54
 part-signoff-6         b083952  SIGNOFF PASS      +0.323      0    +0.134      5            0    1,908.96 x 1,258.74
 top-signoff-7          b083952  SIGNOFF PASS      +0.884      0    +0.094      3            0    3,888.00 x 2,997.54
+drc-full-3             b083952  DRC, extra rules  n/a         n/a  n/a         n/a          0    both levels
+release-4              57ac833  SIGNOFF PASS x2   see record  0    see record  5 / 3        0    both levels
 =====================  =======  ================  ==========  ===  ==========  ===========  ===  ===================
 
 (a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. The first run of part-signoff-3 was stopped after its electrical check failed on one slew. part-signoff-4 failed only its rtl check, which could not read the unpacked chord register, and top-signoff-5 was stopped after its electrical check failed on jtag_trst_n's port buffer.
 
-The overflow column is the global route's tracks over the adjusted capacity before detailed routing. The DRC column is the detailed router's markers; the kit's DRC deck ran in the sign-off runs (main rules, no markers in the passing runs), and with its extra rules once in drc-full-1.
+The overflow column is the global route's tracks over the adjusted capacity before detailed routing. The DRC column is the detailed router's markers; the kit's DRC deck ran in the sign-off runs (main rules, no markers in the passing runs), and with its extra rules in drc-full-1, drc-full-2 and drc-full-3.
 
 Flat timing across the hierarchy is in top-signoff-4 and the release records, and the project's own scripts on the passing layouts in the release records and the README.
