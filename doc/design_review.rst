@@ -187,7 +187,7 @@ After the first signed-off layouts the partition was reshaped to give the die it
      - serious
      - ``u_part3`` moves 143.64 um. The spine beside it is 296 um, where the route's worst column takes 725 tracks at 60% of the adjusted capacity, and 442 um in the west half. The die is 4,057.92 x 3,126.06 um, 12.69 mm2 at 1.298:1.
      - the top's global route without overflow, its congestion picture, and the die against the die_area_um2 goal at 1.25 to 1.35:1
-     - open since the spare cells: release 1.0 had no overflow after repair (runs/top-floorplan-2.rst); release 1.1 and 1.2 end 3 tracks over in the spine's first gcell row above ``u_part1``'s pins (runs/layout-3.rst, runs/top-signoff-4.rst), listed in signoff/pending; 0 router violations; floorplan check 1.298:1
+     - open since the spare cells: release 1.0 had no overflow after repair (runs/top-floorplan-2.rst); release 1.1 and 1.2 end 3 tracks over in the spine's first gcell row above ``u_part1``'s pins (runs/layout-3.rst, runs/top-signoff-4.rst), and release 1.3 ends 3 tracks over at the spine's centre and in that row (b083952), listed in signoff/pending; 0 router violations; floorplan check 1.297:1 in release 1.3
 
 Review of the area recovery
 ---------------------------
@@ -209,7 +209,7 @@ Before release 1.3 the plan's area recovery was reviewed against the released RT
      - serious
      - The target is the routed cell area that the die needs, at most 790,000 um2, judged at placement, and the die follows the area reached.
      - the area table by unit before and after (runs/area-1.rst, runs/area-2.rst) and the die against its target in the top's floorplan check
-     - open: 914,075 um2 placed and 973,915 um2 routed, die 11.65 mm2; both misses are listed in signoff/pending. No delay cell stands in front of an SRAM input in either release.
+     - open: 914,075 um2 placed and 980,153 um2 routed (b083952), die 11.65 mm2; both misses are listed in signoff/pending. No delay cell stands in front of an SRAM input in either release.
    * - R20
      - The area inventory read the stencil's arrays as having read muxes, missed that the weight macro's port is busy in every cycle of the first chord group, and missed the largest free lever: every enabled register bank carried a hold mux, since the partition had no bank clock gates.
      - serious
@@ -221,10 +221,10 @@ Before release 1.3 the plan's area recovery was reviewed against the released RT
      - serious
      - The partition's core is at least 1,830 um wide (flow setting ``core_width_min``), and the crossings are counted again (``make bti_partition-crossings``: 359 nets across row 2 at global route, against 450 at release 1.2).
      - the partition's global route and congestion picture at the new outline
-     - partly open: the core is 1,887.84 um wide; global route ends 4 tracks over at the vector row's corner beside the pins, listed in signoff/pending; 0 router violations
+     - partly open: the core is 1,887.84 um wide; global route ends 5 tracks over at the vector row's corner beside the pins (b083952), listed in signoff/pending; 0 router violations
    * - R22
      - The partition's mutants sat at their bar (26 of 30), the rewritten code draws new mutants, and the bench is locked for the release.
      - serious
      - The mutants check runs on each change before it lands. A survivor is answered with new case files or a new run of the existing tests, or listed with the bench change it needs.
      - the mutants check at both levels in the release run
-     - closed at the partition: 26 of 30 and 19 of 20 (part-signoff-5); the new survivor is equivalent at the ports (README)
+     - closed at both levels: 26 of 30 and 19 of 20 at the partition (part-signoff-6), 27 of 30 and 19 of 20 at the top (top-signoff-7); the new survivor is equivalent at the ports (README)

@@ -41,7 +41,7 @@ Outline
 
 The outline follows from the area that the cells need and from the die's shape. We define utilization as standard-cell area (clock tree, repair and hold cells included, fill excluded) over the core area less the macro footprints and their halos. Sign-off's ``utilisation_pct`` counts the macros too, so the project's floorplan check reports our figure beside it, and beside the share of the cell rows that the cells fill.
 
-The first estimate (25,000 cells, 631,200 um2) was low. Release 1.2's partition synthesized to about 59,000 cells with 8,097 flops and routed to 1,137,025 um2 of cells. Release 1.3 put every enabled register bank behind a clock gate and shares tie cells, and the partition now synthesizes to 42,430 cells (727,188 um2) and routes to 973,915 um2 with the clock tree, repair, hold and spare cells (runs/area-2.rst). We size the bands at 384,000 um2 for the lane band's units and 576,000 um2 for the vector band's, which were the global route's figures of the gated RTL on the old outline, shared out by the units' area. At 63% these need 1,524,000 um2, and the seven macros with their 5 um halos add 806,000 um2, so the core is about 2,330,000 um2.
+The first estimate (25,000 cells, 631,200 um2) was low. Release 1.2's partition synthesized to about 59,000 cells with 8,097 flops and routed to 1,137,025 um2 of cells. Release 1.3 put every enabled register bank behind a clock gate and shares tie cells, and the partition now synthesizes to 42,430 cells (727,188 um2) and routes to 980,153 um2 with the clock tree, repair, hold and spare cells (runs/area-2.rst, layout of b083952). We size the bands at 384,000 um2 for the lane band's units and 576,000 um2 for the vector band's, which were the global route's figures of the gated RTL on the old outline, shared out by the units' area. At 63% these need 1,524,000 um2, and the seven macros with their 5 um halos add 806,000 um2, so the core is about 2,330,000 um2.
 
 The die is two partitions and the 29.76 um plain channel across, and two partitions, the spine and ``u_part3``'s displacement up (see Die), with a margin all round. Holding it at 1.3:1 fixes the partition's aspect, and the floorplan script solves the quadratic in the core height that this gives. The width that the two geometry macros and the channel need (1,699 um) is only a floor. Design review R21 added a second one, about 1,830 um of core, so that the strip beside row 2 can carry the crossings that do not fit the channel and the pin zone beside the vector row stays wide enough. The gated RTL has fewer nets across row 2 (359 against 450 at global route, ``make bti_partition-crossings``), and the core at 1.3:1 comes out wider than that floor.
 
@@ -79,7 +79,7 @@ The partitions sit 2 x 2 around a horizontal spine. The die width follows from t
 - height: 18.90 + 1,258.74 + 442.26 + 1,258.74 + 18.90 = 2,997.54 um, with the spine 442.26 um in the west half and 298.62 um beside ``u_part3``
 - die area 11.65 mm2, aspect 1.297:1
 
-The die is above the 7 mm2 estimate because each partition holds more than twice the planned cells, and above release 1.3's target of 10.5 mm2 because the partition's routed cells stayed at 973,915 um2 against the 790,000 um2 that the target needs (signoff/pending). Release 1.2's die was 4,057.92 x 3,126.06 um (12.69 mm2).
+The die is above the 7 mm2 estimate because each partition holds more than twice the planned cells, and above release 1.3's target of 10.5 mm2 because the partition's routed cells stayed at 980,153 um2 against the 790,000 um2 that the target needs (signoff/pending). Release 1.2's die was 4,057.92 x 3,126.06 um (12.69 mm2).
 
 The 160 um square at the north-east corner belongs to the chip's process and temperature monitor and holds no cells, macros or signal wires of ours. We keep the top's grid out of it as well. A north-east partition at the usual place would overlap it by the keep-out less the die margin, 141.10 um, and the row cannot move west because the channel between partitions is already at its limit. ``u_part3`` therefore moves 143.64 um (38 cell rows) south, which leaves it 2.54 um below the keep-out, and the spine beside it is that much lower than in the west half.
 

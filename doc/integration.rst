@@ -64,7 +64,7 @@ routing inside the block  signals up to TopMetal1
 TopMetal2                 only the twelve supply taps
 ========================  ==================================================
 
-Every signal pin lies on the west edge at the spine's end or on the south edge in the channel between ``u_part1`` and ``u_part2``. The pin script gives each west group its own stretch of the spine's end, in proportion to its pin count, and the placer sets the pins within it. The positions below are the pin centres in the top's final DEF of the release 1.3 layouts (commit 52cd8d2). West pins are at x = 0 and south pins at y = 0.
+Every signal pin lies on the west edge at the spine's end or on the south edge in the channel between ``u_part1`` and ``u_part2``. The pin script gives each west group its own stretch of the spine's end, in proportion to its pin count, and the placer sets the pins within it. The positions below are the pin centres in the top's final DEF of the release 1.3 layouts (commit b083952). West pins are at x = 0 and south pins at y = 0.
 
 =====================================================  ====  ===============  ==============  =====================
 group                                                  pins  edge             layers          position, um
@@ -72,9 +72,9 @@ group                                                  pins  edge             la
 ``ahb_*``                                              102   west             Metal3, Metal5  y 1,503.2 to 1,709.8
 ``rst_n``                                              1     west             Metal3          y 1,502.3
 ``clk``                                                1     west             Metal3          y 1,499.0
-``em_*``                                               67    west             Metal3, Metal5  y 1,398.2 to 1,498.1
+``em_*``                                               67    west             Metal3, Metal5  y 1,409.1 to 1,498.1
 ``acq_clk``, ``acq_rst_n``                             2     west             Metal3, Metal5  y 1,362.1, both
-``chord_*``                                            35    west             Metal3, Metal5  y 1,302.4 to 1,357.9
+``chord_*``                                            35    west             Metal3, Metal5  y 1,306.6 to 1,357.9
 ``jtag_*``                                             5     south            Metal2, Metal4  x 1,931.0 to 1,933.0
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  42    south            Metal2, Metal4  x 1,933.0 to 1,957.0
 ``VDD_*``, ``VSS_*``                                   12    north and south  TopMetal2       see Supplies
@@ -89,30 +89,30 @@ The abstract leaves the square open on every layer. Its outline is the L-shape t
 
 The obstructions south and west of the square end at its edges, and the monitor must keep each layer's spacing from them. The square touches the die's north and east edges, and the monitor's own wires reach it from outside the block without crossing it.
 
-The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the hand-off of the release 1.3 layouts (commit 52cd8d2), the reader gives two rectangles and finds no shape in the square. We also read this abstract in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
+The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the hand-off of the release 1.3 layouts (release-4, commit 57ac833), the reader gives two rectangles and finds no shape in the square. We also read this abstract in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
 
 Supplies
 --------
 
 The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each rail enters at six TopMetal2 taps, 400 x 10 um, three on the north edge and three on the south edge, and all taps of a rail are one net inside the block. The chip's TopMetal2 grid lands on them and on nothing else of the block.
 
-The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-6). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 125.9 mW or 104.9 mA a rail.
+The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-7). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 129.8 mW or 108.2 mA a rail.
 
 ===============  ====================  ====================  ===========
 tap              x, um                 y, um                 current, mA
 ===============  ====================  ====================  ===========
-``VDD_north_0``  243.00 to 643.00      2,987.54 to 2,997.54  15.3
-``VDD_north_1``  1,539.00 to 1,939.00  2,987.54 to 2,997.54  13.4
-``VDD_north_2``  2,835.00 to 3,235.00  2,987.54 to 2,997.54  13.8
-``VDD_south_0``  243.00 to 643.00      0 to 10               15.5
-``VDD_south_1``  1,539.00 to 1,939.00  0 to 10               13.7
-``VDD_south_2``  2,835.00 to 3,235.00  0 to 10               33.3
-``VSS_north_0``  653.00 to 1,053.00    2,987.54 to 2,997.54  26.3
-``VSS_north_1``  1,949.00 to 2,349.00  2,987.54 to 2,997.54  8.5
-``VSS_north_2``  3,245.00 to 3,645.00  2,987.54 to 2,997.54  8.3
-``VSS_south_0``  653.00 to 1,053.00    0 to 10               26.3
-``VSS_south_1``  1,949.00 to 2,349.00  0 to 10               17.8
-``VSS_south_2``  3,245.00 to 3,645.00  0 to 10               17.7
+``VDD_north_0``  243.00 to 643.00      2,987.54 to 2,997.54  15.8
+``VDD_north_1``  1,539.00 to 1,939.00  2,987.54 to 2,997.54  13.9
+``VDD_north_2``  2,835.00 to 3,235.00  2,987.54 to 2,997.54  14.2
+``VDD_south_0``  243.00 to 643.00      0 to 10               15.8
+``VDD_south_1``  1,539.00 to 1,939.00  0 to 10               14.0
+``VDD_south_2``  2,835.00 to 3,235.00  0 to 10               34.4
+``VSS_north_0``  653.00 to 1,053.00    2,987.54 to 2,997.54  27.2
+``VSS_north_1``  1,949.00 to 2,349.00  2,987.54 to 2,997.54  8.8
+``VSS_north_2``  3,245.00 to 3,645.00  2,987.54 to 2,997.54  8.6
+``VSS_south_0``  653.00 to 1,053.00    0 to 10               27.0
+``VSS_south_1``  1,949.00 to 2,349.00  0 to 10               18.3
+``VSS_south_2``  3,245.00 to 3,645.00  0 to 10               18.3
 ===============  ====================  ====================  ===========
 
 The static drop limit is 2% of the supply at 1.25 times full load, which the floorplan shares out as 1.0% of full load to the top and 0.6% to the partition. Sign-off analyses each level at full load with ideal supplies at its own pins. Static drop is linear in current, so the column at 1.25 times full load is the sign-off figure scaled by 1.25 and was not run.
@@ -120,10 +120,10 @@ The static drop limit is 2% of the supply at 1.25 times full load, which the flo
 =================  ====  ================  ====================  ==============
 level              rail  full load         1.25 times full load  run
 =================  ====  ================  ====================  ==============
-``titanite_bti``   VDD   0.260% (3.12 mV)  0.325% (3.90 mV)      top-signoff-6
-``titanite_bti``   VSS   0.197% (2.36 mV)  0.246% (2.95 mV)      top-signoff-6
-``bti_partition``  VDD   0.087% (1.04 mV)  0.109% (1.30 mV)      part-signoff-5
-``bti_partition``  VSS   0.070% (0.84 mV)  0.087% (1.05 mV)      part-signoff-5
+``titanite_bti``   VDD   0.269% (3.23 mV)  0.336% (4.04 mV)      top-signoff-7
+``titanite_bti``   VSS   0.204% (2.44 mV)  0.255% (3.05 mV)      top-signoff-7
+``bti_partition``  VDD   0.130% (1.56 mV)  0.162% (1.95 mV)      part-signoff-6
+``bti_partition``  VSS   0.128% (1.53 mV)  0.160% (1.91 mV)      part-signoff-6
 =================  ====  ================  ====================  ==============
 
 The two levels' drops add along the path from a tap to a cell. The block takes all of the 2% at 1.25 times full load, so the chip's grid must hold each tap within a budget of its own, outside the block's.
@@ -204,7 +204,7 @@ ports                                     clock    func     bist     shift (40 n
 Scan
 ----
 
-Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the hand-off netlists of both levels of the release 1.3 layouts (commit 52cd8d2), which put all 35,925 flops on a chain, the 736 spare flops among them.
+Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the hand-off netlists of both levels of the release 1.3 layouts (release-4, commit 57ac833), which put all 35,925 flops on a chain, the 736 spare flops among them.
 
 =======  ======================  =============================  ==========================================
 chains   clock                   flops                          note
@@ -226,10 +226,10 @@ Both levels carry banks of spare cells for metal-only changes. Each bank holds a
 =================  =====  ===========  ====  ===================  =============================================
 level              banks  spare cells  ties  share of placed      where
 =================  =====  ===========  ====  ===================  =============================================
-``bti_partition``  85     850          170   1.54% (1.84% with    lane band, vector band and inner strip, on a
+``bti_partition``  85     850          170   1.54% (1.85% with    lane band, vector band and inner strip, on a
                                              ties)                grid of about 120 um
-``titanite_bti``   28     280          56    1.52% (1.83% with    the spine's west part and centre (x 58 to
-                                             ties)                2,611 um), on a grid of about 138 um
+``titanite_bti``   28     280          56    1.54% (1.85% with    the spine's west part and centre (x 196 to
+                                             ties)                2,593 um), on a grid of about 138 um
 =================  =====  ===========  ====  ===================  =============================================
 
 The spare flops are not left idle. Each takes the level's clock (the partition's root-gated clock, and ``clk`` from its port at the top), so the clock tree balances it with its neighbours, and each sits on a scan chain with ``D`` tied low, ``RESET_B`` tied high and ``SCE`` on ``scan_en``. A register made from one later is therefore clocked and scanned without a change to the tree or the chains, and only its ``D`` and ``Q`` are rewired. The spare flops count in the scan chain lengths and in the gated-flop figure, behind the root gate in a partition and on the free clock at the top. At the top the 56 spare flops are balanced sinks of ``clk`` like every other register, since a register built later from one must meet the timing of the logic that it joins, and a branch that the tree does not balance would leave that change to close its own skew. With the banks kept near the logic the tree spans the 2.7 mm of the spine that holds logic, and the insertion delay at the ports is lower than in release 1.1 (see Clocks). The top's chains 16 and 17 keep 1,220 flops each, and the gated-flop figure stays at 77.8% for the top and 98.2% for the block. Spare gates and ties are marked don't-touch, so repair, fill and routing keep them, and they count in the utilization.
@@ -272,19 +272,19 @@ A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) 
 Power
 -----
 
-Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-6, part-signoff-5). Partial and idle load come from the power runs of ``make signoff-power``: the partition's from commit a737f2b, since the partition has not changed, and the top's repeated on this release's layout (runs/top-signoff-4.rst).
+Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-7, part-signoff-6). Partial and idle load come from the power runs of ``make signoff-power`` on the same layouts (commit b083952).
 
 ============  ========  ==============  =======================================  ==================
 load          block     standard cells  limit                                    ratio to full load
 ============  ========  ==============  =======================================  ==================
-full load     125.9 mW  96.76 mW
-partial load  22.62 mW  21.67 mW        block at most 40% of full load           17.96%
-idle          5.88 mW   5.877 mW        standard cells at most 15% of full load  4.67%
+full load     129.8 mW  100.6 mW
+partial load  23.31 mW  22.36 mW        block at most 40% of full load           17.95%
+idle          5.90 mW   5.887 mW        standard cells at most 15% of full load  4.54%
 ============  ========  ==============  =======================================  ==================
 
-The block figure is the top's ``power_mw``, which counts each partition at 29.97 mW (full), 4.24 mW (partial) and 0.080 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 22.68 mW a partition and 6.03 mW in the top at full load, and the SRAMs take the rest (top-signoff-6, part-signoff-5, ``make signoff-power`` on the layouts of 22b2d08).
+The block figure is the top's ``power_mw``, which counts each partition at 30.92 mW (full), 4.39 mW (partial) and 0.058 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 23.63 mW a partition and 6.12 mW in the top at full load, and the SRAMs take the rest.
 
-The project's script (``make -f ci.mk dft-power``) puts the full load at 106.2 mW, partial at 17.0% and idle standard cells at 5.8% of that (the DFT scripts on the layouts of 22b2d08). Its figures are estimates, and sign-off's stand in the table.
+The project's script (``make -f ci.mk dft-power``) puts the full load at 110.1 mW, partial at 17.0% and idle standard cells at 5.5% of that (the DFT scripts of release-4, commit 57ac833). Its figures are estimates, and sign-off's stand in the table.
 
 Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
 
@@ -301,6 +301,6 @@ What the chip must provide
 Open items that concern the chip
 --------------------------------
 
-- The flow's global-route gate is missed, by 4 tracks in the partition and 7 in the top (release 1.3 layouts, commit 52cd8d2), on edges that detailed routing then closes. Every open item stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
+- The flow's global-route gate is missed, by 5 tracks in the partition and 3 in the top (release 1.3 layouts, commit b083952), on edges that detailed routing then closes. Every open item stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
 - The power figures rest on the SRAMs' typical tables and a zero-delay simulation, so they are estimates.
 - There is no ATPG pattern set.

@@ -113,3 +113,27 @@ Not checked
 - The lock check was not run on the variant. In the main configuration's lock and design run it was not applicable, since this working copy has no lock folder beside it.
 - On the released layout's variant, antenna, DRC and LVS were not run again (they passed on the first run's variant). The function and logic groups beyond frozen (bench, gate simulation, equivalence, rtl, structure, crossings), placement, grid, power and drop were not run on the variant. The kit's extra DRC rules and density were not run, as in the main configuration, and the SRAMs are black boxes to DRC and LVS.
 - The stage does not retry after DRT-1231. It stops on the router's error, and the nets that the error names would then go to ``eco_reroute`` in the change file for a second run. That remedy was not needed here and is untried.
+
+Release 1.3
+-----------
+
+We ran the stage again on release 1.3's partition (layout of commit b083952, part-signoff-6) with the same change file (``make bti_partition-metal-eco``). On this layout it made ``spare_56_8`` (``sg13g2_buf_4``) a repeater on ``net46904`` of lane 2's worst setup path and moved its five sinks behind it. Three nets were rerouted (``net46904``, ``spare_56_8_out``, ``spare_56_low``) with no router or antenna violation.
+
+The first whole sign-off run of the variant (``signoff run signoff/bti_partition-eco.toml -D eco_build=build/bti_partition-eco -j 4``) passed 30 checks and failed record, with an error, because runs/signoff.csv had no row for ``bti_partition-eco``::
+
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for bti_partition-eco: run once with --record, and commit it
+
+The run was repeated with ``--record`` (part-eco-signoff-2, ``-j 3``, 120 minutes beside the release run), and gave SIGNOFF PASS with 30 checks passed; rebuilt, levels, faults and record were not applicable, and record wrote the variant's figures to runs/signoff.csv. The frozen check found 0 changes in each of its 12 items (base layers, placement, pins, pin order, outline, ports, clock tree, logic, TopVia1 to TopMetal2).
+
+=================================  ==========================  ==========================
+figure                             part-signoff-6 (released)   part-eco-signoff-2 (ECO)
+=================================  ==========================  ==========================
+setup, sign-off                    +0.323 ns                   +0.184 ns
+hold, sign-off                     +0.134 ns                   +0.134 ns
+setup, flow                        +0.239 ns                   +0.102 ns
+worst setup path                   lane 2 product to acc.      the same path
+mutants, all / control             26/30, 19/20                26/30, 19/20
+=================================  ==========================  ==========================
+
+The repeater costs the path 0.14 ns, more than on release 1.2's layout, and the path keeps +0.184 ns. ``make bti_partition-metal-eco-bad`` moved ``spare_0_9`` ten sites east in a copy of the variant, and the frozen check caught it on base_layers and placement.
