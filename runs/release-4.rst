@@ -28,4 +28,4 @@ Both sign-off runs repeat the recorded figures of part-signoff-6 and top-signoff
 
 The hand-off's abstract read-back finds the outline on ``OVERLAP`` to be the die less the 160 um keep-out square (2 rectangles) and no other shape in the square.
 
-Not run in this run: the kit's extra DRC rules (drc-full-3), sign-off's power at partial and idle load (``make signoff-power``, run in the working build on the same layouts) and the ECO stage's sign-off (runs/part-eco-rehearsal.rst). CI's command (``.ci/run``) was not run on this commit in this record.
+Not run in this run: the kit's extra DRC rules (drc-full-3), sign-off's power at partial and idle load (``make signoff-power``, run in the working build on the same layouts) and the ECO stage's sign-off (runs/part-eco-rehearsal.rst). CI's command (``.ci/run``) ran on a clean clone of commit 5e8d83c, which adds only this record and the DRC record to 57ac833, with an empty HOME, and passed every step in 61 minutes ("CI: every step passed"). The commits after it up to the tag v1.3 change only documents and records.
