@@ -34,8 +34,14 @@ puts "port diodes: $diodes"
 source flow/partition/adjustments.tcl
 
 # GLOBAL ROUTE
+# A route without overflow writes no report, so the last run's report goes first and an empty
+# one stands for a route without overflow.
 set reports $build/reports
+file delete -force $reports/10_congestion.rpt
 global_route -verbose -congestion_report_file $reports/10_congestion.rpt
+if {![file exists $reports/10_congestion.rpt]} {
+    close [open $reports/10_congestion.rpt w]
+}
 estimate_parasitics -global_routing
 
 # REPAIR

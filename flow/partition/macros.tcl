@@ -127,4 +127,11 @@ foreach {low high} [list [expr {$bottom - $halo - $depth}] $bottom $top [expr {$
     $mouth setSoft
 }
 
+# VECTOR ROW CORNER
+set corner_left [expr {round(($core_left + $vector_width) * $dbu)}]
+set corner_top [expr {round(($vector_top + $macro_halo + $vector_corner_depth) * $dbu)}]
+set depth [expr {round($vector_corner_depth * $dbu)}]
+set corner [odb::dbBlockage_create $block $corner_left [$core yMin] [expr {$corner_left + $depth}] $corner_top]
+$corner setSoft
+
 write_db $build/3_macros.odb

@@ -97,6 +97,12 @@ set vector_band_cells 576000.0
 # overflow instead.
 set channel_mouth_depth 50.0
 
+# Wires between the pin zone and the vector band turn north past the vector row's east corner.
+# With cells there, global routing ended 4 to 5 tracks over on the upright edges beside the
+# corner. Global placement leaves a strip of this width beside the row free, up to this height
+# above the row, as it does at the channel mouths.
+set vector_corner_depth 40.0
+
 # The geometry BIST's cells, and their padding in sites on either side during global placement
 set bist_spread_cells {u_mbist.u_geo_march.*}
 set bist_spread_padding 4
