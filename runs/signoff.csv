@@ -7,18 +7,18 @@ bti_partition,bench_load_end_ns,1.02322e+06
 bti_partition,bench_load_start_ns,132644
 bti_partition,bench_partial_end_ns,1.13426e+06
 bti_partition,bench_partial_start_ns,134260
-bti_partition,cell_area_um2,980153
+bti_partition,cell_area_um2,978820
 bti_partition,core_area_um2,2.33348e+06
 bti_partition,die_area_um2,2.40288e+06
 bti_partition,excepted_endpoints,0
 bti_partition,exceptions,2
-bti_partition,hold_slack_ns,0.133732
+bti_partition,hold_slack_ns,0.134482
 bti_partition,period_ns,8
-bti_partition,power_mw,30.9182
-bti_partition,setup_slack_ns,0.32276
+bti_partition,power_mw,30.6909
+bti_partition,setup_slack_ns,0.128212
 bti_partition,synth_cells,42430
 bti_partition,timed_endpoints,56586
-bti_partition,wire_length_um,3.09174e+06
+bti_partition,wire_length_um,3.1045e+06
 bti_partition-eco,bench_frame_cycles,55361
 bti_partition-eco,bench_idle_end_ns,405460
 bti_partition-eco,bench_idle_start_ns,245460
