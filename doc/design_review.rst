@@ -23,7 +23,7 @@ First review
      - serious
      - A 70 um crossing channel between the two macros of each row. The geometry address and write path, the geometry BIST data and signature formers and the chord register moved into the lane band, so about 190 signals cross.
      - partition global route with no overflow, and its congestion picture of the channel in runs/
-     - open: the channel is 125.60 um on the present outline, beside a strip of rows at the inner end; global route ends 8 tracks over at the lower channel's upper mouth (runs/part-floorplan-2.rst, runs/layout-3.rst), listed in signoff/pending; detailed routing closes those edges with 0 violations and 0 antenna faults
+     - closed in release 1.3: the channel is 125.60 um, beside a strip of rows at the inner end, and the partition's global route ends without overflow once the vector row's east corner is also kept free of cells (2922582, runs/overflow-1.rst); release 1.2 ended 8 tracks over at the lower channel's upper mouth (runs/layout-3.rst)
    * - R2
      - The first outline (1,600 x 950 um) could not hold the cells at 63% utilization. About 4,400 scan flops left under 7 um2 for every other cell.
      - serious
@@ -181,13 +181,13 @@ After the first signed-off layouts the partition was reshaped to give the die it
      - serious
      - Each channel is sized from its measured crossings (125.60 um). The rest of the width (273.30 um) is a strip of cell rows at the inner end beside both geometry rows, which gives the lane band a second way down to the vector band beside the ports.
      - the floorplan check's utilization over the rows, and the partition's global route with its congestion picture in runs/
-     - partly open: 63.9% by our definition and 65.9% of the rows with the spare cells (final DEF, runs/layout-3.rst); 488 nets cross in the strip and 216 in the channel; global route ends 8 tracks over at the channel's upper mouth, listed in signoff/pending
+     - closed in release 1.3: 63.3% by our definition and 65.5% of the rows with the spare cells (final DEF, 2922582); the global route ends without overflow (runs/overflow-1.rst); release 1.2 ended 8 tracks over at the channel's upper mouth
    * - R18
      - The spine beside ``u_part3`` kept the 208 um at which the top's global route ended 466 tracks over, and ``u_part3`` moved by the whole keep-out instead of the keep-out less the die margin.
      - serious
      - ``u_part3`` moves 143.64 um. The spine beside it is 296 um, where the route's worst column takes 725 tracks at 60% of the adjusted capacity, and 442 um in the west half. The die is 4,057.92 x 3,126.06 um, 12.69 mm2 at 1.298:1.
      - the top's global route without overflow, its congestion picture, and the die against the die_area_um2 goal at 1.25 to 1.35:1
-     - open since the spare cells: release 1.0 had no overflow after repair (runs/top-floorplan-2.rst); release 1.1 and 1.2 end 3 tracks over in the spine's first gcell row above ``u_part1``'s pins (runs/layout-3.rst, runs/top-signoff-4.rst), and release 1.3 ends 3 tracks over at the spine's centre and in that row (b083952), listed in signoff/pending; 0 router violations; floorplan check 1.297:1 in release 1.3
+     - open since the spare cells: release 1.0 had no overflow after repair (runs/top-floorplan-2.rst); release 1.1 and 1.2 end 3 tracks over in the spine's first gcell row above ``u_part1``'s pins (runs/layout-3.rst, runs/top-signoff-4.rst), and release 1.3 ends 2 tracks over in the halo above ``u_part1``'s pins (2922582) after ten changes tried on its outline (runs/overflow-1.rst), listed in signoff/pending; 0 router violations; floorplan check 1.297:1 in release 1.3
 
 Review of the area recovery
 ---------------------------
@@ -209,7 +209,7 @@ Before release 1.3 the plan's area recovery was reviewed against the released RT
      - serious
      - The target is the routed cell area that the die needs, at most 790,000 um2, judged at placement, and the die follows the area reached.
      - the area table by unit before and after (runs/area-1.rst, runs/area-2.rst) and the die against its target in the top's floorplan check
-     - open: 914,075 um2 placed and 980,153 um2 routed (b083952), die 11.65 mm2; both misses are listed in signoff/pending. No delay cell stands in front of an SRAM input in either release.
+     - open: 914,688 um2 placed and 978,820 um2 routed (2922582), die 11.65 mm2; both misses are listed in signoff/pending. No delay cell stands in front of an SRAM input in either release.
    * - R20
      - The area inventory read the stencil's arrays as having read muxes, missed that the weight macro's port is busy in every cycle of the first chord group, and missed the largest free lever: every enabled register bank carried a hold mux, since the partition had no bank clock gates.
      - serious
@@ -221,10 +221,10 @@ Before release 1.3 the plan's area recovery was reviewed against the released RT
      - serious
      - The partition's core is at least 1,830 um wide (flow setting ``core_width_min``), and the crossings are counted again (``make bti_partition-crossings``: 359 nets across row 2 at global route, against 450 at release 1.2).
      - the partition's global route and congestion picture at the new outline
-     - partly open: the core is 1,887.84 um wide; global route ends 5 tracks over at the vector row's corner beside the pins (b083952), listed in signoff/pending; 0 router violations
+     - closed: the core is 1,887.84 um wide, and the global route ends without overflow once the vector row's east corner is kept free of cells (2922582, runs/overflow-1.rst); release 1.3's first layouts ended 4 and 5 tracks over at that corner
    * - R22
      - The partition's mutants sat at their bar (26 of 30), the rewritten code draws new mutants, and the bench is locked for the release.
      - serious
      - The mutants check runs on each change before it lands. A survivor is answered with new case files or a new run of the existing tests, or listed with the bench change it needs.
      - the mutants check at both levels in the release run
-     - closed at both levels: 26 of 30 and 19 of 20 at the partition (part-signoff-6), 27 of 30 and 19 of 20 at the top (top-signoff-7); the new survivor is equivalent at the ports (README)
+     - closed at both levels: 26 of 30 and 19 of 20 at the partition (part-signoff-7), 27 of 30 and 19 of 20 at the top (top-signoff-8); the new survivor is equivalent at the ports (README)

@@ -29,19 +29,21 @@ The geometry macros block Metal1 to Metal4 over their whole area, and Metal5 run
 
 To keep the crossing count down, the geometry address and write path, the geometry BIST data and signature formers, and the chord register sit in the lane band, and global placement holds each unit to its band. The plan counted about 190 crossings. The router counted 402 after the bands were held (runs/part-groute-1.rst), and 340 after the clock tree. The vertical layers inside the partition are Metal2 and Metal4 at a 0.48 um pitch, 4.17 tracks per um together, so 65% use needs 340 / 4.17 / 0.65 = 126 um. The channel is 125.60 um, a whole number of sites. The channel is sized from its crossings and not from the spare width, which goes into the strip at the inner end (see Outline). On the present outline 216 nets cross in the channel and 488 beside row 2 in the strip (part-floorplan-2).
 
-We keep the channels free of standard cells so that Metal2 there is not spent on pin access, and the mouths of the lower channel are kept free 50 um deep so that wires can turn there. The geometry BIST cells are padded by four sites during global placement, because they gather at the east flank of the lower channel's upper mouth. Each cell rail joins the TopMetal1 straps at every second strap only, alternating from rail to rail, because the via stacks took the horizontal tracks that the wires into the channel need (part-floorplan-2). Global routing still ends 9 tracks over at that mouth, which stays open in signoff/pending.
+We keep the channels free of standard cells so that Metal2 there is not spent on pin access, and the mouths of the lower channel are kept free 50 um deep so that wires can turn there. The geometry BIST cells are padded by four sites during global placement, because they gather at the east flank of the lower channel's upper mouth. Each cell rail joins the TopMetal1 straps at every second strap only, alternating from rail to rail, because the via stacks took the horizontal tracks that the wires into the channel need (part-floorplan-2). On release 1.3's outline the mouth is clear.
 
 Vector band
 ~~~~~~~~~~~
 
 ``u_vec0``, ``u_vec1`` and ``u_wgt`` (256x32, 416.64 x 118.78 um each) sit in a row along the port edge, in MX so that their pins face north into the vector logic. With 5 um halos they take about 1,260 um of the edge, which leaves about 620 um at the inner end for the partition's pins. The vector unit, the reciprocal unit, the partition control and the BIST engine fill the band between the macro row and row 2.
 
+The wires between the pin zone and the vector band turn north past the macro row's east corner (``u_vec0``'s, at x = 1,270 um). With cells there, global routing ended 4 to 5 tracks over on the upright edges beside it, so global placement leaves a strip 40 um wide beside the row free, from the port edge to 40 um above the row's halo, as at the channel mouths (runs/overflow-1.rst). The global route then ends without overflow. The strip takes in the pin zone's west end, where the ``bist_`` and ``scan_`` pins are, and the BIST signature select's paths from its pins became the partition's worst (+0.128 ns at sign-off, part-signoff-7).
+
 Outline
 ~~~~~~~
 
 The outline follows from the area that the cells need and from the die's shape. We define utilization as standard-cell area (clock tree, repair and hold cells included, fill excluded) over the core area less the macro footprints and their halos. Sign-off's ``utilisation_pct`` counts the macros too, so the project's floorplan check reports our figure beside it, and beside the share of the cell rows that the cells fill.
 
-The first estimate (25,000 cells, 631,200 um2) was low. Release 1.2's partition synthesized to about 59,000 cells with 8,097 flops and routed to 1,137,025 um2 of cells. Release 1.3 put every enabled register bank behind a clock gate and shares tie cells, and the partition now synthesizes to 42,430 cells (727,188 um2) and routes to 980,153 um2 with the clock tree, repair, hold and spare cells (runs/area-2.rst, layout of b083952). We size the bands at 384,000 um2 for the lane band's units and 576,000 um2 for the vector band's, which were the global route's figures of the gated RTL on the old outline, shared out by the units' area. At 63% these need 1,524,000 um2, and the seven macros with their 5 um halos add 806,000 um2, so the core is about 2,330,000 um2.
+The first estimate (25,000 cells, 631,200 um2) was low. Release 1.2's partition synthesized to about 59,000 cells with 8,097 flops and routed to 1,137,025 um2 of cells. Release 1.3 put every enabled register bank behind a clock gate and shares tie cells, and the partition now synthesizes to 42,430 cells (727,188 um2) and routes to 978,820 um2 with the clock tree, repair, hold and spare cells (runs/area-2.rst, layout of 2922582). We size the bands at 384,000 um2 for the lane band's units and 576,000 um2 for the vector band's, which were the global route's figures of the gated RTL on the old outline, shared out by the units' area. At 63% these need 1,524,000 um2, and the seven macros with their 5 um halos add 806,000 um2, so the core is about 2,330,000 um2.
 
 The die is two partitions and the 29.76 um plain channel across, and two partitions, the spine and ``u_part3``'s displacement up (see Die), with a margin all round. Holding it at 1.3:1 fixes the partition's aspect, and the floorplan script solves the quadratic in the core height that this gives. The width that the two geometry macros and the channel need (1,699 um) is only a floor. Design review R21 added a second one, about 1,830 um of core, so that the strip beside row 2 can carry the crossings that do not fit the channel and the pin zone beside the vector row stays wide enough. The gated RTL has fewer nets across row 2 (359 against 450 at global route, ``make bti_partition-crossings``), and the core at 1.3:1 comes out wider than that floor.
 
@@ -68,7 +70,7 @@ core margin                              11.34
 partition, rounded to whole cell rows    1,258.74
 =======================================  ==========
 
-The routed partition is at 63.7% by our definition, against 63% +/- 2, and its cells fill 66.0% of the rows (the floorplan check on the final DEF, part-signoff-4). Its 449 pins take 619 um at the inner end of the port edge (1,276 to 1,895 um in R0), against 708 um on the old outline.
+The routed partition is at 63.3% by our definition, against 63% +/- 2, and its cells fill 65.5% of the rows (the floorplan check on the final DEF, part-signoff-7). Its 449 pins take 619 um at the inner end of the port edge (1,276 to 1,895 um in R0), against 708 um on the old outline.
 
 Die
 ---
@@ -79,7 +81,7 @@ The partitions sit 2 x 2 around a horizontal spine. The die width follows from t
 - height: 18.90 + 1,258.74 + 442.26 + 1,258.74 + 18.90 = 2,997.54 um, with the spine 442.26 um in the west half and 298.62 um beside ``u_part3``
 - die area 11.65 mm2, aspect 1.297:1
 
-The die is above the 7 mm2 estimate because each partition holds more than twice the planned cells, and above release 1.3's target of 10.5 mm2 because the partition's routed cells stayed at 980,153 um2 against the 790,000 um2 that the target needs (signoff/pending). Release 1.2's die was 4,057.92 x 3,126.06 um (12.69 mm2).
+The die is above the 7 mm2 estimate because each partition holds more than twice the planned cells, and above release 1.3's target of 10.5 mm2 because the partition's routed cells stayed at 978,820 um2 against the 790,000 um2 that the target needs (signoff/pending). Release 1.2's die was 4,057.92 x 3,126.06 um (12.69 mm2).
 
 The 160 um square at the north-east corner belongs to the chip's process and temperature monitor and holds no cells, macros or signal wires of ours. We keep the top's grid out of it as well. A north-east partition at the usual place would overlap it by the keep-out less the die margin, 141.10 um, and the row cannot move west because the channel between partitions is already at its limit. ``u_part3`` therefore moves 143.64 um (38 cell rows) south, which leaves it 2.54 um below the keep-out, and the spine beside it is that much lower than in the west half.
 

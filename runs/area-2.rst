@@ -121,14 +121,15 @@ The die follows the area reached: 11.65 mm2 against the target of under 10.5 mm2
 Final layout
 ------------
 
-The partition's clock tree was then built with ``sg13g2_buf_16`` cells (commit b083952, runs/part-clock-1.rst), which moves only the routed figures (``make bti_partition-area`` on that layout):
+The partition's clock tree was then built with ``sg13g2_buf_16`` cells (commit b083952, runs/part-clock-1.rst), and the vector row's east corner was then kept free of cells to clear the global route's overflow there (commit 2922582, runs/overflow-1.rst). Both move only the placed and routed figures (``make bti_partition-area`` on each layout):
 
-=============================  =========================  =========================
-routed figure                  a5bf87c (part-signoff-5)   b083952 (part-signoff-6)
-=============================  =========================  =========================
-clock tree                     1,727 cells, 32,059 um2    1,621 cells, 38,580 um2
-repair                         6,531 cells, 50,769 um2    5,970 cells, 47,483 um2
-hold                           2,684 cells, 22,078 um2    3,073 cells, 24,923 um2
-standard cells                 55,335 cells, 974,855 um2  55,054 cells, 981,093 um2
-routed cells, floorplan check  973,915 um2                980,153 um2
-=============================  =========================  =========================
+=============================  =========================  =========================  =========================
+routed figure                  a5bf87c (part-signoff-5)   b083952 (part-signoff-6)   2922582 (part-signoff-7)
+=============================  =========================  =========================  =========================
+standard cells at placement    914,075 um2                not counted                914,688 um2
+clock tree                     1,727 cells, 32,059 um2    1,621 cells, 38,580 um2    1,681 cells, 37,453 um2
+repair                         6,531 cells, 50,769 um2    5,970 cells, 47,483 um2    6,046 cells, 48,744 um2
+hold                           2,684 cells, 22,078 um2    3,073 cells, 24,923 um2    2,681 cells, 23,121 um2
+standard cells                 55,335 cells, 974,855 um2  55,054 cells, 981,093 um2  54,745 cells, 979,759 um2
+routed cells, floorplan check  973,915 um2                980,153 um2                978,820 um2
+=============================  =========================  =========================  =========================
