@@ -137,3 +137,23 @@ mutants, all / control             26/30, 19/20                26/30, 19/20
 =================================  ==========================  ==========================
 
 The repeater costs the path 0.14 ns, more than on release 1.2's layout, and the path keeps +0.184 ns. ``make bti_partition-metal-eco-bad`` moved ``spare_0_9`` ten sites east in a copy of the variant, and the frozen check caught it on base_layers and placement.
+
+Release 1.3, cleared corner
+---------------------------
+
+The partition was laid out again with its vector row's east corner kept free of cells (commit 2922582, part-signoff-7), so the stage ran once more on that layout with the same change file. The worst setup path is now the BIST signature select's, from the input ``bist_sig_sel[2]``, and the change made ``spare_44_8`` (``sg13g2_buf_4``) a repeater on ``net45122`` of that path, with its one sink ``u_mbist._2581_/C`` behind it. The stage rerouted the three touched nets (``net45122``, ``spare_44_8_out``, ``spare_44_low``). The router's first pass left 5 markers (shorts and a spacing on Metal4 and Metal5) and its third none, and to clear them it also moved the wires of three untouched nets (``net40428``, ``net43870``, ``u_mbist._0911_``), which ``reports/14_metal_eco_wires.txt`` lists. On the earlier layouts no neighbour moved.
+
+The whole run with ``--record`` (part-eco-signoff-3, ``-j 2``, 3 hours 20 minutes beside the sign-off runs, the power runs and the kit's extra DRC rules) gave SIGNOFF PASS with 30 checks passed. The frozen check found 0 changes in each of its 12 items, since the moved wires are on Metal2 to Metal5, which a metal-only change may use.
+
+=================================  ==========================  ==========================
+figure                             part-signoff-7 (released)   part-eco-signoff-3 (ECO)
+=================================  ==========================  ==========================
+setup, sign-off                    +0.128 ns                   +0.027 ns
+hold, sign-off                     +0.134 ns                   +0.134 ns
+setup, flow                        +0.155 ns                   +0.038 ns
+worst setup path                   ``bist_sig_sel[2]`` to      the same path
+                                   ``u_mbist.bist_sig[17]``
+mutants, all / control             26/30, 19/20                26/30, 19/20
+=================================  ==========================  ==========================
+
+The repeater costs the path 0.10 ns, and the path keeps +0.027 ns. A real change would choose its spare by the slack it leaves, which the rehearsal's change file does not do. ``make bti_partition-metal-eco-bad`` moved ``spare_0_9`` ten sites east in a copy of the variant, and the frozen check caught it on base_layers and placement.

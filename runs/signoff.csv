@@ -27,18 +27,18 @@ bti_partition-eco,bench_load_end_ns,1.02322e+06
 bti_partition-eco,bench_load_start_ns,132644
 bti_partition-eco,bench_partial_end_ns,1.13426e+06
 bti_partition-eco,bench_partial_start_ns,134260
-bti_partition-eco,cell_area_um2,980153
+bti_partition-eco,cell_area_um2,978820
 bti_partition-eco,core_area_um2,2.33348e+06
 bti_partition-eco,die_area_um2,2.40288e+06
 bti_partition-eco,excepted_endpoints,0
 bti_partition-eco,exceptions,2
-bti_partition-eco,hold_slack_ns,0.133732
+bti_partition-eco,hold_slack_ns,0.134482
 bti_partition-eco,period_ns,8
-bti_partition-eco,power_mw,30.9183
-bti_partition-eco,setup_slack_ns,0.183788
+bti_partition-eco,power_mw,30.6912
+bti_partition-eco,setup_slack_ns,0.027132
 bti_partition-eco,synth_cells,42430
 bti_partition-eco,timed_endpoints,56586
-bti_partition-eco,wire_length_um,3.09187e+06
+bti_partition-eco,wire_length_um,3.10499e+06
 titanite_bti,bench_frame_cycles,55361
 titanite_bti,bench_idle_end_ns,405460
 titanite_bti,bench_idle_start_ns,245460
