@@ -1,5 +1,5 @@
 part-signoff-7: the partition with the vector row's corner cleared
-=================================================================
+==================================================================
 
 The partition was laid out again with a soft placement blockage beside the vector row's east corner, where its global route had ended 5 tracks over (commit 2922582, runs/overflow-1.rst). Nothing else changed: the RTL, the synthesis (42,430 cells), the outline, the pins and every other stage's settings are those of part-signoff-6. The whole run (``signoff run signoff/bti_partition.toml -j 8 --record``, layout of 2922582, 44 minutes beside the kit's extra DRC rules and the ECO stage's sign-off) gave SIGNOFF PASS with 29 checks passed, and frozen, rebuilt, levels, faults and record not applicable (record wrote its figures to runs/signoff.csv).
 
