@@ -3,7 +3,7 @@ Titanite-BTI integration notes
 
 Titanite-BTI is delivered as one hard macro, ``titanite_bti``, which contains four placed copies of the hardened partition ``bti_partition`` around a spine with the top logic and two SRAMs. The chip places it as drawn, feeds it at twelve TopMetal2 taps and drives three clocks and three resets. Ports and registers are specified in :doc:`interface`, and the layout is derived in :doc:`floorplan`.
 
-Release 1.2 is signed off at the specification's targets: both levels give SIGNOFF PASS in whole sign-off runs, and flat timing across the hierarchy passes in every mode at both corners (the README gives the runs). The flow's own gate of no global-route overflow before detailed routing is missed at both levels and stays open in ``signoff/pending``. Detailed routing closes those edges with no violation and no antenna fault. The last section below repeats the open items that concern the chip.
+Release 1.3 is signed off at the specification's targets: both levels give SIGNOFF PASS in whole sign-off runs, and flat timing across the hierarchy passes in every mode at both corners (the README gives the runs). The flow's own gate of no global-route overflow before detailed routing is met in the partition and missed by 2 tracks in the top, which stays open in ``signoff/pending``. Detailed routing closes those edges with no violation and no antenna fault. The last section below repeats the open items that concern the chip.
 
 Hand-off views
 --------------
@@ -89,30 +89,30 @@ The abstract leaves the square open on every layer. Its outline is the L-shape t
 
 The obstructions south and west of the square end at its edges, and the monitor must keep each layer's spacing from them. The square touches the die's north and east edges, and the monitor's own wires reach it from outside the block without crossing it.
 
-The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the hand-off of the release 1.3 layouts (release-4, commit 57ac833), the reader gives two rectangles and finds no shape in the square. We also read this abstract in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
+The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the hand-off of the release 1.3 layouts (release-6, commit ae5c07b), the reader gives two rectangles and finds no shape in the square. We also read an earlier release 1.3 abstract of the same outline in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
 
 Supplies
 --------
 
 The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each rail enters at six TopMetal2 taps, 400 x 10 um, three on the north edge and three on the south edge, and all taps of a rail are one net inside the block. The chip's TopMetal2 grid lands on them and on nothing else of the block.
 
-The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-7). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 129.8 mW or 108.2 mA a rail.
+The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-8). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 129.1 mW or 107.6 mA a rail.
 
 ===============  ====================  ====================  ===========
 tap              x, um                 y, um                 current, mA
 ===============  ====================  ====================  ===========
 ``VDD_north_0``  243.00 to 643.00      2,987.54 to 2,997.54  15.8
 ``VDD_north_1``  1,539.00 to 1,939.00  2,987.54 to 2,997.54  13.9
-``VDD_north_2``  2,835.00 to 3,235.00  2,987.54 to 2,997.54  14.2
+``VDD_north_2``  2,835.00 to 3,235.00  2,987.54 to 2,997.54  14.1
 ``VDD_south_0``  243.00 to 643.00      0 to 10               15.8
-``VDD_south_1``  1,539.00 to 1,939.00  0 to 10               14.0
-``VDD_south_2``  2,835.00 to 3,235.00  0 to 10               34.4
-``VSS_north_0``  653.00 to 1,053.00    2,987.54 to 2,997.54  27.2
+``VDD_south_1``  1,539.00 to 1,939.00  0 to 10               13.9
+``VDD_south_2``  2,835.00 to 3,235.00  0 to 10               34.2
+``VSS_north_0``  653.00 to 1,053.00    2,987.54 to 2,997.54  27.1
 ``VSS_north_1``  1,949.00 to 2,349.00  2,987.54 to 2,997.54  8.8
-``VSS_north_2``  3,245.00 to 3,645.00  2,987.54 to 2,997.54  8.6
-``VSS_south_0``  653.00 to 1,053.00    0 to 10               27.0
-``VSS_south_1``  1,949.00 to 2,349.00  0 to 10               18.3
-``VSS_south_2``  3,245.00 to 3,645.00  0 to 10               18.3
+``VSS_north_2``  3,245.00 to 3,645.00  2,987.54 to 2,997.54  8.5
+``VSS_south_0``  653.00 to 1,053.00    0 to 10               26.8
+``VSS_south_1``  1,949.00 to 2,349.00  0 to 10               18.2
+``VSS_south_2``  3,245.00 to 3,645.00  0 to 10               18.2
 ===============  ====================  ====================  ===========
 
 The static drop limit is 2% of the supply at 1.25 times full load, which the floorplan shares out as 1.0% of full load to the top and 0.6% to the partition. Sign-off analyses each level at full load with ideal supplies at its own pins. Static drop is linear in current, so the column at 1.25 times full load is the sign-off figure scaled by 1.25 and was not run.
@@ -120,10 +120,10 @@ The static drop limit is 2% of the supply at 1.25 times full load, which the flo
 =================  ====  ================  ====================  ==============
 level              rail  full load         1.25 times full load  run
 =================  ====  ================  ====================  ==============
-``titanite_bti``   VDD   0.269% (3.23 mV)  0.336% (4.04 mV)      top-signoff-7
-``titanite_bti``   VSS   0.204% (2.44 mV)  0.255% (3.05 mV)      top-signoff-7
-``bti_partition``  VDD   0.130% (1.56 mV)  0.162% (1.95 mV)      part-signoff-6
-``bti_partition``  VSS   0.128% (1.53 mV)  0.160% (1.91 mV)      part-signoff-6
+``titanite_bti``   VDD   0.261% (3.14 mV)  0.327% (3.92 mV)      top-signoff-8
+``titanite_bti``   VSS   0.197% (2.37 mV)  0.247% (2.96 mV)      top-signoff-8
+``bti_partition``  VDD   0.097% (1.17 mV)  0.122% (1.46 mV)      part-signoff-7
+``bti_partition``  VSS   0.076% (0.91 mV)  0.095% (1.14 mV)      part-signoff-7
 =================  ====  ================  ====================  ==============
 
 The two levels' drops add along the path from a tap to a cell. The block takes all of the 2% at 1.25 times full load, so the chip's grid must hold each tap within a budget of its own, outside the block's.
@@ -139,22 +139,22 @@ port          period   relation             domain
 ``jtag_tck``  50.0 ns  asynchronous to clk  TAP, with ``jtag_tdo`` changing on the falling edge
 ============  =======  ===================  ===================================================
 
-All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-7, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
+All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-8, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
 
 ============  ============================  ===============  ===============  ===============
 clock         figure                        slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ============  ============================  ===============  ===============  ===============
-``clk``       timing views, range           2.74 to 3.08 ns  1.79 to 2.00 ns  1.25 to 1.40 ns
-``clk``       sign-off, mean at port flops  3.06 ns          1.97 ns          1.37 ns
-``acq_clk``   timing views, range           0.74 to 0.80 ns  0.49 to 0.53 ns  0.35 to 0.37 ns
-``acq_clk``   sign-off, mean at port flops  0.91 ns          0.58 ns          0.38 ns
-``jtag_tck``  timing views, range           0.76 to 0.81 ns  0.51 to 0.55 ns  0.36 to 0.38 ns
-``jtag_tck``  sign-off, mean at port flops  1.18 ns          0.73 ns          0.47 ns
+``clk``       timing views, range           2.83 to 3.24 ns  1.87 to 2.11 ns  1.30 to 1.48 ns
+``clk``       sign-off, mean at port flops  3.19 ns          2.06 ns          1.44 ns
+``acq_clk``   timing views, range           0.74 to 0.81 ns  0.49 to 0.53 ns  0.35 to 0.37 ns
+``acq_clk``   sign-off, mean at port flops  0.89 ns          0.57 ns          0.37 ns
+``jtag_tck``  timing views, range           0.77 to 0.88 ns  0.51 to 0.60 ns  0.37 to 0.43 ns
+``jtag_tck``  sign-off, mean at port flops  1.22 ns          0.76 ns          0.50 ns
 ============  ============================  ===============  ===============  ===============
 
-The port registers of each clock lie within 0.12 ns of their mean at every corner and in every mode (the same check). The ranges in the table were read from the timing views of the release 1.3 layouts (commit b083952), at the rising clock edge. The mean at the ``clk`` port registers is 3.06 ns at the slow corner, against 3.30 ns in release 1.2, 4.73 ns in release 1.1 and 3.65 ns in release 1.0. Every top register is balanced against the partitions' registers, so the insertion at the ports is the trunk from the west port to the partitions' pins at the spine's centre plus the partitions' own tree. The tree's root and inner cells are ``sg13g2_buf_16`` at both levels, one every 500 um at most along the top's trunk and at the tree builder's own spacing inside the partition (runs/top-clock-1.rst, runs/part-clock-1.rst).
+The port registers of each clock lie within 0.12 ns of their mean at every corner and in every mode (the same check). The ranges in the table were read from the timing views of the release 1.3 layouts (commit 2922582), at the rising clock edge. The mean at the ``clk`` port registers is 3.19 ns at the slow corner, against 3.30 ns in release 1.2, 4.73 ns in release 1.1 and 3.65 ns in release 1.0. Every top register is balanced against the partitions' registers, so the insertion at the ports is the trunk from the west port to the partitions' pins at the spine's centre plus the partitions' own tree. The tree's root and inner cells are ``sg13g2_buf_16`` at both levels, one every 500 um at most along the top's trunk and at the tree builder's own spacing inside the partition (runs/top-clock-1.rst, runs/part-clock-1.rst).
 
-The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. On the routed top of the release 1.3 layouts (commit b083952) the ``clk`` port reaches ``u_part1/clk`` in 1.07 ns at the slow corner (the flow's extraction, late arrival), and the partition's timing views give 1.79 to 2.02 ns (slow), 1.17 to 1.33 ns (typical) and 0.81 to 0.92 ns (fast) from its pin to its registers, at the same input transition. The partition's 142 bank gates add a gate and its subtree to most branches, about 0.4 ns at the slow corner.
+The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. On the routed top of the release 1.3 layouts (commit 2922582) the ``clk`` port reaches ``u_part1/clk`` in 1.06 ns at the slow corner (the flow's extraction, falling edge), and the partition's timing views give 1.90 to 2.15 ns (slow), 1.26 to 1.41 ns (typical) and 0.87 to 0.98 ns (fast) from its pin to its registers, at the same input transition. The partition's 142 bank gates add a gate and its subtree to most branches, about 0.4 ns at the slow corner.
 
 Resets and modes
 ----------------
@@ -204,7 +204,7 @@ ports                                     clock    func     bist     shift (40 n
 Scan
 ----
 
-Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the hand-off netlists of both levels of the release 1.3 layouts (release-4, commit 57ac833), which put all 35,925 flops on a chain, the 736 spare flops among them.
+Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the hand-off netlists of both levels of the release 1.3 layouts (release-6, commit ae5c07b), which put all 35,925 flops on a chain, the 736 spare flops among them.
 
 =======  ======================  =============================  ==========================================
 chains   clock                   flops                          note
@@ -226,9 +226,9 @@ Both levels carry banks of spare cells for metal-only changes. Each bank holds a
 =================  =====  ===========  ====  ===================  =============================================
 level              banks  spare cells  ties  share of placed      where
 =================  =====  ===========  ====  ===================  =============================================
-``bti_partition``  85     850          170   1.54% (1.85% with    lane band, vector band and inner strip, on a
+``bti_partition``  85     850          170   1.55% (1.86% with    lane band, vector band and inner strip, on a
                                              ties)                grid of about 120 um
-``titanite_bti``   28     280          56    1.54% (1.85% with    the spine's west part and centre (x 196 to
+``titanite_bti``   28     280          56    1.54% (1.84% with    the spine's west part and centre (x 58 to
                                              ties)                2,593 um), on a grid of about 138 um
 =================  =====  ===========  ====  ===================  =============================================
 
@@ -272,19 +272,19 @@ A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) 
 Power
 -----
 
-Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-7, part-signoff-6). Partial and idle load come from the power runs of ``make signoff-power`` on the same layouts (commit b083952).
+Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-8, part-signoff-7). Partial and idle load come from the power runs of ``make signoff-power`` on the same layouts (commit 2922582).
 
 ============  ========  ==============  =======================================  ==================
 load          block     standard cells  limit                                    ratio to full load
 ============  ========  ==============  =======================================  ==================
-full load     129.8 mW  100.6 mW
-partial load  23.31 mW  22.36 mW        block at most 40% of full load           17.95%
-idle          5.90 mW   5.887 mW        standard cells at most 15% of full load  4.54%
+full load     129.1 mW  100.0 mW
+partial load  23.38 mW  22.43 mW        block at most 40% of full load           18.10%
+idle          6.12 mW   6.114 mW        standard cells at most 15% of full load  4.73%
 ============  ========  ==============  =======================================  ==================
 
-The block figure is the top's ``power_mw``, which counts each partition at 30.92 mW (full), 4.39 mW (partial) and 0.058 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 23.63 mW a partition and 6.12 mW in the top at full load, and the SRAMs take the rest.
+The block figure is the top's ``power_mw``, which counts each partition at 30.69 mW (full), 4.35 mW (partial) and 0.057 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 23.41 mW a partition and 6.35 mW in the top at full load, and the SRAMs take the rest.
 
-The project's script (``make -f ci.mk dft-power``) puts the full load at 110.1 mW, partial at 17.0% and idle standard cells at 5.5% of that (the DFT scripts of release-4, commit 57ac833). Its figures are estimates, and sign-off's stand in the table.
+The project's script (``make -f ci.mk dft-power``) puts the full load at 109.4 mW, partial at 17.2% and idle standard cells at 5.8% of that (the DFT scripts of release-6, commit ae5c07b). Its figures are estimates, and sign-off's stand in the table.
 
 Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
 
@@ -301,6 +301,6 @@ What the chip must provide
 Open items that concern the chip
 --------------------------------
 
-- The flow's global-route gate is missed, by 5 tracks in the partition and 3 in the top (release 1.3 layouts, commit b083952), on edges that detailed routing then closes. Every open item stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
+- The flow's global-route gate is missed by 2 tracks in the top (release 1.3 layouts, commit 2922582), on edges that detailed routing then closes. Every open item stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
 - The power figures rest on the SRAMs' typical tables and a zero-delay simulation, so they are estimates.
 - There is no ATPG pattern set.

@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 recovers area in the partition and sets both outlines again from what remains. The function at the ports is that of release 1.2 cycle for cycle: the locked bench passes unchanged at both levels, a full-load frame takes 55,361 cycles with 18 iterations, and the step-size round trip stays within its 24 cycles. The layouts are those of commit b083952, and ``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean checkout (runs/release-4.rst). The tag v1.3 marks the commit that records it.
+Release 1.3 recovers area in the partition and sets both outlines again from what remains. The function at the ports is that of release 1.2 cycle for cycle: the locked bench passes unchanged at both levels, a full-load frame takes 55,361 cycles with 18 iterations, and the step-size round trip stays within its 24 cycles. The layouts are those of commit 2922582, and ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout (runs/release-6.rst). The tag v1.3 marks the commit that records it.
 
 What changed
 ~~~~~~~~~~~~
@@ -12,27 +12,28 @@ What changed
 - Bank clock gates. Every register bank of the partition that loads on an enable is clocked through a ``clock_gate`` below the root gate, with ``scan_en`` as test enable, so synthesis no longer puts a hold mux in front of each flop. 142 bank gates clock 7,700 of the 8,097 flops. The specification's RTL freeze section gives each unit's change, commit and gain.
 - At 8 lanes each lane reads its chord entry without adding the chord base, and the chord register is a packed array, which sign-off's rtl check needs.
 - Tie cells are shared by loads within 40 um, up to a fanout of 8: 7,528 ties become 1,733.
-- The partition synthesizes to 42,430 cells and 727,188 um2 (58,757 and 863,675 um2 before) and routes 980,153 um2 of standard cells (1,137,025 um2 before).
+- The partition synthesizes to 42,430 cells and 727,188 um2 (58,757 and 863,675 um2 before) and routes 978,820 um2 of standard cells (1,137,025 um2 before).
 - The partition is 1,908.96 x 1,258.74 um, on a core at least 1,830 um wide for its crossings and pin zone, and the die 3,888.00 x 2,997.54 um (11.65 mm2, 1.297:1), against 12.69 mm2.
-- Both clock trees have ``sg13g2_buf_16`` root and inner cells, the partition's at the tree builder's own spacing and the top's trunk one every 500 um. The mean ``clk`` arrival at the port registers is 3.06 ns at the slow corner, against 3.30 ns in release 1.2 (runs/part-clock-1.rst, runs/top-signoff-7.rst).
-- Sign-off's power falls to 129.8 mW at full load from 275.6 mW.
+- Both clock trees have ``sg13g2_buf_16`` root and inner cells, the partition's at the tree builder's own spacing and the top's trunk one every 500 um. The mean ``clk`` arrival at the port registers is 3.19 ns at the slow corner, against 3.30 ns in release 1.2 (runs/part-clock-1.rst, runs/top-signoff-8.rst).
+- The partition's global placement keeps the vector row's east corner free of cells, and its global route ends without overflow (runs/overflow-1.rst).
+- Sign-off's power falls to 129.1 mW at full load from 275.6 mW.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-- Both levels give SIGNOFF PASS in whole runs (part-signoff-6, top-signoff-7) and at the release bars from a clean checkout (runs/release-4.rst).
-- Setup and hold: partition +0.323 / +0.134 ns, top +0.884 / +0.094 ns. Flat timing in every mode at both corners: +0.322 ns slow setup and +0.058 ns fast hold, ``reduce4`` +5.059 / +0.337 ns, the step-size divider +1.196 / +0.131 ns.
-- Static drop 0.130% and 0.269% at full load, 0.499% together at 1.25 times full load against 2%.
-- Power from sign-off: partial-load block power 17.95% and idle standard-cell power 4.54% of full load.
-- The kit's DRC with its extra rules: no marker at either level (runs/drc-full-3.rst).
+- Both levels give SIGNOFF PASS in whole runs (part-signoff-7, top-signoff-8) and at the release bars from a clean checkout (runs/release-6.rst).
+- Setup and hold: partition +0.128 / +0.134 ns, top +0.591 / +0.096 ns. Flat timing in every mode at both corners: +0.385 ns slow setup and +0.045 ns fast hold, ``reduce4`` +5.086 / +0.387 ns, the step-size divider +0.590 / +0.130 ns.
+- Static drop 0.097% and 0.261% at full load, 0.449% together at 1.25 times full load against 2%.
+- Power from sign-off: partial-load block power 18.10% and idle standard-cell power 4.73% of full load.
+- The kit's DRC with its extra rules: no marker at either level (runs/drc-full-4.rst).
 - Scan shift and capture, the exit from shift, BIST under the TAP, the four-state run and the gated-flop count (98.2%: partitions 100%, top 77.8%) pass on the final netlists.
-- The metal-only ECO stage on the new partition: SIGNOFF PASS in its own whole run (part-eco-signoff-2, 30 passed), the frozen check with no change in its 12 items and 3 nets rerouted, and a moved spare caught (runs/part-eco-rehearsal.rst).
+- The metal-only ECO stage on the new partition: SIGNOFF PASS in its own whole run (part-eco-signoff-3, 30 passed), the frozen check with no change in its 12 items and 6 nets rerouted (3 touched, 3 beside them), and a moved spare caught (runs/part-eco-rehearsal.rst).
 
 What is open
 ~~~~~~~~~~~~
 
-- The area target of at most 790,000 um2 of routed standard cells in the partition is missed at 980,153 um2, and with it the die target of under 10.5 mm2 (11.65 mm2). The scan flops alone take 526,376 um2, and fewer stored bits need schedule changes (runs/area-2.rst).
-- The flow's own gate of no global-route overflow is missed by 5 tracks in the partition and 3 in the top. Detailed routing routes those edges with 0 violations and 0 antenna faults (signoff/pending).
+- The area target of at most 790,000 um2 of routed standard cells in the partition is missed at 978,820 um2, and with it the die target of under 10.5 mm2 (11.65 mm2). The scan flops alone take 526,376 um2, and fewer stored bits need schedule changes (runs/area-2.rst).
+- The flow's own gate of no global-route overflow is missed by 2 tracks in the top, after ten changes tried on its outline (runs/overflow-1.rst). Detailed routing routes those edges with 0 violations and 0 antenna faults (signoff/pending).
 - Nine mutants survive, each with its reason in the README. Not run: density, ``LANES`` = 2, ATPG.
 
 Release 1.2
