@@ -103,8 +103,9 @@ dict for {chain setting} $chain_clocks {
 
 # CROSSINGS
 # Every crossing between clk and acq_clk or tck goes through a sync_2ff, a Gray-coded FIFO
-# pointer or a toggle handshake. Each is bounded by one clk period of wire and logic, which
-# keeps the bits of a Gray pointer within one code of each other, and has no hold check.
+# pointer, a toggle handshake or, for rst_n, the reset_sync of acq_clk. Each is bounded by one
+# clk period of wire and logic, which keeps the bits of a Gray pointer within one code of each
+# other, and has no hold check.
 set crossing_bound 8.0
 foreach {launch capture} {clk acq_clk acq_clk clk clk tck tck clk} {
     set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $crossing_bound
@@ -112,9 +113,10 @@ foreach {launch capture} {clk acq_clk acq_clk clk clk tck tck clk} {
 }
 
 # ASYNCHRONOUS RESETS
-# acq_rst_n and jtag_trst_n are asserted at any time and released through a reset_sync in their
-# own domain, and reach the other domains only through a sync_2ff, so they get the same bound
-# and no hold check.
+# acq_rst_n is asserted at any time and released through the reset_sync of acq_clk. jtag_trst_n
+# is asserted and released at any time and reaches the TAP's flops directly. It rises with TMS at
+# 1, so every TAP flop loads its own reset value at the TCK edge that meets the release, and a
+# recovery or removal miss there changes nothing. Both get the crossing bound and no hold check.
 foreach reset {acq_rst_n jtag_trst_n} {
     set_max_delay -ignore_clock_latency -from [get_ports $reset] $crossing_bound
     set_false_path -hold -from [get_ports $reset]

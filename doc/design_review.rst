@@ -139,8 +139,8 @@ The second review read the specification that followed the first.
    * - S2
      - The reset of each side of the chord FIFO cleared flops of the other, running domain asynchronously, and these were then sampled inside their setup window.
      - serious
-     - A reset reaches the other domain only as a level through ``sync_2ff`` and clears it synchronously. ``chord_ready`` is low while either side is in reset or clearing, and the minimum reset lengths cover the synchronizers.
-     - ``+test=reset_acq``, ``+test=reset_core``, ``+test=reset_all``
+     - A domain's flops are cleared and released together. ``acq_rst_n`` reaches the read side only as a level through ``sync_2ff`` and clears it synchronously. ``rst_n`` clears the whole acq_clk domain, which holds only the FIFO's write side, through that domain's ``reset_sync``: at once, so that ``chord_ready`` falls within 1.9 ns, between acq_clk edges, and the acquisition block sees it low at every edge 11.9 ns or more after the fall. The release comes on an acq_clk edge. ``chord_ready`` stays low until both sides run again, and the minimum reset lengths cover the synchronizers.
+     - ``+test=reset_acq``, ``+test=reset_core``, ``+test=reset_all`` (``chord_ready`` low from 2 ns after either reset falls), ``make titanite_bti-reset-delay``
      - passes
    * - S3
      - An AHB-Lite transfer whose address phase falls in the first cycle after ``rst_n`` rises was lost or hung the bus.

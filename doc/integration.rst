@@ -159,21 +159,26 @@ The top's tree counts each partition's ``clk`` pin as a sink with the insertion 
 Resets and modes
 ----------------
 
-Every reset is asserted asynchronously and released inside the block through its own synchronizer. ``rst_n`` must be released synchronously to ``clk``, as AHB-Lite's HRESETn is. The minimum lengths and what each reset clears are the specification's (section Resets), and a reset of one domain alone does the following:
+Every reset is asserted asynchronously. ``rst_n`` and ``acq_rst_n`` are released inside the block through its synchronizers, and ``rst_n`` must be released synchronously to ``clk``, as AHB-Lite's HRESETn is. ``jtag_trst_n`` acts on the TAP directly, as TRST* does in IEEE 1149.1, and must rise with ``jtag_tms`` at 1. The TAP then follows ``jtag_tms`` from the first rising TCK edge after the release, with no idle edges needed. The minimum lengths and what each reset clears are the specification's (section Resets), and a reset of one domain alone does the following:
 
-===============  ==============================================================  ==============================================================
-reset            minimum length                                                  alone, it
-===============  ==============================================================  ==============================================================
-``rst_n``        4 clk cycles and 2 acq_clk cycles                               clears the clk domain and the partitions and loses any frame
-                 output in progress, and clears the chord FIFO on both sides.
-                 After release, bus transfers are held with wait states until
-                 the rest of the clk domain is out of reset.
-``acq_rst_n``    4 acq_clk cycles and 4 clk cycles                               clears the chord FIFO on both sides. ``chord_ready`` stays low
-                 until both sides are out of reset, and chords are then
-                 discarded up to the next ``chord_last``. The frame in progress
-                 and the bus are not disturbed.
-``jtag_trst_n``  1 tck cycle                                                     takes the TAP to Test-Logic-Reset and aborts a BIST run.
-===============  ==============================================================  ==============================================================
+===============  =================================  ================================================================
+reset            minimum length                     alone, it
+===============  =================================  ================================================================
+``rst_n``        4 clk cycles and 2 acq_clk cycles  clears the clk domain and the partitions and loses any frame
+                                                    output in progress, and clears the chord FIFO on both sides.
+                                                    ``chord_ready`` falls at once, between acq_clk edges, and is low
+                                                    at every acq_clk edge 11.9 ns or more after ``rst_n`` falls. A
+                                                    chord taken at an earlier edge is lost. After release, bus
+                                                    transfers are held with wait states until the rest of the clk
+                                                    domain is out of reset.
+``acq_rst_n``    4 acq_clk cycles and 4 clk cycles  clears the chord FIFO on both sides. ``chord_ready`` falls at
+                                                    once, as for ``rst_n``, and stays low until both sides are out
+                                                    of reset, and chords are then discarded up to the next
+                                                    ``chord_last``. The frame in progress and the bus are not
+                                                    disturbed.
+``jtag_trst_n``  1 tck cycle                        takes the TAP to Test-Logic-Reset and aborts a BIST run. It
+                                                    rises with ``jtag_tms`` at 1.
+===============  =================================  ================================================================
 
 The block has three modes. Shift and BIST are entered and left as follows:
 
@@ -199,7 +204,7 @@ ports                                     clock    func     bist     shift (40 n
 ``scan_in``, ``scan_out`` 19              tck      12.5 ns  12.5 ns  10 ns
 ========================================  =======  =======  =======  ====================
 
-``jtag_tdo`` is timed from the falling edge of TCK. ``acq_rst_n`` and ``jtag_trst_n`` can change at any time, since each is asserted asynchronously and released through a synchronizer. ``test_mode`` and ``scan_en`` are static within a mode. The delays are those of the committed constraints, and sign-off holds each mode to at least the figures that the specification's limits give (AHB-Lite 3.6 ns, emissivity 3.2 ns, chord 10 ns, TAP 25 ns, and 2.0 ns for every other port). Every output comes straight from a flop, and every input goes to a flop or a synchronizer.
+``jtag_tdo`` is timed from the falling edge of TCK. ``acq_rst_n`` can change at any time, since it is asserted asynchronously and released through a synchronizer. ``jtag_trst_n`` can change at any time while ``jtag_tms`` is 1. ``test_mode`` and ``scan_en`` are static within a mode. The delays are those of the committed constraints, and sign-off holds each mode to at least the figures that the specification's limits give (AHB-Lite 3.6 ns, emissivity 3.2 ns, chord 10 ns, TAP 25 ns, and 2.0 ns for every other port). Every output comes straight from a flop, and every input goes to a flop or a synchronizer.
 
 Scan
 ----
@@ -242,7 +247,7 @@ BIST through the TAP
 A tester can run the memory BIST from the TAP alone, with no bus access. ``MBIST_RUN`` (1000) starts a run and ``MBIST_STATUS`` (1001) reads DONE, PASS, ABORTED, the fail flags and the selected macro's signature, with the fields given in the TAP section of :doc:`interface`. One ``MBIST_RUN`` tests all 30 macros at once. Every engine runs its macros in parallel, so the run lasts one March C- over the deepest macro, 512 words at ten accesses a word.
 
 #. Release ``rst_n`` and keep ``test_mode`` and ``scan_en`` low. A frame that is running, or output that is still going out, delays the start.
-#. Reset the TAP and go to Run-Test/Idle.
+#. Reset the TAP, by ``jtag_trst_n`` with ``jtag_tms`` at 1 or by five TCK edges with ``jtag_tms`` at 1, and go to Run-Test/Idle.
 #. Load ``MBIST_RUN`` (1000) and stay in Run-Test/Idle for at least 860 TCK cycles at 20 MHz. A change of instruction before the March ends aborts the run.
 #. Load ``MBIST_STATUS`` (1001) and shift 72 bits with 0 in bits 4:0. This first capture is only a check, because the status crosses from clk without a synchronizer.
 #. Shift 30 more scans of 72 bits. Scan ``n`` (1 to 30) captures the signature of macro ``n - 1`` in bits 71:8 and the flags in bits 7:0, and shifts in the select code of macro ``n`` (0 after the last).

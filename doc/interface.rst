@@ -36,7 +36,7 @@ port               dir  width  clock    function
 ``jtag_tms``       in   1      tck
 ``jtag_tdi``       in   1      tck
 ``jtag_tdo``       out  1      tck      changes on the falling edge
-``jtag_trst_n``    in   1      tck      TAP reset, low active
+``jtag_trst_n``    in   1      tck      TAP reset, low active, rises with ``jtag_tms`` at 1
 ``scan_en``        in   1               scan shift enable, clock gates open
 ``test_mode``      in   1               test mode: resets from ports
 ``scan_in``        in   20              scan chain inputs

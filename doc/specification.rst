@@ -236,18 +236,17 @@ Resets
 reset            domain   what it clears                                                    minimum length
 ===============  =======  ================================================================  =================================
 ``rst_n``        clk      the whole clk domain (frame, output, registers, partitions), the  4 clk cycles and 2 acq_clk cycles
-                          FIFO's read side, and its write side through a synchronized
-                          clear
+                          FIFO's read side, and the acq_clk domain (the FIFO's write side)
 ``acq_rst_n``    acq_clk  the FIFO's write side, and its read side through a synchronized   4 acq_clk cycles and 4 clk cycles
                           clear, after which ``chord_store`` discards up to the next
                           ``chord_last``
 ``jtag_trst_n``  tck      TAP to Test-Logic-Reset, and any BIST run is ended                1 tck cycle
 ===============  =======  ================================================================  =================================
 
-Each reset is asserted asynchronously and released through a ``reset_sync`` in its own domain. A reset of one domain reaches another only as a level through a ``sync_2ff``, which clears the other side's flops synchronously, so no flop of a running domain changes between its clock edges.
+Each reset is asserted asynchronously. ``rst_n`` and ``acq_rst_n`` are released through the ``reset_sync`` of each domain that they clear, so every flop of a domain leaves reset at the same clock edge. The acq_clk domain holds only the FIFO's write side, and its ``reset_sync`` takes both resets, so ``rst_n`` clears it at once and releases it two acq_clk edges after ``rst_n`` rises. ``acq_rst_n`` reaches the read side only as a level through a ``sync_2ff``, which clears that side synchronously, so the running clk domain never changes between its edges. ``jtag_trst_n`` is the TRST* of IEEE 1149.1 and is asserted and released asynchronously. It must rise with ``jtag_tms`` at 1, so that each TAP flop loads its own reset value at a TCK edge that meets the release. The TAP follows ``jtag_tms`` from the first rising TCK edge after the release.
 
 - ``rst_n`` must be released synchronously to clk, as AHB-Lite's HRESETn is. The bus-facing flops of ``ahb_slave`` take ``rst_n`` directly, so an address phase in the first cycle after release is captured. Every transfer is held with wait states until the rest of the clk domain is out of reset (at most 4 cycles).
-- ``chord_ready`` is low while either side of the FIFO is in reset or clearing. After either reset, ``chord_store`` discards chords up to and including the next ``chord_last``, and the first complete frame after that is used.
+- ``chord_ready`` is low while either side of the FIFO is in reset or clearing. It falls between acq_clk edges, at most 1.9 ns after ``rst_n`` or ``acq_rst_n`` falls (1.81 and 1.84 ns at the slow corner on the final layout, ``make titanite_bti-reset-delay``), so it is low at every acq_clk edge that comes 11.9 ns or more after the fall (this delay and the chord stream's 10 ns output budget). A chord transferred at an earlier edge is lost with the FIFO's contents. After either reset, ``chord_store`` discards chords up to and including the next ``chord_last``, and the first complete frame after that is used.
 - ``em_valid`` is low in reset. A frame's output cut by ``rst_n`` is lost.
 
 Modes

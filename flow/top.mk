@@ -153,6 +153,14 @@ titanite_bti-flat: $(foreach corner,$(FLAT_CORNERS),$(foreach level,$(TOP) $(PAR
 	cat $^ > $(TOP_BUILD)/reports/flat_timing.txt
 	cat $(TOP_BUILD)/reports/flat_timing.txt
 
+# RESET TO chord_ready
+# The delay from each reset port to chord_ready's fall, which the specification gives
+$(TOP_BUILD)/reports/reset_ready_delay.txt: $(TOP_BUILD)/final/$(TOP).def scripts/reset_ready_delay.tcl
+	$(call layout,scripts/reset_ready_delay.tcl,$(TOP_BUILD),reset_ready_delay,RESET_DELAY_REPORT=$@)
+	cat $@
+
+titanite_bti-reset-delay: $(TOP_BUILD)/reports/reset_ready_delay.txt
+
 # SPINE DEMAND
 # The global route's horizontal demand across each gcell column of the spine, from which the
 # spine's height beside u_part3 is set (flow/die.tcl)
@@ -194,5 +202,5 @@ titanite_bti-picture: runs/titanite_bti_place.png runs/titanite_bti_route.png $(
 titanite_bti-early: $(TOP_BUILD)/7_place.def
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/7_place.def
 
-.PHONY: titanite_bti-synth titanite_bti-check titanite_bti-picture titanite_bti-early titanite_bti-final titanite_bti-demand \
+.PHONY: titanite_bti-reset-delay titanite_bti-synth titanite_bti-check titanite_bti-picture titanite_bti-early titanite_bti-final titanite_bti-demand \
     titanite_bti-gds titanite_bti-flat titanite_bti-flat-bad titanite_bti-flat-bad-session titanite_bti-views

@@ -4,7 +4,6 @@ module jtag_tap #(
 ) (
     input  logic        jtag_tck,
     input  logic        jtag_trst_n,
-    input  logic        test_mode,
     input  logic        jtag_tms,
     input  logic        jtag_tdi,
     output logic        jtag_tdo,
@@ -39,14 +38,11 @@ module jtag_tap #(
     localparam logic [3:0] INSTR_MBIST_STATUS = 4'b1001;
 
     // RESET
+    // TRST* is asserted and released asynchronously, as in IEEE 1149.1, so the controller follows
+    // TMS from the first TCK edge after release. TMS must be 1 while it rises.
     logic trst_n;
 
-    reset_sync u_trst_sync (
-        .clk       (jtag_tck),
-        .rst_n     (jtag_trst_n),
-        .test_mode (test_mode),
-        .rst_n_out (trst_n)
-    );
+    assign trst_n = jtag_trst_n;
 
     // STATE MACHINE
     tap_state_t state;

@@ -61,9 +61,15 @@ module titanite_bti (
         .rst_n_out (core_rst_n)
     );
 
+    // rst_n clears the chord FIFO's write side too, asynchronously, so that chord_ready is low
+    // from the moment the core enters reset
+    logic acq_reset_n;
+
+    assign acq_reset_n = acq_rst_n & rst_n;
+
     reset_sync u_acq_reset (
         .clk       (acq_clk),
-        .rst_n     (acq_rst_n),
+        .rst_n     (acq_reset_n),
         .test_mode (test_mode),
         .rst_n_out (acq_core_rst_n)
     );
@@ -420,7 +426,6 @@ module titanite_bti (
     jtag_tap u_tap (
         .jtag_tck       (jtag_tck),
         .jtag_trst_n    (jtag_trst_n),
-        .test_mode      (test_mode),
         .jtag_tms       (jtag_tms),
         .jtag_tdi       (jtag_tdi),
         .jtag_tdo       (jtag_tdo),

@@ -118,9 +118,15 @@ reason = "asserted asynchronously, released through the reset synchronizer of ac
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_acq_reset.stage1", "u_acq_reset.stage2"]
+reason = "rst_n clears the chord FIFO's write side at once, and is released through the reset synchronizer of acq_clk"
+
+[[crossing]]
+scheme = "other"
 from = ["jtag_trst_n"]
-to = ["u_tap.u_trst_sync.stage1", "u_tap.u_trst_sync.stage2"]
-reason = "asserted asynchronously, released through the reset synchronizer of TCK"
+to = ["u_tap.*"]
+reason = "TRST* of IEEE 1149.1, asserted and released asynchronously to TCK; it rises with TMS at 1, so in Test-Logic-Reset every TAP flop loads its own reset value at the edge that meets the release"
 
 [[crossing]]
 scheme = "qualified"

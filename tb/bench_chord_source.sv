@@ -75,7 +75,10 @@ module bench_chord_source (
     endfunction
 
     // CORE RESET REACHES THE WRITE SIDE
+    real rst_fall_ns = 0.0;
+
     always @(negedge rst_n) begin
+        rst_fall_ns = $realtime;
         if (checking) begin
             clear_countdown = CLEAR_WINDOW;
             clear_seen      = 1'b0;
@@ -114,6 +117,10 @@ module bench_chord_source (
             // reset rules
             if (!acq_rst_n && chord_ready) begin
                 report("chord_ready high while acq_rst_n is asserted");
+            end
+            // 2 ns from the assertion leave room for the clear's delay in a netlist
+            if (!rst_n && chord_ready && ($realtime - rst_fall_ns > 2.0)) begin
+                report("chord_ready high while rst_n is asserted");
             end
             if (clear_countdown > 0) begin
                 if (!chord_ready) begin

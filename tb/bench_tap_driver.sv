@@ -80,6 +80,20 @@ module bench_tap_driver (
         trst_n = 1'b1;
     endtask
 
+    // TRST low for one TCK cycle, released with TMS at 1, then Run-Test/Idle on the first
+    // rising edge after the release, as IEEE 1149.1 allows
+    task automatic pulse_trst_to_idle();
+        @(negedge tck);
+        #(drive_ns);
+        tms    = 1'b1;
+        trst_n = 1'b0;
+        #(period_ns);
+        trst_n = 1'b1;
+        #(drive_ns);
+        tms = 1'b0;
+        @(posedge tck);
+    endtask
+
     task automatic power_up_trst();
         trst_n = 1'b0;
         #(period_ns);

@@ -1942,6 +1942,11 @@ module titanite_bti_tb;
         if (out[31:0] !== IDCODE_VALUE) begin
             fail($sformatf("IDCODE after Test-Logic-Reset: %08h", out[31:0]));
         end
+        u_tap.pulse_trst_to_idle();
+        u_tap.shift_dr(32, '0, out);
+        if (out[31:0] !== IDCODE_VALUE) begin
+            fail($sformatf("IDCODE scanned from the first TCK edge after jtag_trst_n: %08h", out[31:0]));
+        end
         u_tap.shift_ir(IR_BYPASS, captured);
         if (captured !== 4'b0001) begin
             fail($sformatf("instruction capture %b, expected 0001", captured));
