@@ -64,7 +64,9 @@ bti_partition-synth: $(PART_BUILD)/1_synth.v $(PART_BUILD)/synth/$(PART).v
 # Scripts that a stage sources beside its own.
 PART_SOURCED_global_place := flow/spares.tcl
 PART_SOURCED_global_route := $(PART_FLOW)/adjustments.tcl
-PART_SOURCED_eco := $(PART_FLOW)/adjustments.tcl
+PART_SOURCED_detail_route := flow/summary.tcl
+PART_SOURCED_eco := $(PART_FLOW)/adjustments.tcl flow/summary.tcl
+PART_SOURCED_finish := flow/summary.tcl
 
 define part_stage
 $(PART_BUILD)/stamps/$(1).sha: $(PART_FLOW)/$(2).tcl $(PART_SOURCED_$(2)) $(PART_COMMON) $(PART_BUILD)/$(3) FORCE

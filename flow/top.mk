@@ -37,6 +37,9 @@ TOP_STAGES := \
 # Scripts that a stage sources beside its own
 TOP_SOURCED_global_place := flow/spares.tcl
 TOP_SOURCED_cts := flow/top/port_loads.tcl
+TOP_SOURCED_route := flow/summary.tcl
+TOP_SOURCED_eco := flow/summary.tcl
+TOP_SOURCED_finish := flow/summary.tcl
 
 define top_stage
 $(TOP_BUILD)/stamps/$(1).sha: $(TOP_FLOW)/$(2).tcl $(TOP_SOURCED_$(2)) $(TOP_COMMON) $(TOP_BUILD)/$(3) FORCE

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on negative slack, overflow or router violations at the last stage a level reached."""
+"""Fail on negative slack, overflow, router violations, antenna faults or unrouted nets."""
 import argparse
 import pathlib
 import re
@@ -21,14 +21,22 @@ def listed(keys, level, check):
     return f"stage/{level}/{check}" in keys
 
 
+def stage_number(path):
+    match = re.match(r"(\d+)_", path.name)
+    return int(match.group(1)) if match else None
+
+
 def last_stage(reports, suffix):
-    """Every report of this kind from the last stage that wrote one."""
+    """Every report of this kind from the last stage that wrote one, and that stage's number."""
     stages = {}
     for path in reports.glob(f"*_{suffix}.txt"):
-        match = re.match(r"(\d+)_", path.name)
-        if match:
-            stages.setdefault(int(match.group(1)), []).append(path)
-    return sorted(stages[max(stages)]) if stages else []
+        number = stage_number(path)
+        if number is not None:
+            stages.setdefault(number, []).append(path)
+    if not stages:
+        return None, []
+    last = max(stages)
+    return last, sorted(stages[last])
 
 
 def worst_slack(path):
@@ -38,6 +46,80 @@ def worst_slack(path):
     return min(slacks)
 
 
+def counts(path):
+    """The 'name count' lines of a stage summary."""
+    found = {}
+    for line in path.read_text().splitlines():
+        match = re.fullmatch(r"(\w+) (\d+)", line.strip())
+        if match:
+            found[match.group(1)] = int(match.group(2))
+    return found
+
+
+class Level:
+    def __init__(self, name, reports, keys):
+        self.name = name
+        self.reports = reports
+        self.keys = keys
+        self.failures = 0
+
+    def judge(self, what, count, check):
+        state = "ok" if count == 0 else ("listed" if listed(self.keys, self.name, check) else "FAIL")
+        print(f"{state:6} {self.name} {what}")
+        self.failures += state == "FAIL"
+
+    def fail(self, message):
+        print(f"FAIL   {self.name}: {message}")
+        self.failures += 1
+
+    def slack(self):
+        # Setup and hold of the last stage that reports setup: a stage after the clock tree
+        # reports both, and a missing hold report fails.
+        setup_stage, setup_paths = last_stage(self.reports, "setup")
+        if not setup_paths:
+            self.fail(f"no setup report in {self.reports}")
+            return
+        hold_stage, hold_paths = last_stage(self.reports, "hold")
+        if hold_stage != setup_stage:
+            self.fail(f"no hold report from stage {setup_stage}, the last that reports setup")
+        for paths, kind in ((setup_paths, "setup"), (hold_paths if hold_stage == setup_stage else [], "hold")):
+            if paths:
+                slack, path = min((worst_slack(path), path) for path in paths)
+                self.judge(f"{path.name}: worst {kind} slack {slack:+.3f} ns", int(slack < 0), "slack")
+
+    def routing(self):
+        # Overflow of the global route before detailed routing
+        for path in sorted(self.reports.glob("*_route_summary.txt")):
+            found = counts(path)
+            if "overflow" not in found:
+                self.fail(f"{path.name}: no 'overflow' line")
+            else:
+                self.judge(f"{path.name}: overflow {found['overflow']}", found["overflow"], "overflow")
+
+        # Router markers and antenna faults of the last stage that routed
+        routed = [path for path in self.reports.glob("*_summary.txt")
+                  if stage_number(path) is not None and "violations" in counts(path)]
+        if not routed:
+            self.fail(f"no routing summary in {self.reports}")
+        else:
+            path = max(routed, key=stage_number)
+            found = counts(path)
+            for name in ("violations", "antennas"):
+                if name not in found:
+                    self.fail(f"{path.name}: no '{name}' line")
+                else:
+                    self.judge(f"{path.name}: {name} {found[name]}", found[name], name)
+
+        # Unrouted nets in the final database
+        finished = [path for path in self.reports.glob("*_summary.txt")
+                    if stage_number(path) is not None and "unrouted" in counts(path)]
+        if not finished:
+            self.fail(f"no count of unrouted nets in {self.reports}")
+        else:
+            path = max(finished, key=stage_number)
+            self.judge(f"{path.name}: unrouted {counts(path)['unrouted']}", counts(path)["unrouted"], "unrouted")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending")
@@ -45,31 +127,11 @@ def main():
     args = parser.parse_args()
     keys = pending_keys(args.pending)
     failures = 0
-    for level, folder in zip(args.pairs[0::2], args.pairs[1::2]):
-        reports = pathlib.Path(folder)
-        for suffix, check in (("setup", "slack"), ("hold", "slack")):
-            paths = last_stage(reports, suffix)
-            if not paths:
-                if suffix == "setup":
-                    print(f"FAIL {level}: no setup report in {reports}")
-                    failures += 1
-                continue
-            slack, path = min((worst_slack(path), path) for path in paths)
-            state = "ok" if slack >= 0 else ("listed" if listed(keys, level, check) else "FAIL")
-            print(f"{state:6} {level} {path.name}: worst {suffix} slack {slack:+.3f} ns")
-            failures += state == "FAIL"
-        for path in sorted(reports.glob("*_route_summary.txt")):
-            text = path.read_text()
-            for name, check in (("overflow", "overflow"), ("violations", "violations")):
-                match = re.search(rf"^{name}\s+(\d+)", text, re.M)
-                if match is None:
-                    print(f"FAIL {level} {path.name}: no '{name}' line")
-                    failures += 1
-                    continue
-                count = int(match.group(1))
-                state = "ok" if count == 0 else ("listed" if listed(keys, level, check) else "FAIL")
-                print(f"{state:6} {level} {path.name}: {name} {count}")
-                failures += state == "FAIL"
+    for name, folder in zip(args.pairs[0::2], args.pairs[1::2]):
+        level = Level(name, pathlib.Path(folder), keys)
+        level.slack()
+        level.routing()
+        failures += level.failures
     print(f"{failures} failed")
     return 1 if failures else 0
 

@@ -9,26 +9,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # DETAILED ROUTE
 set reports $build/reports
 detailed_route -output_drc $reports/11_route_drc.rpt -verbose 1
-check_antennas -report_file $reports/11_route_antennas.txt
+set antennas [check_antennas -report_file $reports/11_route_antennas.txt]
 
 # SUMMARY
 # Tracks over the global route's adjusted capacity, from its last congestion report, and the
-# markers that the detailed router left.
-proc count_in {path pattern} {
-    set total 0
-    set source [open $path]
-    foreach line [split [read $source] \n] {
-        if {[regexp $pattern $line -> count]} {
-            incr total [expr {$count eq "" ? 1 : $count}]
-        }
-    }
-    close $source
-    return $total
-}
-set summary [open $reports/11_route_summary.txt w]
-puts $summary "overflow [count_in $reports/10_congestion.rpt {congestion:(\d+)}]"
-puts $summary "violations [count_in $reports/11_route_drc.rpt {^()violation type}]"
-close $summary
+# markers and antenna faults that the detailed router left
+source flow/summary.tcl
+write_summary $reports/11_route_summary.txt [dict create \
+    overflow [count_in $reports/10_congestion.rpt {congestion:(\d+)}] \
+    violations [count_in $reports/11_route_drc.rpt {^()violation type}] \
+    antennas $antennas]
 
 # Extraction drops the router's patches from the database, so it is saved first.
 write_db $build/11_route.odb

@@ -37,7 +37,11 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/12_eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/12_eco_antennas.txt
+set antennas [check_antennas -report_file $reports/12_eco_antennas.txt]
+source flow/summary.tcl
+write_summary $reports/12_eco_summary.txt [dict create \
+    violations [count_in $reports/12_eco_drc.rpt {^()violation type}] \
+    antennas $antennas]
 
 # Extraction drops the router's patches from the database, so it is saved first.
 write_db $build/12_eco.odb

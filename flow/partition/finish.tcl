@@ -16,3 +16,6 @@ file mkdir $final
 write_db $build/13_finish.odb
 write_def $final/$design.def
 write_verilog $final/$design.v
+
+source flow/summary.tcl
+write_unrouted $build/reports/13_finish_summary.txt

@@ -40,7 +40,11 @@ global_route -end_incremental
 set_thread_count $route_threads
 detailed_route -output_drc $reports/10_eco_drc.rpt
 set_thread_count $threads
-check_antennas -report_file $reports/10_eco_antennas.txt
+set antennas [check_antennas -report_file $reports/10_eco_antennas.txt]
+source flow/summary.tcl
+write_summary $reports/10_eco_summary.txt [dict create \
+    violations [count_in $reports/10_eco_drc.rpt {^()violation type}] \
+    antennas $antennas]
 extract_corners $build/10_eco {slow fast}
 puts [format "after the round: %d slew and %d load misses" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]

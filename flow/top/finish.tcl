@@ -17,6 +17,8 @@ file mkdir $final
 write_db $build/11_finish.odb
 write_def $final/$design.def
 write_verilog $final/$design.v
+source flow/summary.tcl
+write_unrouted $build/reports/11_finish_summary.txt
 
 # PARASITICS
 extract_corners $final/$design {slow fast}

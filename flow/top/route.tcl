@@ -156,25 +156,16 @@ check_placement
 set_thread_count $route_threads
 detailed_route -output_drc $reports/9_route_drc.rpt
 set_thread_count $threads
-check_antennas -report_file $reports/9_route_antennas.txt
+set antennas [check_antennas -report_file $reports/9_route_antennas.txt]
 
 # SUMMARY
 # Tracks over the global route's adjusted capacity after repair, and the detailed router's markers
-proc count_in {path pattern} {
-    set total 0
-    set source [open $path]
-    foreach line [split [read $source] \n] {
-        if {[regexp $pattern $line -> count]} {
-            incr total [expr {$count eq "" ? 1 : $count}]
-        }
-    }
-    close $source
-    return $total
-}
-set summary [open $reports/9_route_summary.txt w]
-puts $summary "overflow [count_in $reports/9_congestion_repaired.rpt {congestion:(\d+)}]"
-puts $summary "violations [count_in $reports/9_route_drc.rpt {^()violation type}]"
-close $summary
+# and antenna faults
+source flow/summary.tcl
+write_summary $reports/9_route_summary.txt [dict create \
+    overflow [count_in $reports/9_congestion_repaired.rpt {congestion:(\d+)}] \
+    violations [count_in $reports/9_route_drc.rpt {^()violation type}] \
+    antennas $antennas]
 
 # REPORTS
 estimate_parasitics -global_routing
