@@ -183,7 +183,7 @@ reset            minimum length                     alone, it
 The block has three modes. Shift and BIST are entered and left as follows:
 
 - Shift. The chip sets ``test_mode`` and ``scan_en`` to 1 and runs every clock at 40 ns. ``test_mode`` takes each reset straight from its port, so ``rst_n``, ``acq_rst_n`` and ``jtag_trst_n`` must stay high while the chains shift. Shift leaves every flop with scan data, so the chip returns ``test_mode`` and ``scan_en`` to 0 and then holds all three resets for their minimum lengths before operation.
-- BIST. Loading ``MBIST_RUN`` into the TAP requests a run, which starts once no frame runs, the frame output has finished and no host access is in flight. From the request on, no frame starts and the memory windows answer ERROR. Any chord frame that is partly stored or waiting is discarded on entry, and chords that arrive during and after the run are discarded up to the next ``chord_last``. The run ends by itself after one March, or is aborted by another instruction, ``jtag_trst_n`` or ``rst_n``. Either way the first frame after it starts cold and ``CTRL.GEO_VALID`` is cleared, so the host must load the geometry again.
+- BIST. ``MBIST_RUN`` requests a run when it becomes the TAP's current instruction. The run starts once no frame runs, the frame output has finished and no host access is in flight. From the request on, no frame starts and the memory windows answer ERROR. Every chord is discarded from the request on, those already in the FIFO and a partly stored or waiting frame included, up to and including the first ``chord_last`` that leaves the FIFO after the run has ended. The run ends by itself after one March, or is aborted by another instruction, ``jtag_trst_n`` or ``rst_n``. Either way the first frame after it starts cold and ``CTRL.GEO_VALID`` is cleared, so the host must load the geometry again.
 
 We simulated the return from shift on the final netlists of both levels (``make -f ci.mk dft-scan-exit``). The testbench loads all 20 chains at 40 ns with a random pattern, and in a second run with all ones, then sets ``test_mode`` and ``scan_en`` to 0, returns each clock to its own period and holds all three resets for their minimum lengths. One whole frame of the idle case follows, from the geometry load to the last beat, and all 257 beats match the reference model in both runs. Without the resets (``dft-bad-scan-exit``) the flops keep their scan data: ``em_valid`` then rises with no frame owed, the geometry writes answer ERROR and no frame comes out. Note that a random load can hide a missing reset, because a reset synchronizer that holds a 0 resets its domain when ``test_mode`` falls, so the bad input loads all ones. Keeping ``test_mode`` high through the frame changed nothing in this simulation, which has no cell delays, so the chip must still return ``test_mode`` to 0 as described above.
 

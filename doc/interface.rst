@@ -48,7 +48,7 @@ Every output comes straight from a flop.
 Chord stream
 ------------
 
-A chord is transferred on a rising ``acq_clk`` edge with ``chord_valid`` and ``chord_ready`` both high. A frame is 64 chords in chord order, the last with ``chord_last``. A frame whose ``chord_last`` comes on another count is discarded, and ``STATUS.CHORD_ERROR`` is set. The frame is used once its 64th chord is stored. ``chord_ready`` falls when the 8-entry FIFO is full, and the FIFO stops draining while the spare chord buffer holds a frame that has not started.
+A chord is transferred on a rising ``acq_clk`` edge with ``chord_valid`` and ``chord_ready`` both high. A frame is 64 chords in chord order, the last with ``chord_last``. A frame whose ``chord_last`` comes on another count is discarded, and ``STATUS.CHORD_ERROR`` is set. The frame is used once its 64th chord is stored. ``chord_ready`` falls when the 8-entry FIFO is full, and the FIFO stops draining while the spare chord buffer holds a frame that has not started. Chords discarded after a reset or BIST do not set ``CHORD_ERROR``.
 
 Emissivity stream
 -----------------
@@ -58,7 +58,7 @@ A beat is transferred on a rising ``clk`` edge with ``em_valid`` and ``em_ready`
 AHB-Lite slave
 --------------
 
-The slave takes 32-bit accesses aligned to a word. A transfer of another size or alignment, to an unmapped address, a write to a read-only window, or any access to a memory window while a frame or BIST is active, gets a two-cycle ERROR response and changes nothing. IDLE and BUSY get a zero-wait OKAY.
+The slave takes 32-bit accesses aligned to a word. A transfer of another size or alignment, to an unmapped address, a write to a read-only register or window, or any access to a memory window while a frame or BIST is active, gets a two-cycle ERROR response and changes nothing. IDLE and BUSY get a zero-wait OKAY.
 
 ==============  =====================================================================================
 access          wait states
@@ -66,7 +66,7 @@ access          wait states
 register write  none
 register read   one
 memory write    none while the write path is free, so back-to-back geometry writes run at one a cycle
-memory read     until the data return (fixed latency, about 10 cycles)
+memory read     until the data return: 10 wait states for GEOMETRY and SOLUTION, 4 for PROJECTION and CHORDS
 ==============  =====================================================================================
 
 Accesses in the first four cycles after ``rst_n`` rises are held with wait states until the core is out of reset, then served normally.
@@ -78,17 +78,22 @@ Memory map
 address            name          type   content
 =================  ============  =====  ========================================================================
 0x00000            ID            RO     0x7B710100
-0x00004            CTRL          RW     bit 0 ENABLE, bit 1 COLD (write 1: next frame starts cold), bit 2
-                                        GEO_VALID
+0x00004            CTRL          RW     bit 0 ENABLE, bit 1 COLD, bit 2 GEO_VALID (reset 0x2). COLD reads the
+                                        cold flag, which ``rst_n``, a finished or aborted BIST run and a
+                                        write of 1 set, and the start of a frame clears. A written 1 reads
+                                        back from two cycles after the write's data phase.
 0x00008            STATUS        R/W1C  bit 0 FRAME_DONE (W1C), bit 1 CHORD_ERROR (W1C), bit 2 BIST_DONE (W1C),
                                         bit 8 BUSY, bit 9 CONVERGED, bit 10 BIST_ACTIVE, bit 11 CHORD_PENDING,
-                                        bit 12 EM_ACTIVE
+                                        bit 12 EM_ACTIVE. BIST_DONE is set when a run finishes or is aborted
+                                        through the TAP, one cycle after BIST_ACTIVE clears, so one read can
+                                        show neither.
 0x0000C            IRQ_MASK      RW     bits 2:0 enable STATUS bits 2:0 onto ``ahb_irq``
 0x00010            ITER_CFG      RW     bits 3:0 ITERATIONS (reset 6), bits 7:4 RESTARTS (reset 3, and 0 is
-                                        taken as 1)
+                                        taken as 1, read back as written)
 0x00014            RR_THRESH     RW     31:0, compared with the 42-bit rr zero-extended (reset 0)
 0x00018            SHIFTS        RW     bits 5:0 PROJ_SHIFT, 13:8 BACK_SHIFT, 21:16 STENCIL_SHIFT (reset
-                                        0x00100C10), and values over 42 are taken as 42
+                                        0x00100C10), and values over 42 are taken as 42 (read back as
+                                        written)
 0x0001C            X_MIN         RW     bits 14:0 (reset 1, and 0 is stored as 1)
 0x00020            W_NUM         RW     31:0 (reset 0x00010000)
 0x00024            X_INIT        RW     31:0 (reset 0x00010000)
@@ -103,6 +108,8 @@ address            name          type   content
                                         high halves, sign-extended
 0x30200 - 0x302FF  CHORDS        RO     word ``c`` holds ``b[c]`` of the last started frame
 =================  ============  =====  ========================================================================
+
+Registers without a stated reset value reset to 0. Bits not listed read 0 and ignore writes.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -131,12 +138,14 @@ IEEE 1149.1 state machine, instruction register 4 bits, capture value 0b0001. TD
 instruction   code  data register   function
 ============  ====  ==============  ==================================================================================
 IDCODE        0010  32 bits         0x1B710001 (version 1, part 0xB710, with the manufacturer field set at chip level)
-MBIST_RUN     1000  1 bit (bypass)  requests a BIST run while it is the current instruction
+MBIST_RUN     1000  1 bit (bypass)  requests a BIST run when it becomes the current instruction (see below)
 MBIST_STATUS  1001  72 bits         see below
 BYPASS        1111  1 bit           every other code too
 ============  ====  ==============  ==================================================================================
 
-MBIST_STATUS captures bit 0 DONE, bit 1 PASS, bits 6:2 FAIL of the engines (partitions 0 to 3, top), bit 7 ABORTED, and bits 71:8 the signature of the selected macro (32-bit signatures zero-extended). At Update-DR, bits 4:0 of the shifted value select the macro for the next capture: ``7k + m`` for partition ``k`` and macro ``m`` (geo0 to geo3, wgt, vec0, vec1), 28 for the chord memory and 29 for the projection memory.
+MBIST_STATUS captures bit 0 DONE, bit 1 PASS, bits 6:2 FAIL of the engines (partitions 0 to 3, top), bit 7 ABORTED, and bits 71:8 the signature of the selected macro (32-bit signatures zero-extended). At Update-DR, bits 4:0 of the shifted value select the macro for the next capture: ``7k + m`` for partition ``k`` and macro ``m`` (geo0 to geo3, wgt, vec0, vec1), 28 for the chord memory and 29 for the projection memory. Codes 30 and 31 capture a zero signature. After both resets the selection is 0, and after only one it is 0 or the last selection, so a selection is shifted in before a signature is read.
+
+A run is requested when ``MBIST_RUN`` becomes the current instruction. Loading it again while it is current requests nothing, and a run that ``rst_n`` ends is not restarted: if ``MBIST_RUN`` is still current three clk cycles after the core leaves reset, no run follows and MBIST_STATUS reads ABORTED.
 
 The status bits cross from clk to TCK without a synchronizer. They change only while a run is in progress, so a capture taken after DONE or ABORTED has been read is exact. The capture that first sees DONE or ABORTED can hold the other bits from either side of that clk edge, so the status is captured again before it is used. A new selection reaches the clk domain two to three clk cycles after Update-DR, well before the next Capture-DR, which comes at least two TCK cycles later.
 

@@ -152,7 +152,7 @@ A frame starts when all of these hold: ``CTRL.ENABLE`` and ``CTRL.GEO_VALID`` ar
 
 #. The emissivity output starts as soon as the frame has converged or used its budget, whichever comes first. A frame that converges at its first restart writes no x, but it still sends its whole output.
 
-The frame ends when the last output beat (``em_last``) is accepted. The next frame cannot start before then, so a long ``em_ready`` stall delays the next frame, and two frames never mix. Completed chord frames meanwhile wait in the spare half of the chord memory, and ``chord_ready`` falls once that half holds a complete frame that has not started.
+The frame ends when the last output beat (``em_last``) is accepted. The next frame cannot start before then, so a long ``em_ready`` stall delays the next frame, and two frames never mix. Completed chord frames meanwhile wait in the spare half of the chord memory. The FIFO stops draining once that half holds a complete frame that has not started, and ``chord_ready`` falls when the FIFO is full.
 
 ``ITERATIONS`` counts update passes. The status register ``ITER_COUNT`` gives the number of update passes of the last frame, and ``FRAME_CYCLES`` the clk cycles from its start to its last output beat.
 
@@ -214,7 +214,7 @@ code  name         action
 6     ``UPDATE``   x and r updated with alpha, rr partial on ``red_``
 ====  ===========  =======================================================================================================
 
-``seq_done`` pulses once when a command has finished, after its last ``red_`` output and the row-0 stencil, which waits for the north neighbor's row 7. ``c16``, alpha and beta arrive on ``bc_`` before the command that uses them is issued.
+``seq_done`` pulses once when a command has finished, after its last ``red_`` output and, in ``FWD_X`` and ``FWD_D``, the stencil of its edge rows, which waits for each neighbor's edge row (partition 0 has no north neighbor and partition 3 no south one). These rows may arrive any number of cycles after the command strobe. ``c16``, alpha and beta arrive on ``bc_`` before the command that uses them is issued.
 
 Clocks, resets and modes
 ------------------------
@@ -263,7 +263,7 @@ mode       set by                              purpose
 BIST
 ~~~~
 
-``MBIST_RUN`` loaded into the instruction register requests a run. ``mbist_ctrl`` starts it only when ``frame_seq`` is idle, the emissivity output has finished and no host access is in flight. A frame that is waiting to start then waits for BIST. On entry the partially stored or waiting chord frame is discarded, and chords accepted during and after BIST are discarded up to the next ``chord_last``. Every macro's enables are held low for one cycle before and after its ``A_BIST_EN`` changes. A run counts as active (``STATUS.BIST_ACTIVE``) from the request to its end, so while it waits for the frame no new frame starts and host accesses to any memory window get an ERROR response, as they do during the March.
+A run is requested when ``MBIST_RUN`` becomes the current instruction. Loading it again while it is current requests nothing, and a run that ``rst_n`` ends is not restarted: if ``MBIST_RUN`` is still current three clk cycles after the core leaves reset, no run follows and MBIST_STATUS reads ABORTED. ``mbist_ctrl`` starts a run only when ``frame_seq`` is idle, the emissivity output has finished and no host access is in flight. A frame that is waiting to start then waits for BIST. From the request on, every chord is discarded, those already in the FIFO and a partly stored or waiting frame included, up to and including the first ``chord_last`` that leaves the FIFO after the run has ended. Every macro's enables are held low for one cycle before and after its ``A_BIST_EN`` changes. A run counts as active (``STATUS.BIST_ACTIVE``) from the request to its end, so while it waits for the frame no new frame starts and host accesses to any memory window get an ERROR response, as they do during the March.
 
 Each engine (one per partition, one for the two top macros) runs March C- on all its macros in parallel::
 
@@ -319,3 +319,5 @@ BIST: March address and signature banks gated                                557
 ===========================================================================  =======  =======  =======
 
 A gated bank is clocked through a ``clock_gate`` cell with ``scan_en`` as test enable, below the partition's root gate, and 7,700 of the partition's 8,097 flops now sit behind one. Before, synthesis built every register that loads on an enable from a plain flop and a hold mux. At 8 lanes the chord base is always 0, so each lane's chord select no longer adds it. The stencil and step-scale figures come from a synthesis that keeps those units as modules. The partition synthesizes to 727,188 um2 of standard cells in 42,430 cells, from 863,675 um2 in 58,757 cells, with the chord register packed (a5bf87c), which sign-off's rtl check needs.
+
+Release 1.4 changed two resets at the top (runs/reset-1.rst), for the rule that no port accepts a transfer while the logic behind it is in reset and for the TRST* of IEEE 1149.1. ``rst_n`` enters the acq_clk domain through that domain's ``reset_sync``, and ``jtag_trst_n`` reaches the TAP's flops without a synchronizer. The partition is unchanged.
