@@ -106,7 +106,7 @@ dict for {chain setting} $chain_clocks {
 # pointer, a toggle handshake or, for rst_n, the reset_sync of acq_clk. Each is bounded by one
 # clk period of wire and logic, which keeps the bits of a Gray pointer within one code of each
 # other, and has no hold check.
-set crossing_bound 8.0
+set crossing_bound $clk_period
 foreach {launch capture} {clk acq_clk acq_clk clk clk tck tck clk} {
     set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $crossing_bound
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
