@@ -47,16 +47,16 @@ titanite_bti,bench_load_end_ns,1.02322e+06
 titanite_bti,bench_load_start_ns,132644
 titanite_bti,bench_partial_end_ns,1.13426e+06
 titanite_bti,bench_partial_start_ns,134260
-titanite_bti,cell_area_um2,330306
+titanite_bti,cell_area_um2,331346
 titanite_bti,core_area_um2,1.61441e+06
 titanite_bti,die_area_um2,1.16544e+07
-titanite_bti,excepted_endpoints,1146
+titanite_bti,excepted_endpoints,1696
 titanite_bti,exceptions,8
-titanite_bti,hold_slack_ns,0.096176
-titanite_bti,max_delays_ns,8
+titanite_bti,hold_slack_ns,0.083345
+titanite_bti,max_delays_ns,48
 titanite_bti,period_ns,8
-titanite_bti,power_mw,129.134
-titanite_bti,setup_slack_ns,0.591239
-titanite_bti,synth_cells,11983
-titanite_bti,timed_endpoints,24823
-titanite_bti,wire_length_um,1.88187e+06
+titanite_bti,power_mw,128.998
+titanite_bti,setup_slack_ns,0.371547
+titanite_bti,synth_cells,11954
+titanite_bti,timed_endpoints,24809
+titanite_bti,wire_length_um,1.87288e+06
