@@ -187,7 +187,7 @@ After the first signed-off layouts the partition was reshaped to give the die it
      - serious
      - ``u_part3`` moves 143.64 um. The spine beside it is 296 um, where the route's worst column takes 725 tracks at 60% of the adjusted capacity, and 442 um in the west half. The die is 4,057.92 x 3,126.06 um, 12.69 mm2 at 1.298:1.
      - the top's global route without overflow, its congestion picture, and the die against the die_area_um2 goal at 1.25 to 1.35:1
-     - open since the spare cells: release 1.0 had no overflow after repair (runs/top-floorplan-2.rst); release 1.1 and 1.2 end 3 tracks over in the spine's first gcell row above ``u_part1``'s pins (runs/layout-3.rst, runs/top-signoff-4.rst), and release 1.3 ends 2 tracks over in the halo above ``u_part1``'s pins (2922582) after ten changes tried on its outline (runs/overflow-1.rst), listed in signoff/pending; 0 router violations; floorplan check 1.297:1 in release 1.3
+     - open since the spare cells: release 1.0 had no overflow after repair (runs/top-floorplan-2.rst); release 1.1 and 1.2 end 3 tracks over in the spine's first gcell row above ``u_part1``'s pins (runs/layout-3.rst, runs/top-signoff-4.rst), release 1.3 ended 2 tracks over in the halo above ``u_part1``'s pins (2922582) after ten changes tried on its outline (runs/overflow-1.rst), and release 1.4 ends 4 tracks over, one on each of four edges at the spine's centre (7b99dee), listed in signoff/pending; 0 router violations and 0 unrouted nets after the ECO stage; floorplan check 1.297:1
 
 Review of the area recovery
 ---------------------------
@@ -227,4 +227,4 @@ Before release 1.3 the plan's area recovery was reviewed against the released RT
      - serious
      - The mutants check runs on each change before it lands. A survivor is answered with new case files or a new run of the existing tests, or listed with the bench change it needs.
      - the mutants check at both levels in the release run
-     - closed at both levels: 26 of 30 and 19 of 20 at the partition (part-signoff-7), 27 of 30 and 19 of 20 at the top (top-signoff-8); the new survivor is equivalent at the ports (README)
+     - closed at both levels: 26 of 30 and 19 of 20 at the partition (part-signoff-8), 27 of 30 and 19 of 20 at the top (top-signoff-10); the survivors are listed with their reasons in the README

@@ -3,7 +3,7 @@ Titanite-BTI integration notes
 
 Titanite-BTI is delivered as one hard macro, ``titanite_bti``, which contains four placed copies of the hardened partition ``bti_partition`` around a spine with the top logic and two SRAMs. The chip places it as drawn, feeds it at twelve TopMetal2 taps and drives three clocks and three resets. Ports and registers are specified in :doc:`interface`, and the layout is derived in :doc:`floorplan`.
 
-Release 1.3 is signed off at the specification's targets: both levels give SIGNOFF PASS in whole sign-off runs, and flat timing across the hierarchy passes in every mode at both corners (the README gives the runs). The flow's own gate of no global-route overflow before detailed routing is met in the partition and missed by 2 tracks in the top, which stays open in ``signoff/pending``. Detailed routing closes those edges with no violation and no antenna fault. The last section below repeats the open items that concern the chip.
+Release 1.4 is signed off at the specification's targets: both levels give SIGNOFF PASS in whole sign-off runs, and flat timing across the hierarchy passes in every mode at both corners (the README gives the runs). The flow's own gate of no global-route overflow before detailed routing is met in the partition and missed by 4 tracks in the top, which stays open in ``signoff/pending``. Detailed routing closes those edges with no violation and no antenna fault. The last section below repeats the open items that concern the chip.
 
 Hand-off views
 --------------
@@ -96,21 +96,21 @@ Supplies
 
 The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Each rail enters at six TopMetal2 taps, 400 x 10 um, three on the north edge and three on the south edge, and all taps of a rail are one net inside the block. The chip's TopMetal2 grid lands on them and on nothing else of the block.
 
-The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-8). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 129.1 mW or 107.6 mA a rail.
+The currents below are each tap's share of the full-load current in the top's sign-off IR analysis, summed over the TopMetal1 to TopMetal2 vias inside each tap (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of top-signoff-10). Full load is a frame that uses its whole iteration budget, and the analysis draws the sign-off power of the full-load frames, 129.0 mW or 107.5 mA a rail.
 
 ===============  ====================  ====================  ===========
 tap              x, um                 y, um                 current, mA
 ===============  ====================  ====================  ===========
-``VDD_north_0``  243.00 to 643.00      2,987.54 to 2,997.54  15.8
-``VDD_north_1``  1,539.00 to 1,939.00  2,987.54 to 2,997.54  13.9
+``VDD_north_0``  243.00 to 643.00      2,987.54 to 2,997.54  15.6
+``VDD_north_1``  1,539.00 to 1,939.00  2,987.54 to 2,997.54  13.8
 ``VDD_north_2``  2,835.00 to 3,235.00  2,987.54 to 2,997.54  14.1
 ``VDD_south_0``  243.00 to 643.00      0 to 10               15.8
-``VDD_south_1``  1,539.00 to 1,939.00  0 to 10               13.9
-``VDD_south_2``  2,835.00 to 3,235.00  0 to 10               34.2
-``VSS_north_0``  653.00 to 1,053.00    2,987.54 to 2,997.54  27.1
+``VDD_south_1``  1,539.00 to 1,939.00  0 to 10               14.0
+``VDD_south_2``  2,835.00 to 3,235.00  0 to 10               34.1
+``VSS_north_0``  653.00 to 1,053.00    2,987.54 to 2,997.54  26.9
 ``VSS_north_1``  1,949.00 to 2,349.00  2,987.54 to 2,997.54  8.8
 ``VSS_north_2``  3,245.00 to 3,645.00  2,987.54 to 2,997.54  8.5
-``VSS_south_0``  653.00 to 1,053.00    0 to 10               26.8
+``VSS_south_0``  653.00 to 1,053.00    0 to 10               26.9
 ``VSS_south_1``  1,949.00 to 2,349.00  0 to 10               18.2
 ``VSS_south_2``  3,245.00 to 3,645.00  0 to 10               18.2
 ===============  ====================  ====================  ===========
@@ -120,10 +120,10 @@ The static drop limit is 2% of the supply at 1.25 times full load, which the flo
 =================  ====  ================  ====================  ==============
 level              rail  full load         1.25 times full load  run
 =================  ====  ================  ====================  ==============
-``titanite_bti``   VDD   0.261% (3.14 mV)  0.327% (3.92 mV)      top-signoff-8
-``titanite_bti``   VSS   0.197% (2.37 mV)  0.247% (2.96 mV)      top-signoff-8
-``bti_partition``  VDD   0.097% (1.17 mV)  0.122% (1.46 mV)      part-signoff-7
-``bti_partition``  VSS   0.076% (0.91 mV)  0.095% (1.14 mV)      part-signoff-7
+``titanite_bti``   VDD   0.263% (3.16 mV)  0.329% (3.95 mV)      top-signoff-10
+``titanite_bti``   VSS   0.200% (2.40 mV)  0.250% (3.00 mV)      top-signoff-10
+``bti_partition``  VDD   0.097% (1.17 mV)  0.122% (1.46 mV)      part-signoff-8
+``bti_partition``  VSS   0.076% (0.91 mV)  0.095% (1.14 mV)      part-signoff-8
 =================  ====  ================  ====================  ==============
 
 The two levels' drops add along the path from a tap to a cell. The block takes all of the 2% at 1.25 times full load, so the chip's grid must hold each tap within a budget of its own, outside the block's.
@@ -139,22 +139,22 @@ port          period   relation             domain
 ``jtag_tck``  50.0 ns  asynchronous to clk  TAP, with ``jtag_tdo`` changing on the falling edge
 ============  =======  ===================  ===================================================
 
-All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-8, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
+All three clocks run at 40 ns in scan shift. Each tree starts at its port, and its insertion delay is part of the timing views, so the chip balances its ``clk`` tree to the block as it would to any hard macro. The table gives two figures for each clock. The first is the range of the clock tree paths in the timing views (``titanite_bti_slow.lib``, ``_typ.lib`` and ``_fast.lib``, written from the final top layout) at an input transition of 0.1 ns, earliest to latest register. For ``jtag_tck`` it includes the falling-edge flop that drives ``jtag_tdo``. The second is the mean arrival at the registers on the ports in sign-off's clocks check of top-signoff-10, which adds the constraints' ``sg13g2_buf_2`` driver at the port and takes the middle of the early and late arrivals under 5% OCV. This mean is the reference of the port budgets below.
 
 ============  ============================  ===============  ===============  ===============
 clock         figure                        slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ============  ============================  ===============  ===============  ===============
-``clk``       timing views, range           2.83 to 3.24 ns  1.87 to 2.11 ns  1.30 to 1.48 ns
-``clk``       sign-off, mean at port flops  3.19 ns          2.06 ns          1.44 ns
-``acq_clk``   timing views, range           0.74 to 0.81 ns  0.49 to 0.53 ns  0.35 to 0.37 ns
-``acq_clk``   sign-off, mean at port flops  0.89 ns          0.57 ns          0.37 ns
-``jtag_tck``  timing views, range           0.77 to 0.88 ns  0.51 to 0.60 ns  0.37 to 0.43 ns
-``jtag_tck``  sign-off, mean at port flops  1.22 ns          0.76 ns          0.50 ns
+``clk``       timing views, range           2.85 to 3.25 ns  1.88 to 2.11 ns  1.32 to 1.48 ns
+``clk``       sign-off, mean at port flops  3.22 ns          2.08 ns          1.45 ns
+``acq_clk``   timing views, range           0.75 to 0.80 ns  0.49 to 0.53 ns  0.35 to 0.37 ns
+``acq_clk``   sign-off, mean at port flops  0.91 ns          0.58 ns          0.38 ns
+``jtag_tck``  timing views, range           0.65 to 0.71 ns  0.43 to 0.48 ns  0.30 to 0.34 ns
+``jtag_tck``  sign-off, mean at port flops  1.10 ns          0.67 ns          0.43 ns
 ============  ============================  ===============  ===============  ===============
 
-The port registers of each clock lie within 0.12 ns of their mean at every corner and in every mode (the same check). The ranges in the table were read from the timing views of the release 1.3 layouts (commit 2922582), at the rising clock edge. The mean at the ``clk`` port registers is 3.19 ns at the slow corner, against 3.30 ns in release 1.2, 4.73 ns in release 1.1 and 3.65 ns in release 1.0. Every top register is balanced against the partitions' registers, so the insertion at the ports is the trunk from the west port to the partitions' pins at the spine's centre plus the partitions' own tree. The tree's root and inner cells are ``sg13g2_buf_16`` at both levels, one every 500 um at most along the top's trunk and at the tree builder's own spacing inside the partition (runs/top-clock-1.rst, runs/part-clock-1.rst).
+The port registers of each clock lie within 0.12 ns of their mean at every corner and in every mode (the same check). The ranges in the table were read from the timing views of the release 1.4 layouts (commit 7b99dee), at each register's active clock edge. The mean at the ``clk`` port registers is 3.22 ns at the slow corner, against 3.30 ns in release 1.2, 4.73 ns in release 1.1 and 3.65 ns in release 1.0. Every top register is balanced against the partitions' registers, so the insertion at the ports is the trunk from the west port to the partitions' pins at the spine's centre plus the partitions' own tree. The tree's root and inner cells are ``sg13g2_buf_16`` at both levels, one every 500 um at most along the top's trunk and at the tree builder's own spacing inside the partition (runs/top-clock-1.rst, runs/part-clock-1.rst).
 
-The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. On the routed top of the release 1.3 layouts (commit 2922582) the ``clk`` port reaches ``u_part1/clk`` in 1.06 ns at the slow corner (the flow's extraction, falling edge), and the partition's timing views give 1.90 to 2.15 ns (slow), 1.26 to 1.41 ns (typical) and 0.87 to 0.98 ns (fast) from its pin to its registers, at the same input transition. The partition's 142 bank gates add a gate and its subtree to most branches, about 0.4 ns at the slow corner.
+The top's tree counts each partition's ``clk`` pin as a sink with the insertion delay of the partition's own tree, so it reaches those pins early by that much. On the routed top of the release 1.4 layouts (commit 7b99dee) the ``clk`` port reaches ``u_part1/clk`` in 1.09 ns at the slow corner (the flow's extraction, rising edge), and the partition's timing views give 1.90 to 2.15 ns (slow), 1.26 to 1.41 ns (typical) and 0.87 to 0.98 ns (fast) from its pin to its registers, at the same input transition. The partition's 142 bank gates add a gate and its subtree to most branches, about 0.4 ns at the slow corner.
 
 Resets and modes
 ----------------
@@ -209,7 +209,7 @@ ports                                     clock    func     bist     shift (40 n
 Scan
 ----
 
-Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the hand-off netlists of both levels of the release 1.3 layouts (release-6, commit ae5c07b), which put all 35,925 flops on a chain, the 736 spare flops among them.
+Scan uses mux-D flops in 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``, with no compression. ``test_mode`` = 1 takes every reset straight from its port, and ``scan_en`` = 1 holds every clock gate open and selects the scan path. The lengths below are traced by ``scripts/scan_chains.py`` through the hand-off netlists of both levels of the release 1.4 layouts (release-7, commit 16702ba), which put all 35,923 flops on a chain, the 736 spare flops among them.
 
 =======  ======================  =============================  ==========================================
 chains   clock                   flops                          note
@@ -218,7 +218,7 @@ chains   clock                   flops                          note
          ``u_partk``
 16, 17   clk, top                1,220 each
 18       acq_clk                 290
-19       tck                     127                            the last flop captures on the falling edge
+19       tck                     125                            the last flop captures on the falling edge
 =======  ======================  =============================  ==========================================
 
 A full load or unload takes 2,067 shift cycles, 82.7 us at 40 ns. Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode, and no chain ends on a synchronizer's first stage. There is no ATPG pattern set yet.
@@ -233,11 +233,11 @@ level              banks  spare cells  ties  share of placed      where
 =================  =====  ===========  ====  ===================  =============================================
 ``bti_partition``  85     850          170   1.55% (1.86% with    lane band, vector band and inner strip, on a
                                              ties)                grid of about 120 um
-``titanite_bti``   28     280          56    1.54% (1.84% with    the spine's west part and centre (x 58 to
+``titanite_bti``   28     280          56    1.53% (1.84% with    the spine's west part and centre (x 58 to
                                              ties)                2,593 um), on a grid of about 138 um
 =================  =====  ===========  ====  ===================  =============================================
 
-The spare flops are not left idle. Each takes the level's clock (the partition's root-gated clock, and ``clk`` from its port at the top), so the clock tree balances it with its neighbours, and each sits on a scan chain with ``D`` tied low, ``RESET_B`` tied high and ``SCE`` on ``scan_en``. A register made from one later is therefore clocked and scanned without a change to the tree or the chains, and only its ``D`` and ``Q`` are rewired. The spare flops count in the scan chain lengths and in the gated-flop figure, behind the root gate in a partition and on the free clock at the top. At the top the 56 spare flops are balanced sinks of ``clk`` like every other register, since a register built later from one must meet the timing of the logic that it joins, and a branch that the tree does not balance would leave that change to close its own skew. With the banks kept near the logic the tree spans the 2.7 mm of the spine that holds logic, and the insertion delay at the ports is lower than in release 1.1 (see Clocks). The top's chains 16 and 17 keep 1,220 flops each, and the gated-flop figure stays at 77.8% for the top and 98.2% for the block. Spare gates and ties are marked don't-touch, so repair, fill and routing keep them, and they count in the utilization.
+The spare flops are not left idle. Each takes the level's clock (the partition's root-gated clock, and ``clk`` from its port at the top), so the clock tree balances it with its neighbours, and each sits on a scan chain with ``D`` tied low, ``RESET_B`` tied high and ``SCE`` on ``scan_en``. A register made from one later is therefore clocked and scanned without a change to the tree or the chains, and only its ``D`` and ``Q`` are rewired. The spare flops count in the scan chain lengths and in the gated-flop figure, behind the root gate in a partition and on the free clock at the top. At the top the 56 spare flops are balanced sinks of ``clk`` like every other register, since a register built later from one must meet the timing of the logic that it joins, and a branch that the tree does not balance would leave that change to close its own skew. With the banks kept near the logic the tree spans the 2.7 mm of the spine that holds logic, and the insertion delay at the ports is lower than in release 1.1 (see Clocks). The top's chains 16 and 17 keep 1,220 flops each, and the gated-flop figure is 77.9% for the top and 98.2% for the block. Spare gates and ties are marked don't-touch, so repair, fill and routing keep them, and they count in the utilization.
 
 A metal-only change connects a bank's cells to the nets it needs, reroutes only the touched nets and leaves the cells, their places and the fill unchanged.
 
@@ -277,17 +277,17 @@ A read-back after only 600 TCK cycles (the testbench run with ``+run_tck=600``) 
 Power
 -----
 
-Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-8, part-signoff-7). Partial and idle load come from the power runs of ``make signoff-power`` on the same layouts (commit 2922582).
+Sign-off measures power at the typical corner on the final netlists with their extracted parasitics, over the bench's own run of each load and the window that the run prints (the specification's power section). Full load comes from the whole sign-off runs (top-signoff-10, part-signoff-8). Partial and idle load come from the power runs of ``make signoff-power`` on the same layouts (commit 7b99dee).
 
 ============  ========  ==============  =======================================  ==================
 load          block     standard cells  limit                                    ratio to full load
 ============  ========  ==============  =======================================  ==================
-full load     129.1 mW  100.0 mW
-partial load  23.38 mW  22.43 mW        block at most 40% of full load           18.10%
-idle          6.12 mW   6.114 mW        standard cells at most 15% of full load  4.73%
+full load     129.0 mW  99.8 mW
+partial load  23.24 mW  22.29 mW        block at most 40% of full load           18.01%
+idle          5.98 mW   5.974 mW        standard cells at most 15% of full load  4.63%
 ============  ========  ==============  =======================================  ==================
 
-The block figure is the top's ``power_mw``, which counts each partition at 30.69 mW (full), 4.35 mW (partial) and 0.057 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 23.41 mW a partition and 6.35 mW in the top at full load, and the SRAMs take the rest.
+The block figure is the top's ``power_mw``, which counts each partition at 30.69 mW (full), 4.35 mW (partial) and 0.057 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 23.41 mW a partition and 6.22 mW in the top at full load, and the SRAMs take the rest.
 
 The project's script (``make -f ci.mk dft-power``) puts the full load at 109.4 mW, partial at 17.2% and idle standard cells at 5.8% of that (the DFT scripts of release-6, commit ae5c07b). Its figures are estimates, and sign-off's stand in the table.
 
@@ -306,6 +306,6 @@ What the chip must provide
 Open items that concern the chip
 --------------------------------
 
-- The flow's global-route gate is missed by 2 tracks in the top (release 1.3 layouts, commit 2922582), on edges that detailed routing then closes. Every open item stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
+- The flow's global-route gate is missed by 4 tracks in the top (release 1.4 layouts, commit 7b99dee), on edges that detailed routing then closes. Every open item stands in ``signoff/pending`` with its figure, and the README gives the state of each target.
 - The power figures rest on the SRAMs' typical tables and a zero-delay simulation, so they are estimates.
 - There is no ATPG pattern set.

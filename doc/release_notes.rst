@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults at the top's ports and tightens CI's stage check. The partition's RTL and layout are those of release 1.3, and its final DEF is byte for byte the same. The top was laid out again from the changed RTL with the same scripts and settings. The layouts are those of commit 7b99dee, and ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout (runs/release-7.rst). The tag v1.4 marks the commit that records it.
+
+What changed
+~~~~~~~~~~~~
+
+- ``chord_ready`` is low while ``rst_n`` is asserted. ``rst_n`` enters the acq_clk domain through that domain's ``reset_sync``, beside ``acq_rst_n``, so the chord FIFO's write side is cleared at once instead of two or three acq_clk edges later, and no chord is taken and then lost in reset. ``chord_ready`` falls at most 1.9 ns after either reset falls, between acq_clk edges (runs/reset-1.rst).
+- The TAP follows TMS from the first rising TCK edge after ``jtag_trst_n`` rises. ``jtag_trst_n`` acts on the TAP's flops directly, as TRST* does in IEEE 1149.1, and must rise with ``jtag_tms`` at 1.
+- The crossing bound between clocks is one clk period in each mode, 40 ns in shift, which ``rst_n``'s new path into the acq_clk domain needs there.
+- CI's stage check reads the last routing step (the ECO stage) for router markers and antenna faults, counts nets without wires in the final database, and fails on a missing hold report, each unless signoff/pending lists it (runs/check-stage-1.rst).
+- The interface and specification give register reset values, unlisted bits, read-only writes, memory-read wait states and the corner cases of chords and BIST that were left open.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+- Both levels give SIGNOFF PASS in whole runs (part-signoff-8, top-signoff-10) and at the release bars from a clean checkout (runs/release-7.rst).
+- Setup and hold: partition +0.128 / +0.134 ns, top +0.372 / +0.083 ns. The top's worst setup path is now the recovery of ``rst_n`` into the core's reset synchronizer. Flat timing in every mode at both corners: +0.385 ns slow setup and +0.047 ns fast hold, ``reduce4`` +5.090 / +0.435 ns, the step-size divider +0.643 / +0.143 ns.
+- The locked bench's new checks pass with every other bench run at both levels, and fail on release 1.3's RTL (runs/reset-1.rst). Mutants and coverage hold at 26/30 and 19/20 in the partition and 27/30 and 19/20 in the top.
+- Static drop 0.097% and 0.263% at full load, 0.451% together at 1.25 times full load against 2%.
+- Power from sign-off: 129.0 mW at full load, partial-load block power 18.01% and idle standard-cell power 4.63% of it.
+- The kit's DRC with its extra rules: no marker at either level (runs/drc-full-5.rst).
+- Scan shift and capture, the exit from shift, BIST under the TAP, the four-state run and the gated-flop count (98.2%: partitions 100%, top 77.9%) pass on the final netlists.
+
+What is open
+~~~~~~~~~~~~
+
+- The area target of at most 790,000 um2 of routed standard cells in the partition is missed at 978,820 um2, and with it the die target of under 10.5 mm2 (11.65 mm2), as in release 1.3.
+- The flow's own gate of no global-route overflow is missed by 4 tracks in the top (2 in release 1.3), one on each of four edges at the spine's centre. Detailed routing routes those edges with 0 violations, 0 antenna faults and no net left without a wire (signoff/pending).
+- Nine mutants survive, each with its reason in the README. Not run: density, ``LANES`` = 2, ATPG. The metal-only ECO rehearsal was not run again, since the partition's layout is release 1.3's.
+
 Release 1.3
 -----------
 
