@@ -89,7 +89,7 @@ The abstract leaves the square open on every layer. Its outline is the L-shape t
 
 The obstructions south and west of the square end at its edges, and the monitor must keep each layer's spacing from them. The square touches the die's north and east edges, and the monitor's own wires reach it from outside the block without crossing it.
 
-The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the hand-off of the release 1.3 layouts (release-6, commit ae5c07b), the reader gives two rectangles and finds no shape in the square. We also read an earlier release 1.3 abstract of the same outline in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
+The hand-off read-back holds the abstract to this. The rectangles into which the reader splits the outline must lie in the die outside the square, must not overlap, and must add up to the area of the die less the square. No other shape of the abstract may overlap the square. In the hand-off of the release 1.4 layouts (release-7, commit 16702ba), the reader gives two rectangles and finds no shape in the square. We also read an earlier release 1.3 abstract of the same outline in OpenROAD (``read_lef``) and with KLayout's LEF reader, which keeps the polygon whole, and both showed the outline as the die less the square and nothing else in it.
 
 Supplies
 --------
@@ -289,7 +289,7 @@ idle          5.98 mW   5.974 mW        standard cells at most 15% of full load 
 
 The block figure is the top's ``power_mw``, which counts each partition at 30.69 mW (full), 4.35 mW (partial) and 0.057 mW (idle). The standard cells are each level's ``power_mw`` less its ``macro_power_mw``, 23.41 mW a partition and 6.22 mW in the top at full load, and the SRAMs take the rest.
 
-The project's script (``make -f ci.mk dft-power``) puts the full load at 109.4 mW, partial at 17.2% and idle standard cells at 5.8% of that (the DFT scripts of release-6, commit ae5c07b). Its figures are estimates, and sign-off's stand in the table.
+The project's script (``make -f ci.mk dft-power``) puts the full load at 109.3 mW, partial at 17.0% and idle standard cells at 5.6% of that (the DFT scripts of release-7, commit 16702ba). Its figures are estimates, and sign-off's stand in the table.
 
 Partial load is a frame that converges within a quarter of its iteration budget. In idle the clock runs between frames, the partitions' root clock gates are off and every SRAM is deselected.
 

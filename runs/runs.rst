@@ -54,6 +54,7 @@ check-stage-1          e56e90e  CI stage check    n/a         n/a  n/a         0
 part-signoff-8         e56e90e  SIGNOFF PASS      +0.128      0    +0.134      0            0    1,908.96 x 1,258.74
 top-signoff-9          e56e90e  sign-off, FAIL    -0.280 (c)  -6   +0.083      4            0    3,888.00 x 2,997.54
 top-signoff-10         7b99dee  SIGNOFF PASS      +0.372      0    +0.083      4            0    3,888.00 x 2,997.54
+release-7              16702ba  SIGNOFF PASS x2   see record  0    see record  0 / 4        0    both levels
 =====================  =======  ================  ==========  ===  ==========  ===========  ===  ===================
 
 (a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. The first run of part-signoff-3 was stopped after its electrical check failed on one slew. part-signoff-4 failed only its rtl check, which could not read the unpacked chord register, and top-signoff-5 was stopped after its electrical check failed on jtag_trst_n's port buffer. (b) release-5 was a first release run of 2922582, started before the new figures were recorded: its partition run failed only its record check, since runs/signoff.csv still held part-signoff-6's figures, and the run was stopped during the top's sign-off; its record is part-signoff-7's second paragraph.
