@@ -23,7 +23,8 @@ What is signed off
 - The locked bench's new checks pass with every other bench run at both levels, and fail on release 1.3's RTL (runs/reset-1.rst). Mutants and coverage hold at 26/30 and 19/20 in the partition and 27/30 and 19/20 in the top.
 - Static drop 0.097% and 0.263% at full load, 0.451% together at 1.25 times full load against 2%.
 - Power from sign-off: 129.0 mW at full load, partial-load block power 18.01% and idle standard-cell power 4.63% of it.
-- The kit's DRC with its extra rules: no marker at either level (runs/drc-full-5.rst).
+- The kit's DRC with its extra rules: no marker that sign-off counts at either level (runs/drc-full-5.rst).
+- The metal-only ECO stage on the unchanged partition: SIGNOFF PASS in its own whole run (part-eco-signoff-4, 31 passed), frozen 12 of 12 unchanged, and a moved spare caught (runs/part-eco-rehearsal.rst).
 - Scan shift and capture, the exit from shift, BIST under the TAP, the four-state run and the gated-flop count (98.2%: partitions 100%, top 77.9%) pass on the final netlists.
 
 What is open
@@ -31,7 +32,7 @@ What is open
 
 - The area target of at most 790,000 um2 of routed standard cells in the partition is missed at 978,820 um2, and with it the die target of under 10.5 mm2 (11.65 mm2), as in release 1.3.
 - The flow's own gate of no global-route overflow is missed by 4 tracks in the top (2 in release 1.3), one on each of four edges at the spine's centre. Detailed routing routes those edges with 0 violations, 0 antenna faults and no net left without a wire (signoff/pending).
-- Nine mutants survive, each with its reason in the README. Not run: density, ``LANES`` = 2, ATPG. The metal-only ECO rehearsal was not run again, since the partition's layout is release 1.3's.
+- Nine mutants survive, each with its reason in the README. Not run: density, ``LANES`` = 2, ATPG.
 
 Release 1.3
 -----------

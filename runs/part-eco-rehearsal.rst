@@ -157,3 +157,8 @@ mutants, all / control             26/30, 19/20                26/30, 19/20
 =================================  ==========================  ==========================
 
 The repeater costs the path 0.10 ns, and the path keeps +0.027 ns. A real change would choose its spare by the slack it leaves, which the rehearsal's change file does not do. ``make bti_partition-metal-eco-bad`` moved ``spare_0_9`` ten sites east in a copy of the variant, and the frozen check caught it on base_layers and placement.
+
+Release 1.4
+-----------
+
+Release 1.4 left the partition's layout unchanged (its final DEF is byte for byte release 1.3's), so the stage ran again at commit 4576f35 on the working build to show that the change file and scripts still serve the released partition. ``make bti_partition-metal-eco`` rewired the same three nets, the router left 0 markers and 0 antenna faults, and the same six nets' routing differs from the released DEF. The whole run without ``--record`` (part-eco-signoff-4, ``-j 8``, 30 minutes beside the kit's extra DRC rules) gave SIGNOFF PASS with 31 checks passed, its record check among them against part-eco-signoff-3's figures: setup +0.027 ns, hold +0.134 ns, frozen 12 of 12 unchanged, mutants 26/30 and 19/20. ``make bti_partition-metal-eco-bad`` was caught again on base_layers and placement.

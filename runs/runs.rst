@@ -55,12 +55,14 @@ part-signoff-8         e56e90e  SIGNOFF PASS      +0.128      0    +0.134      0
 top-signoff-9          e56e90e  sign-off, FAIL    -0.280 (c)  -6   +0.083      4            0    3,888.00 x 2,997.54
 top-signoff-10         7b99dee  SIGNOFF PASS      +0.372      0    +0.083      4            0    3,888.00 x 2,997.54
 release-7              16702ba  SIGNOFF PASS x2   see record  0    see record  0 / 4        0    both levels
+drc-full-5             7b99dee  DRC, extra rules  n/a         n/a  n/a         n/a          0    both levels
+part-eco-signoff-4     4576f35  metal ECO         +0.027      0    +0.134      n/a          0    1,908.96 x 1,258.74
 =====================  =======  ================  ==========  ===  ==========  ===========  ===  ===================
 
 (a) before hold repair, into the SRAM inputs. The first top sign-off run's slacks are the flow's. The first run of part-signoff-3 was stopped after its electrical check failed on one slew. part-signoff-4 failed only its rtl check, which could not read the unpacked chord register, and top-signoff-5 was stopped after its electrical check failed on jtag_trst_n's port buffer. (b) release-5 was a first release run of 2922582, started before the new figures were recorded: its partition run failed only its record check, since runs/signoff.csv still held part-signoff-6's figures, and the run was stopped during the top's sign-off; its record is part-signoff-7's second paragraph.
 
 (c) recovery of ``rst_n`` into the acq_clk domain in shift mode, 24 endpoints missing by 6.26 ns in all (runs/top-signoff-10.rst).
 
-The overflow column is the global route's tracks over the adjusted capacity before detailed routing. The DRC column is the detailed router's markers; the kit's DRC deck ran in the sign-off runs (main rules, no markers in the passing runs), and with its extra rules in drc-full-1 to drc-full-4.
+The overflow column is the global route's tracks over the adjusted capacity before detailed routing. The DRC column is the detailed router's markers; the kit's DRC deck ran in the sign-off runs (main rules, no marker that sign-off counts in the passing runs), and with its extra rules in drc-full-1 to drc-full-5, whose record explains the items that the top's marker file lists inside the partitions.
 
 Flat timing across the hierarchy is in top-signoff-4 and the release records, and the project's own scripts on the passing layouts in the release records and the README.
